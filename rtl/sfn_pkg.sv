@@ -31,7 +31,6 @@ package sfn_pkg;
   localparam int PHASE_BITS     = 24;
   localparam int OFFSET_BITS    = 24;
   localparam int SEQ_BITS       = 16;
-  localparam int QUEUE_DEPTH    = 14;
 
   // delay-lock latency from the lane's dump register to its new weights
   localparam int DLL_LATENCY    = 16;
@@ -86,6 +85,23 @@ package sfn_pkg;
       6:       return 12;
       default: return 13;
     endcase
+  endfunction
+
+  // Dump-queue entries for a lane count. Each pipe's lanes dump once a
+  // cycle at most, one record retires a cycle, and every cycle that brings
+  // two dumps adds one to the backlog. One entry more covers the registered
+  // input and one is spare.
+  function automatic int queue_depth(input int lanes);
+    int doubles;
+    doubles = 0;
+    for (int lane = 4; lane < lanes; lane++) begin
+      for (int site = 0; site < SITES_PER_LANE; site++) begin
+        if (lane_offset(lane) + 2 * site + 4 < 20) begin
+          doubles++;
+        end
+      end
+    end
+    return doubles + 2;
   endfunction
 
 endpackage

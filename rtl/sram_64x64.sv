@@ -1,0 +1,53 @@
+// ---------------------------------------------------------------------------
+// sram_64x64.sv  64x64 single-port SRAM with registered read
+// ---------------------------------------------------------------------------
+
+module sram_64x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_dout;
+  logic        read_pending;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // read data capture
+  // The macro's access time takes most of the period, so its output goes
+  // straight into these flops with no logic in between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      rdata        <= '0;
+    end else begin
+      read_pending <= enable & ~write;
+      if (read_pending) begin
+        rdata <= macro_dout;
+      end
+    end
+  end
+
+endmodule
