@@ -136,10 +136,15 @@ if {$sdc_mode eq "flow"} {
 # ---------------------------------------------------------------------------
 
 # rst_core_n enters a two-flop synchronizer and the fabric's capture
-# flip-flop, and hresetn a reset synchronizer, so both are asynchronous
-# inputs. The bound keeps their wires short.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
-set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+# flip-flop, so it is an asynchronous input. The bound keeps its wires
+# short.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# hresetn is released on an hclk edge, as AHB requires, and the AHB slave
+# uses it directly, so it is timed like the other AHB inputs.
+set_input_delay {*}$fabric_outside -max 5.0 [get_ports hresetn]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports hresetn]
 
 # ---------------------------------------------------------------------------
 # Crossings between clk_core and hclk

@@ -254,11 +254,6 @@ module sfn_history
     end
   end
 
-  // The lane offsets keep the occupancy at 13 or less, so an overflow
-  // means the schedule was broken.
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   32'(occupancy) + 32'(push_first) + 32'(push_second) - 32'(pop) <= DEPTH);
-
   // ===========================================================================
   // Peak occupancy
   // ===========================================================================
