@@ -1,0 +1,930 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst  Pilchuck-SFN block specification
+.. ---------------------------------------------------------------------------
+
+==========================
+Pilchuck-SFN Specification
+==========================
+
+1 Design
+========
+
+Pilchuck-SFN measures the arrival time of the transmitter-identification
+(TxID) code of every ATSC 3.0 transmitter site that reaches the antenna,
+against a GNSS-disciplined sample timebase, to 1/1024 of a sample. Baseband
+samples arrive at 6.912 Msps on an AXI4-Stream port. The front end forms the
+four terms of a cubic Lagrange (Farrow) interpolator once per sample and
+broadcasts them, with the sample timestamp, to the correlator lanes. A lane
+tracks four sites. For each site it evaluates the interpolator at the site's
+fine delay and half a sample away from it, multiplies the results by the
+site's Gold code and accumulates five correlator taps. When a site's code
+period ends, its taps are dumped. A shared delay-lock unit turns the early and
+late taps into a new fine delay, the history memories keep the last eight
+dumps of each tap, and the offset unit compares the arrival phase with the
+site's expected emission phase. Software controls the block over AHB-Lite on
+the fabric clock.
+
+The block is one flat level, ``pilchuck_sfn``, in IHP SG13G2. The parameter
+``LANES`` (4 to 8, default 8) sets the number of lanes, and the block serves
+SITES = 4 x LANES sites. Site n is local site n mod 4 of lane n / 4 (integer
+division). Figures in this document are for LANES = 8 where no formula is
+given.
+
+The units are listed in the table below.
+
+=============================  ==============================  =========  ==========================================================
+Unit                           Module                          Instances  Function
+=============================  ==============================  =========  ==========================================================
+Front end                      ``sfn_frontend``                1          stream slave, Farrow terms, timestamps, broadcast registers
+Correlator lane                ``sfn_lane``                    LANES      two evaluations per site, Gold codes, five taps per site
+Delay-lock unit                ``sfn_dll``, ``sfn_dll_pipe``   1          two pipes, early and late power, divider, loop filter, carry
+Dump queue and history writer  ``sfn_history``                 1          14-entry record queue, history SRAM writes
+Offset unit                    ``sfn_offset``                  1          arrival phase, offset, tolerance, result SRAM writes
+Configuration                  ``sfn_config``                  1          site start from the configuration SRAM
+Registers                      ``sfn_regs``                    1          control and status registers, SRAM arbitration
+AHB slave                      ``sfn_ahb``                     1          AHB-Lite slave on ``hclk``
+Bridge                         ``sfn_bridge_fabric``,          1          request and acknowledge handshake, wide-access holding
+                               ``sfn_bridge_core``                        register
+Wrappers                       ``sram_*``, ``clock_gate``,     many       SRAM macros, clock gates and synchronizers
+                               ``sync_2ff``, ``reset_sync``
+=============================  ==============================  =========  ==========================================================
+
+Every unit but the AHB slave, the fabric half of the bridge and the interrupt
+output register runs on ``clk_core``. All control and status registers are in
+the core domain. The ports, registers and memory windows are specified in the
+*Pilchuck-SFN Interface*.
+
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other.
+
+============  ========  =============  ===============  ========================================
+Port          Domain    Function mode  Shift mode       Drives
+============  ========  =============  ===============  ========================================
+``clk_core``  core      155 MHz        25 MHz           every unit but the fabric logic
+``hclk``      fabric    100 MHz        25 MHz           AHB slave, bridge fabric half, interrupt
+============  ========  =============  ===============  ========================================
+
+2.2 Resets
+----------
+
+Each clock has its own active-low reset. The two resets are synchronized as
+listed below.
+
+==============  ========  ======================================  ==================================  ================
+Port            Domain    Assertion                               Release                             Minimum low time
+==============  ========  ======================================  ==================================  ================
+``rst_core_n``  core      through two ``clk_core`` flip-flops     through the same two flip-flops     4 ``clk_core``
+``hresetn``     fabric    asynchronous                            through two ``hclk`` flip-flops     2 ``hclk``
+==============  ========  ======================================  ==================================  ================
+
+The core reset is synchronized at both edges (``reset_sync`` with
+``ASYNC_ASSERT = 0``). The internal core reset therefore changes only just
+after a ``clk_core`` edge, every core register and SRAM enable clears on the
+same edge, and an SRAM access in flight is clocked whole or not at all. The
+internal reset asserts at the second or third ``clk_core`` rising edge after
+``rst_core_n`` falls and releases at the second or third edge after it rises.
+Because assertion is synchronous, ``clk_core`` must run while ``rst_core_n``
+is low.
+
+The fabric reset asserts at once and releases at the second or third ``hclk``
+rising edge after ``hresetn`` rises. The fabric domain is out of reset from
+that edge on.
+
+The fabric domain keeps its own view of the core reset. A capture flip-flop
+on ``hclk`` is set asynchronously while ``rst_core_n`` is low, whatever the
+length of the pulse, and cleared at an ``hclk`` edge once ``rst_core_n`` is
+high. Its output passes two ``hclk`` flip-flops (``sync_2ff``) before any AHB
+logic uses it. While this view is asserted, the AHB slave ends every access
+with ERROR and the bridge raises no request.
+
+With ``test_mode`` at 1 both reset ports drive their domains directly, and
+both synchronizers are bypassed.
+
+2.2.1 Minimum lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` must stay low for at least 4 ``clk_core`` cycles (25.8 ns).
+The synchronizer needs the input low at two rising edges, so that one edge
+samples a settled low when the other falls in the metastable window. The
+bridge adds a second condition. The fabric half must drop a waiting request
+before the core half leaves reset, or the core half would perform that access
+again. The fabric half drops its request within 3 ``hclk`` cycles (30 ns) of
+the fall of ``rst_core_n``, and the core half samples the request no earlier
+than 2 ``clk_core`` cycles (12.9 ns) after ``rst_core_n`` rises. The low time
+must therefore exceed 17.1 ns, or 3 cycles, and one cycle is added as margin.
+This derivation holds for an ``hclk`` period of at most 10 ns.
+
+``hresetn`` must stay low for at least 2 ``hclk`` cycles. Assertion is
+asynchronous, so a pulse longer than the flip-flops' minimum reset width
+clears the fabric logic, and two cycles give both release stages an edge in
+reset. The handshake needs no longer pulse, because after a fabric reset the
+bridge raises no request until its synchronized acknowledge is low, and that
+synchronizer resets to 1.
+
+2.2.2 Core reset alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset with the fabric running has the effects listed below.
+
+- The front end clears its sample history and holds ``s_axis_tready`` at 0.
+  A sample accepted after ``rst_core_n`` falls and before the internal reset
+  asserts is discarded.
+- Every site becomes inactive. Accumulators, weights, tags, pending carries,
+  phases and integrators clear, and records in the lanes, the delay-lock
+  pipes and the dump queue are lost.
+- Sequence numbers, the wrap correction and the previous record timestamp
+  clear, and the registers take their reset values.
+- The SRAMs keep their contents. An SRAM access cut by the reset is
+  performed whole or not at all.
+- While the fabric's view of the core reset is asserted, every AHB access
+  ends with ERROR. An access that was waiting in the bridge ends with ERROR
+  and was performed whole or not at all.
+- ``irq_offset`` falls after the interrupt synchronizer's delay.
+
+2.2.3 Fabric reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fabric reset with the core running clears the AHB slave, the fabric half of
+the bridge and the interrupt output register, so the AHB outputs and
+``irq_offset`` take their reset values. Sampling, tracking, records and
+pending interrupt bits carry on. An access that was waiting in the bridge is
+performed whole or not at all. The core half drops it when the synchronized
+request falls before the access is performed, and otherwise completes it and
+its handshake. The request payload has no reset and is loaded only while the
+synchronized acknowledge is low, so a fabric reset never changes an access
+that the core half is performing. ``irq_offset`` follows the enabled pending
+bits again after the reset ends.
+
+2.3 Modes and scan
+------------------
+
+The block is signed off in the two modes below.
+
+=========  ===========  =============  =====================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  =====================================
+``func``   0            0              ``clk_core`` 155 MHz, ``hclk`` 100 MHz
+``shift``  1            1              both 25 MHz
+=========  ===========  =============  =====================================
+
+Full scan uses 16 chains. Chain 0 holds the ``hclk`` flip-flops, and chains 1
+to 15 hold the ``clk_core`` flip-flops in chains of equal length. The chains
+are stitched by location after the first global placement, so no chain
+crosses a clock domain. No chain ends on the first stage of a synchronizer.
+Chain lengths are (recorded at RTL freeze).
+
+Clock gates (``clock_gate``, on ``sg13g2_slgcp_1``) gate each site's
+accumulator bank and the evaluator registers in every lane, the dump queue
+entries, and the clocks of the five history SRAMs. The test enable of every
+clock gate is ``scan_en``.
+
+
+3 Sample frame and schedule
+===========================
+
+3.1 Frame
+---------
+
+The front end keeps the last four accepted samples x[m-3] to x[m] with their
+timestamps and frame-start flags, all zero after reset. After sample m is
+accepted it launches one frame with the interpolator nodes below.
+
+::
+
+    x(-1) = x[m-3]    x(0) = x[m-2]    x(1) = x[m-1]    x(2) = x[m]
+
+The frame carries the timestamp T and flag F of x[m-2]. T is the value of
+``gnss_timestamp`` in the cycle of the sample's transfer, and F is its
+``s_axis_tuser``. Every accepted sample launches a frame, from the first one
+after reset on.
+
+Frame cycle 0 is the first cycle in which the broadcast registers hold the
+new frame, and edge c is the ``clk_core`` rising edge that ends frame cycle
+c. The broadcast registers hold a frame for at least 21 cycles. The front end
+keeps one copy of them for each group of two lanes (lanes 0 and 1, 2 and 3,
+4 and 5, 6 and 7), and synthesis keeps every copy.
+
+3.2 Lane schedule
+-----------------
+
+Lane j reads site s from the broadcast registers twice, at edge f(j) + 2s for
+the half-sample point H and at edge f(j) + 2s + 1 for the fine-delay point P.
+Its dump register for site s loads at edge f(j) + 2s + 4. The lane offsets
+f(j) are fixed as listed below.
+
+====  ===========  ==========  ===================  ==============
+Lane  Offset f(j)  Read edges  Dump register edges  Delay-lock pipe
+====  ===========  ==========  ===================  ==============
+0     0            0 to 7      4, 6, 8, 10          0
+1     1            1 to 8      5, 7, 9, 11          0
+2     8            8 to 15     12, 14, 16, 18       0
+3     9            9 to 16     13, 15, 17, 19       0
+4     4            4 to 11     8, 10, 12, 14        1
+5     5            5 to 12     9, 11, 13, 15        1
+6     12           12 to 19    16, 18, 20, 22       1
+7     13           13 to 20    17, 19, 21, 23       1
+====  ===========  ==========  ===================  ==============
+
+The last read is at edge 20, so a frame takes 21 cycles and the next frame
+can start in cycle 21. Each pipe receives at most one dump per cycle.
+
+3.3 Fine-delay loop
+-------------------
+
+A site's new fine delay and weights must be loaded by edge f(j) + 2s + 20,
+because the H read of the next frame loads at edge f(j) + 2s + 21 when frames
+follow each other every 21 cycles. With E the edges from the H read to the
+dump register and L the edges from the dump register to the new weights,
+E + L must not exceed 20. E is 4 and L is 16, which meets the required bound
+of 18 cycles from dump to new fine delay and leaves no spare cycle. L is the
+same for every dump, whatever the traffic, and the reference model carries
+it.
+
+The lane's stages inside E are planned as follows, counted from the H read
+at edge r.
+
+=======  ==========================================================
+Edge     Work
+=======  ==========================================================
+r        H operands (terms, H weights)
+r + 1    P operands, H products in carry-save form
+r + 2    P products, H sum and rounding
+r + 3    P sum and rounding, H taps accumulated
+r + 4    P taps accumulated, dump register loaded on a code wrap
+=======  ==========================================================
+
+Every one of the 16 register stages in L, counted from the dump register at
+edge t, is a delay-lock stage. The worst setup slack of each stage, taken
+from routed timing, must be positive, and all 16 must lie within 15% of the
+core period (0.97 ns) of each other. The stages therefore share one logic
+budget, light steps are merged and the transport stages carry logic. The
+split below is planned and will be confirmed from placed timing. The
+confirmed split and each stage's worst slack are (recorded at RTL freeze).
+
+=======  ==========  ==================================================================
+Edge     Owner       Planned work
+=======  ==========  ==================================================================
+t        lane        dump register
+t + 1    pipe        input register, lane select, rounding of the four tap values to e
+t + 2    pipe        squares, partial products of 8-bit halves
+t + 3    pipe        squares summed to E and L
+t + 4    pipe        D = E - L, S = E + L, zero detection
+t + 5    pipe        divider, quotient bits 11 and 10
+t + 6    pipe        divider, quotient bits 9 and 8
+t + 7    pipe        divider, quotient bits 7 and 6
+t + 8    pipe        divider, quotient bits 5 and 4
+t + 9    pipe        divider, quotient bits 3 and 2
+t + 10   pipe        divider, quotient bits 1 and 0
+t + 11   pipe        sign and clamp of q, products K1 x q and K2 x q
+t + 12   pipe        rounding, new integrator v', correction delta
+t + 13   pipe        phase update, carry, return register
+t + 14   lane        return register, start of the weight products
+t + 15   lane        weight products
+t + 16   lane        new fine delay and weights loaded
+=======  ==========  ==================================================================
+
+A no-update flag travels down the same stages, so a dump that leaves the
+fine delay unchanged still takes L cycles.
+
+3.4 Sample interval
+-------------------
+
+After a transfer, ``s_axis_tready`` stays low for 20 cycles, so the block
+accepts at most one sample every 21 ``clk_core`` cycles. At 155 MHz and
+6.912 Msps a sample arrives every 22.4 cycles on average, which leaves 1.4
+cycles (6.4%) of margin against the stream rate. The workload bench run
+reports the longest interval between accepted samples, while the source
+offers a sample every cycle, as ``FIGURE sample_interval_cycles N``. N must
+not exceed 21.
+
+
+4 Arithmetic
+============
+
+4.1 Conventions
+---------------
+
+Every narrowed result is rounded to nearest with ties away from zero, and
+every sum that can overflow saturates, as *DSP and Arithmetic Optimization*
+sets out in section 6.2.1 (Fixed-point representation and quantization) and
+section 6.2.3 (Overflow handling and saturation arithmetic). Widths follow
+the bit-growth rules of its section 6.2.2 (Bit-width optimization). The
+divider is the one exception and truncates toward zero. The operators used
+below are defined as follows, with >>> an arithmetic right shift.
+
+::
+
+    round_away(v / 2^k) = (v + 2^(k-1) - 1) >>> k    when v < 0
+                        = (v + 2^(k-1))     >>> k    when v >= 0
+    round_away(n / 6)   = sign(n) * floor((|n| + 3) / 6)
+    sat_n(v)            = v clamped to [-2^(n-1), 2^(n-1) - 1]
+
+The number formats are listed below.
+
+=============================  =====  ========  ==================
+Quantity                       Bits   Signed    Unit
+=============================  =====  ========  ==================
+Input sample I, Q              12     yes       LSB
+Farrow terms c0 to c3          18     yes       1/16 LSB
+Fine delay d                   10     no        1/1024 sample
+Weights w1 to w3               13     no        1/8192
+Interpolated point y           16     yes       1/8 LSB
+Tap accumulator                28     yes       1/8 LSB
+History value                  24     yes       2 LSB
+Delay-lock input e             16     yes       512 LSB
+Powers E, L                    32     no        (512 LSB)^2
+Quotient q                     12     yes       1/2048
+Loop gains K1, K2              16     no
+Phase phi                      24     no        2^-24 sample
+Integrator v                   24     yes       2^-24 sample
+Timestamp T                    48     no        sample
+Chip counter k                 13     no        chip, 0 to 8190
+Offset                         24     yes       1/1024 sample
+Sequence number                16     no        record
+=============================  =====  ========  ==================
+
+4.2 Farrow terms
+----------------
+
+For each component (I and Q separately) the front end forms four terms in
+units of 1/16 LSB.
+
+::
+
+    c0 = 16 x(0)
+    c1 = round_away((-32 x(-1) - 48 x(0) + 96 x(1) - 16 x(2)) / 6)
+    c2 = 8 x(-1) - 16 x(0) + 8 x(1)
+    c3 = round_away((-16 x(-1) + 48 x(0) - 48 x(1) + 16 x(2)) / 6)
+
+The polynomial y(mu) = c0 + c1 mu + c2 mu^2 + c3 mu^3 is then the cubic
+Lagrange interpolant through x(-1) to x(2) at offset mu after x(0). The
+largest magnitude is that of c1, 192 x 2048 / 6 = 65536, which fits 18 bits.
+
+4.3 Evaluation points and weights
+---------------------------------
+
+The P point is evaluated at mu = d / 1024. The H point uses the late-half
+rule below, so that both points stay in [0, 1) and no evaluation leaves the
+interpolator's span.
+
+=============  ===============  ==================
+Fine delay     Late-half flag   H point fraction
+=============  ===============  ==================
+d < 512        h = 0            dh = d + 512
+d >= 512       h = 1            dh = d - 512
+=============  ===============  ==================
+
+For a 10-bit fraction e (d for P, dh for H) the weights are rounded to
+nearest with ties up, and all are positive.
+
+::
+
+    w1 = 8 e
+    w2 = floor((e^2 + 64) / 128)
+    w3 = floor((e^3 + 65536) / 131072)
+
+A lane keeps the six weights of each site in registers and recomputes them
+when the site's fine delay changes or the site is started.
+
+4.4 Evaluation
+--------------
+
+Each point is a dot product of the terms and the weights, in units of
+2^-17 LSB, rounded to 1/8 LSB.
+
+::
+
+    acc = 8192 c0 + w1 c1 + w2 c2 + w3 c3
+    y   = round_away(acc / 2^14)
+
+The Lagrange basis functions sum in magnitude to at most 1.25 in [0, 1), so
+the magnitude of y stays below 1.25 x 2048 x 8 = 20480 and never overflows 16 bits.
+
+4.5 Taps
+--------
+
+The Gold code chips c[k-1], c[k] and c[k+1] of the current chip counter k
+multiply the two points as listed below, and each product is added to the
+tap's accumulator for I and for Q. A chip is +1 for bit value 0 and -1 for
+bit value 1.
+
+=====  =======  ===========  ===============  ===============
+Index  Tap      Point        Chip when h = 0  Chip when h = 1
+=====  =======  ===========  ===============  ===============
+0      -1       P            c[k+1]           c[k+1]
+1      -1/2     H            c[k+1]           c[k]
+2      0        P            c[k]             c[k]
+3      +1/2     H            c[k]             c[k-1]
+4      +1       P            c[k-1]           c[k-1]
+=====  =======  ===========  ===============  ===============
+
+Every add saturates to 28 bits (sat_28). A 16-bit point summed over 8191
+chips grows to 29 bits, but a full-scale coherent signal reaches about
+2^14 x 8191, close to 2^27, so 28 bits hold every useful level and clamp the
+rest. No past evaluation is stored, because all five taps use the two
+current points.
+
+4.6 Gold code
+-------------
+
+Each site's code is the sum modulo 2 of two 13-bit Fibonacci sequences,
+c[n] = a[n] XOR b[n], with a period of 8191 chips. The generators use the
+polynomials below, which form a preferred pair whose cross-correlation takes
+only the values -1, -129 and 127.
+
+::
+
+    a: x^13 + x^4 + x^3 + x + 1
+    b: x^13 + x^10 + x^9 + x^7 + x^5 + x^4 + 1
+
+State bit 0 is the oldest chip, and the states A and B hold chips k-1 to
+k+11 (A[i] = a[k-1+i]). One step and two steps at once are computed as
+follows.
+
+::
+
+    one step:   A' = {fa, A[12:1]}          fa  = A[0]^A[1]^A[3]^A[4]
+                B' = {fb, B[12:1]}          fb  = B[0]^B[4]^B[5]^B[7]^B[9]^B[10]
+    two steps:  A'' = {fa2, fa, A[12:2]}    fa2 = A[1]^A[2]^A[4]^A[5]
+                B'' = {fb2, fb, B[12:2]}    fb2 = B[1]^B[5]^B[6]^B[8]^B[10]^B[11]
+    chips:      c[k-1] = A[0]^B[0]    c[k] = A[1]^B[1]    c[k+1] = A[2]^B[2]
+
+An all-zero state does not belong to either sequence and stays at zero.
+Software must write non-zero states.
+
+4.7 Code step and dump
+----------------------
+
+Once per frame, after its P read, an active site steps its code. The chip
+counter k counts from 0 to 8190 and both generators step with it. A pending
+carry from the delay-lock unit changes the next step and is then cleared.
+
+=============  ==============  =================
+Pending carry  Step            Code period
+=============  ==============  =================
+none           one chip        8191 samples
++1             hold            8192 samples
+-1             two chips       8190 samples
+=============  ==============  =================
+
+A dump happens when a step takes k from 8190 through 0, whether the step is
+single or double. A held code never dumps, so each site dumps once per code
+period. The dump record holds the taps including this frame's contribution,
+and the accumulators restart from zero in the next frame. The record's
+fields are listed below.
+
+============  =====  ==========================================================
+Field         Bits   Content
+============  =====  ==========================================================
+site          5      site number
+tag           2      the site's start tag
+taps          280    five taps, I and Q, 28 bits each
+T             48     the frame's timestamp
+k             13     chip counter in this frame, before the step
+d             10     the fine delay used in this frame
+============  =====  ==========================================================
+
+4.8 Delay-lock arithmetic
+-------------------------
+
+Pipe 0 serves lanes 0 to 3 and pipe 1 serves lanes 4 to 7. Each pipe keeps,
+for each of its 16 sites, the phase phi, the integrator v and the tag. The
+early taps are tap 1 and the late taps are tap 3. For each dump the pipe
+computes the following, with q truncated toward zero.
+
+::
+
+    e   = sat_16(round_away(tap / 2^12))   for early I, early Q, late I, late Q
+    E   = eI_early^2 + eQ_early^2
+    L   = eI_late^2  + eQ_late^2
+    q   = 0 and no update                               when E + L = 0
+    q   = clamp(trunc(2048 (E - L) / (E + L)), -2047, 2047)    otherwise
+    v'  = sat_24(v + round_away(K2 q / 2^8))
+    delta = clamp(round_away(K1 q / 2^4) + v', -2^23, 2^23 - 1)
+    p   = phi - delta
+    carry = +1 when p >= 2^24, -1 when p < 0, else 0
+    phi' = p mod 2^24
+    d'   = phi'[23:14]
+
+The divider forms 2048 abs(E - L) / (E + L) in radix 4, two quotient bits per
+stage, and applies the sign afterwards. Because the magnitude of delta is below 2^23, one
+dump carries at most one sample. With no update the pipe keeps phi and v,
+sends no carry and leaves the fine delay unchanged. The pipe writes phi' and
+v' back only when the dump's tag equals its tag for the site, and it returns
+the site, tag, d', carry and the update flag to the lanes at edge t + 13. A
+lane takes a return for one of its sites and drops it when the tag differs
+from the site's current tag.
+
+4.9 Offset
+----------
+
+For each record the offset unit reads the site's offset configuration word
+and forms the arrival phase of the code epoch in 1/1024 sample, modulo the
+code period P = 8191 x 1024 = 8,387,584.
+
+::
+
+    Tm       = T mod 8191
+    W        = (W + 512) mod 8191     when T < T_last, then T_last = T
+    arrival  = ((Tm + W - k) mod 8191) x 1024 + d
+    offset   = arrival - expected
+    offset   = offset - P             when offset >= P/2
+    offset   = offset + P             when offset < -P/2
+    out_of_tolerance = |offset| > tolerance
+
+The timestamp is 48 bits wide and wraps after 2^48 samples. Because
+2^13 mod 8191 = 1, 2^48 mod 8191 = 2^9 = 512, so each wrap shifts Tm by 512
+samples, and the wrap correction W puts that back. W and T_last are zero
+after reset, and software can read and write W. The offset lies in
+[-P/2, P/2), P/2 = 4,193,792, and fits 24 bits. An offset out of tolerance
+sets the site's interrupt pending bit.
+
+4.10 Site start
+---------------
+
+A site is started by writing its bit to ``SITE_START``. The configuration
+unit reads the site's code configuration word and offers it to the site's
+lane, one site at a time and lowest site first. The lane may hold off the
+start for the cycles in which it is turning a return into weights. When the
+lane takes the start, the site loads k, A, B and d, recomputes its weights,
+clears its accumulators and pending carry and increments its tag. The site's
+delay-lock pipe sets phi = d x 2^14 and v = 0 and increments its tag, and the
+site's sequence number clears. The site is then armed when the word's enable
+bit is 1 and inactive otherwise. An armed site becomes active at the next
+frame with F = 1 and is read and accumulated in that frame.
+
+The 2-bit tag separates the site's runs. A return lives at most 16 cycles,
+and four starts of one site take far longer than that, so a tag never comes
+round while an old return is in flight.
+
+
+5 Dump queue and history
+========================
+
+The history writer receives up to two records per cycle, one from lanes 0 to
+3 and one from lanes 4 to 7, and queues them in arrival order, the first
+group first. Each queued record holds the site, T, k, d and bits [27:4] of
+the ten tap values, 316 bits in all. The writer retires one record per cycle.
+It writes the word of each tap to its history SRAM at address
+8 x site + (seq mod 8), passes site, seq, T, k and d to the offset unit and
+increments the site's sequence number seq. A history value is the upper 24
+bits of the accumulator, a bit selection without rounding.
+
+The queue has 14 entries, derived as follows. When all 32 sites are started
+on one flagged sample, all 32 dump in one frame. By the schedule of section
+3.2 their dump registers load over 20 edges (4 to 23), with two in each of
+the 12 edges 8 to 19. The writer retires one record per cycle, so the backlog
+grows by one in each of those 12 cycles and peaks at 12 records, or 13 with
+the registered input. One spare entry gives 14. Dumps of two consecutive
+frames come from different sites and give no larger excess of arrivals over
+cycles in any span, and a frame longer than 21 cycles only spreads them, so
+no record is lost and the writer never stalls a lane. ``QUEUE_PEAK`` reports
+the peak occupancy, which must not exceed 13.
+
+
+6 Memories
+==========
+
+The eight SRAMs are IHP single-port macros behind project wrappers, placed at
+the top level under the instance names below.
+
+================  =================================  ======  =============================  ================================
+Instance          Macro                              Words   Contents                       Functional user
+================  =================================  ======  =============================  ================================
+``u_hist_m1``     RM_IHPSG13_1P_256x48_c2_bm_bist    256     tap -1 history                 history writer
+``u_hist_mh``     RM_IHPSG13_1P_256x48_c2_bm_bist    256     tap -1/2 history               history writer
+``u_hist_p0``     RM_IHPSG13_1P_256x48_c2_bm_bist    256     tap 0 history                  history writer
+``u_hist_ph``     RM_IHPSG13_1P_256x48_c2_bm_bist    256     tap +1/2 history               history writer
+``u_hist_p1``     RM_IHPSG13_1P_256x48_c2_bm_bist    256     tap +1 history                 history writer
+``u_result``      RM_IHPSG13_1P_256x64_c2_bm_bist    256     offset, flags, sequence        offset unit
+``u_cfg_code``    RM_IHPSG13_1P_64x64_c2_bm_bist     64      code states, start control     configuration unit
+``u_cfg_offset``  RM_IHPSG13_1P_64x64_c2_bm_bist     64      expected phase, tolerance      offset unit
+================  =================================  ======  =============================  ================================
+
+Each wrapper (``sram_256x48``, ``sram_256x64``, ``sram_64x64``) ties
+``A_DLY`` high, the bit mask to all ones and the BIST inputs to zero. The
+macro's access time at the slow corner is about 5.3 ns of the 6.45 ns period
+(the macros' slow Liberty), so ``A_DOUT`` goes straight into a flip-flop bank
+in the wrapper with no logic in between. A read requested in cycle t presents
+its address at edge t + 1, and its data is usable in cycle t + 2. The history
+wrappers clock their macros through a clock gate enabled by the request.
+
+The register unit arbitrates each SRAM. A functional request is granted in
+the cycle it is made, and a waiting AHB access takes the first cycle without
+one. The longest wait is derived in the *Pilchuck-SFN Interface*, section 7.
+Words wider than 32 bits pass through a holding register in the core half of
+the bridge, so every AHB access to a word is one SRAM access. SRAM contents
+are not reset.
+
+6.1 Word layouts
+----------------
+
+The code configuration word holds the site's start state. Bits not listed
+are stored and ignored.
+
+=========  ======  ========================================================
+Bits       Field   Content
+=========  ======  ========================================================
+[12:0]     A       generator a state, chips k0-1 to k0+11
+[25:13]    B       generator b state, chips k0-1 to k0+11
+[38:26]    k0      starting chip counter, below 8191
+[48:39]    d0      starting fine delay
+[49]       enable  1 arms the site, 0 leaves it inactive
+=========  ======  ========================================================
+
+The offset configuration word holds the site's expected emission phase and
+its tolerance, so the offset unit reads once per record. Bits not listed are
+stored and ignored.
+
+=========  ==========  ====================================================
+Bits       Field       Content
+=========  ==========  ====================================================
+[22:0]     expected    expected emission phase, 1/1024 sample, below P
+[54:32]    tolerance   largest accepted offset magnitude, 1/1024 sample
+=========  ==========  ====================================================
+
+The result word is written once per record at index 8 x site + (seq mod 8).
+
+=========  ===================  ==========================================
+Bits       Field                Content
+=========  ===================  ==========================================
+[23:0]     offset               signed, 1/1024 sample
+[24]       out_of_tolerance     1 when the offset exceeds the tolerance
+[31:25]                         0
+[41:32]    d                    fine delay used in the dump frame
+[47:42]                         0
+[63:48]    seq                  the record's sequence number
+=========  ===================  ==========================================
+
+Each history word holds one tap of one record, at the same index.
+
+=========  ======================================
+Bits       Content
+=========  ======================================
+[23:0]     I accumulator bits [27:4]
+[47:24]    Q accumulator bits [27:4]
+=========  ======================================
+
+
+7 Clock-domain crossings
+========================
+
+7.1 Bridge
+----------
+
+Every AHB access crosses to the core domain through a four-phase request and
+acknowledge handshake, in the steps below.
+
+1. The fabric half waits until its synchronized acknowledge is low, loads the
+   payload (word address bits [15:2], write flag, write data) and raises the
+   request.
+2. The core half sees the request through ``sync_2ff``, performs the access,
+   loads the response (read data and error flag) and raises the acknowledge.
+3. The fabric half sees the acknowledge through ``sync_2ff``, completes the
+   AHB transfer and drops the request.
+4. The core half sees the request fall and drops the acknowledge.
+
+The payload and the response are held in flip-flops without reset, each
+loaded only while its handshake is idle, so neither changes while the other
+side may be sampling it. The fabric half's acknowledge synchronizer resets to
+1, so after a fabric reset no request is raised until the core half has
+dropped an earlier acknowledge. The core half drops a waiting access when the
+synchronized request falls before the access is performed. While the
+fabric's view of the core reset is asserted, the fabric half ends a waiting
+access with ERROR and raises no request.
+
+7.2 Interrupt
+-------------
+
+The core domain ORs the enabled pending bits into one register,
+``irq_core``. A ``sync_2ff`` carries that single flip-flop into the fabric
+domain, and one more ``hclk`` register drives ``irq_offset``. No logic sits
+ahead of the synchronizer's first stage, so a clear that meets a set cannot
+glitch the interrupt.
+
+7.3 Crossing list
+-----------------
+
+Only the signals below cross between the domains.
+
+============================  ===============  ===================================
+Signal                        Direction        Receiver
+============================  ===============  ===================================
+bridge request                fabric to core   ``sync_2ff``
+bridge payload                fabric to core   held while the request is high
+bridge acknowledge            core to fabric   ``sync_2ff``, reset value 1
+bridge response               core to fabric   held while the acknowledge is high
+``irq_core``                  core to fabric   ``sync_2ff``
+``rst_core_n``                port to fabric   capture flip-flop and ``sync_2ff``
+============================  ===============  ===================================
+
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of about 1.4:1 whose northeast corner is notched
+out, a quarter of the width by a third of the height, for the chip's GNSS
+timing unit. The L-shaped area is therefore 11/12 of the rectangle. At 62%
+starting utilization, counting standard cells and SRAMs over the L, the
+outline follows from the cell area A_cells and the SRAM area.
+
+::
+
+    A_sram = 5 x 596.48 x 118.78 + 784.48 x 118.78 + 2 x 784.48 x 64.36 um^2
+           = 0.548 mm^2
+    A_L    = (A_cells + A_sram) / 0.62
+    H      = sqrt(A_L / (11/12 x 1.4)),   W = 1.4 H
+
+The planning estimate A_cells = 2.24 mm^2, which lies between the stated 2.0
+mm^2 and the 2.3 mm^2 of the unit estimates, gives A_L = 4.50 mm^2, an outline
+of W = 2.62 mm by H = 1.87 mm and a notch of 0.65 mm by 0.62 mm. These
+planning figures take the core as the whole L. The frozen outline, core
+margin and synthesized cell area are (recorded at RTL freeze).
+
+8.2 SRAM placement
+------------------
+
+The SRAMs block Metal1 to Metal4, so they sit on the core's edges with their
+pins facing the logic. Channels of 40 um between stacked SRAMs fail global
+routing on this kit, so facing pairs get 80 um. The places are listed below.
+
+================  ======================================================  ===========
+Instance          Place                                                   Orientation
+================  ======================================================  ===========
+``u_hist_m1``     north edge of the north arm, west                       R0
+``u_hist_mh``     north edge of the north arm, 40 um east of u_hist_m1    R0
+``u_hist_p1``     north edge of the north arm, 40 um east of u_hist_mh    R0
+``u_hist_ph``     east edge below the notch, top 80 um below the notch    R0
+``u_hist_p0``     east edge, 80 um below u_hist_ph                        MX
+``u_cfg_code``    south edge, x from about 1.0 mm, 80 um above            R0
+                  u_cfg_offset
+``u_cfg_offset``  south edge, x from about 1.0 mm                         MX
+``u_result``      south edge, flush with the southeast corner             MX
+================  ======================================================  ===========
+
+In R0 a macro's pins face south, and in MX north. The three north SRAMs take
+3 x 596.48 + 2 x 40 = 1869 um of the north arm's 1965 um. The east pair,
+with its 80 um pin channel and 80 um gap below the notch, takes 318 um of the
+1246 um east edge below the notch. The placement halo around each SRAM is
+(recorded at RTL freeze).
+
+8.3 Logic placement
+-------------------
+
+The logic is placed by data flow. The front end sits at the middle of the
+west edge, by the sample pins. The delay-lock unit and the dump queue sit at
+the centre of the L, so that every lane's dump and return path is one
+register stage each way, and the history writer and offset unit lie east of
+them toward the east SRAM pair. The lanes ring the centre. Lanes 4 to 6 lie
+under the north SRAMs, lane 7 lies by the front end, and lanes 0 to 3 lie
+along the south, with lane 3 between ``u_result`` and the east pair. The AHB
+slave, bridge and registers sit on the south edge west of the configuration
+pair, by their pins.
+
+8.4 Pins
+--------
+
+Pins are placed by interface on the sides listed below. Pins on horizontal
+edges use Metal2, and pins on vertical edges use Metal3.
+
+=============================================  ================================
+Ports                                          Side
+=============================================  ================================
+``s_axis_*``                                   west edge, middle
+``gnss_timestamp``                             west inner edge of the notch
+``gnss_pps``                                   south inner edge of the notch
+``ahb_*``, ``irq_offset``                      south edge
+``scan_*``, ``test_mode``                      south edge
+``clk_core``, ``hclk``, resets                 south edge
+=============================================  ================================
+
+8.5 Power grid and routing
+--------------------------
+
+Signals route on Metal1 to Metal5, and TopMetal2 is left to the chip. The
+grid uses Metal1 rails along the rows, horizontal Metal5 straps and vertical
+TopMetal1 straps, and the block's supply pins (VDD, VSS) are its TopMetal1
+straps. The SRAMs' supply pins are Metal4 bands, which a core-wide strap
+pitch can miss on a 64.36 um tall macro. Each SRAM therefore gets a macro
+grid of Metal5 straps laid over its VDD!, VDDARRAY! and VSS! bands, placed
+from the instance's position and orientation. Strap widths and pitches are
+(recorded at RTL freeze). Static IR drop must stay within 3% of the supply on
+each rail, counted from the block's supply pins.
+
+
+9 Timing plan
+=============
+
+9.1 Constraints
+---------------
+
+Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at the
+slow and fast corners for hold, with 5% on-chip variation. The constraints
+are arranged by mode, then by clock and interface, with the settings below.
+
+===============================  ====================  =====================
+Setting                          ``func``              ``shift``
+===============================  ====================  =====================
+``clk_core`` period              6.45 ns               40 ns
+``hclk`` period                  10.0 ns               40 ns
+Setup uncertainty                0.2 ns                0.2 ns
+Hold uncertainty                 0.05 ns               0.05 ns
+``scan_en``, ``test_mode``       0, 0                  1, 1
+===============================  ====================  =====================
+
+Port budgets count from the mean clock arrival at the registers and are
+listed with the ports in the *Pilchuck-SFN Interface*, section 1. In shift
+mode the functional ports keep their budgets, so that no endpoint is left
+unconstrained. Every output is driven straight from a register.
+
+9.2 Exceptions
+--------------
+
+Every exception and its reason are listed below. No other path is excepted.
+
+====================================  =====================  =====================================================
+Paths                                 Constraint             Reason
+====================================  =====================  =====================================================
+``clk_core`` to ``hclk`` and back     set_max_delay 6.0 ns   only synchronizer inputs and held bridge payloads
+                                      without clock          cross, and a bound below one core period keeps a
+                                      latency, no hold       payload settled before its synchronized request or
+                                                             acknowledge is seen
+``rst_core_n``, ``hresetn``           set_max_delay 6.0 ns   asynchronous inputs that enter only synchronizers,
+                                      without clock          the capture flip-flop and, in test mode, the reset
+                                      latency, no hold       pins, so the bound keeps their wires short
+``test_mode``                         constant in each mode  changes only between modes
+====================================  =====================  =====================================================
+
+9.3 Hazards
+-----------
+
+The main timing hazards and their treatment are listed below.
+
+==================================  ==============================================================
+Path                                Treatment
+==================================  ==============================================================
+SRAM read data                      capture flip-flops at the macro pins, SRAM clocks early on the
+                                    tree
+Front end to lanes, up to 2 mm      one broadcast register copy per lane group, duplicated further
+                                    from placed timing
+Lane to delay-lock unit and back    one register stage each way, carrying logic
+Lane evaluator                      18 x 13 products in carry-save form, sum and round in the next
+                                    stage
+Delay-lock stages                   one logic budget for the 16 stages of section 3.3
+AHB and interrupt                   registered outputs, inputs captured before decode
+==================================  ==============================================================
+
+Broadcast registers are duplicated from placed timing, and the duplicates are
+listed with their loads (recorded at RTL freeze). No register in the front
+end, lanes or delay-lock unit drives more than 24 loads. Synthesis keeps
+every register, including equal and duplicated ones, because the duplicates
+and the fanout rule depend on them.
+
+
+10 Sizes and margins
+====================
+
+Registers dominate the area. The register bits that the formats fix are
+listed below, for LANES = 8.
+
+======================================  ==================================  ======
+Registers                               Derivation                          Bits
+======================================  ==================================  ======
+Tap accumulators                        32 sites x 5 taps x 2 x 28          8,960
+Dump queue                              14 entries x 316                    4,424
+Lane site state                         32 x (78 weights + 55 state)        4,256
+Lane dump registers                     8 x 358                             2,864
+Delay-lock site state                   32 x (24 + 24 + 2)                  1,600
+Broadcast registers                     4 groups x 194                      776
+Total                                                                       22,880
+======================================  ==================================  ======
+
+At about 64 um^2 for a scan flip-flop (``sg13g2_sdfrbpq_1``), these bits
+alone take 1.45 mm^2, before pipelines, arithmetic and clock gates. The
+planning estimate is about 105,000 cells and 2.24 mm^2, against the stated
+109,000 cells. The synthesized figures are (recorded at RTL freeze).
+
+The main margins are listed below.
+
+======================================  ===============================  ========================
+Quantity                                Requirement                      Design
+======================================  ===============================  ========================
+Sample interval                         22.4 cycles (6.912 Msps)         21 cycles
+Dump to new fine delay                  at most 18 cycles                16 cycles
+Fine-delay loop, E + L                  at most 20 cycles                20 cycles
+Dump queue                              13 records peak                  14 entries
+Delay-lock stage slack spread           15% of 6.45 ns                   0.97 ns
+SRAM read capture                       6.45 ns period                   about 5.3 ns access
+Register fanout                         24 loads                         (recorded at RTL freeze)
+Starting utilization                    62%                              62%
+Static IR drop per rail                 3%                               (recorded at RTL freeze)
+======================================  ===============================  ========================
