@@ -17,3 +17,11 @@ SIMULATOR    = poppy sim
 
 # equivalence
 EQUIVALENCE  = eqcheck
+
+# every tool the build calls must be installed
+TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad verilator klayout
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present: $(TOOL_COMMANDS)"
