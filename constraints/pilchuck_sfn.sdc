@@ -128,6 +128,8 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 # sign-off modes hold it constant.
 if {$sdc_mode eq "flow"} {
   set_max_delay 6.0 -ignore_clock_latency -from [get_ports test_mode]
+
+  # no hold check on the static test mode
   set_false_path -hold -from [get_ports test_mode]
 }
 
@@ -137,8 +139,16 @@ if {$sdc_mode eq "flow"} {
 
 # rst_core_n enters a two-flop synchronizer and the fabric's capture
 # flip-flop, so it is an asynchronous input. The bound keeps its wires
-# short.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_core_n]
+# short. With test_mode at 1 it reaches every core flop through the
+# synchronizer's bypass, so a bound of half the shift period holds there.
+if {$sdc_mode eq "func"} {
+  set core_reset_bound 6.0
+} else {
+  set core_reset_bound 20.0
+}
+set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports rst_core_n]
+
+# no hold check on the asynchronous core reset
 set_false_path -hold -from [get_ports rst_core_n]
 
 # hresetn is released on an hclk edge, as AHB requires, and the AHB slave
@@ -156,5 +166,9 @@ set_input_delay {*}$fabric_outside -min 0.0 [get_ports hresetn]
 # core period keeps it settled in time.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+
+# no hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# the same in the other direction
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]

@@ -13,7 +13,6 @@ module sram_256x64 (
 );
 
   logic [63:0] macro_dout;
-  logic        read_pending;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -37,16 +36,13 @@ module sram_256x64 (
 
   // read data capture
   // The macro's access time takes most of the period, so its output goes
-  // straight into these flops with no logic in between.
+  // straight into these flops with no logic in between. They load on every
+  // edge; their value is used only in the second cycle after a read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
-      rdata        <= '0;
+      rdata <= '0;
     end else begin
-      read_pending <= enable & ~write;
-      if (read_pending) begin
-        rdata <= macro_dout;
-      end
+      rdata <= macro_dout;
     end
   end
 

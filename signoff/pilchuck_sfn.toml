@@ -33,6 +33,39 @@ name = "s_axis_tready"
 modes = ["func"]
 output_ns = [0.0, 2.6]
 
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+# Shift keeps the function budgets on the functional ports, so that no
+# endpoint is left unconstrained at the 40 ns shift clock.
+[[timing.port]]
+name = ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tuser"]
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["shift"]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "gnss_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["ahb_*", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "irq_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
