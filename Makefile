@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 TOP        := pilchuck_sfn
-LANES      ?= 8
+LANES      ?= 4
 BUILD      := build
 SYNTH_DIR  := $(BUILD)/synth
 SDC_FILE   := constraints/pilchuck_sfn.sdc

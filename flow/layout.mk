@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------------------
+# layout.mk  Layout stages from the netlist through placement
+# ---------------------------------------------------------------------------
+
+FLOW_BUILD   := $(BUILD)/flow
+FLOW_LOGS    := $(FLOW_BUILD)/logs
+NETLIST      ?= $(SYNTH_DIR)/$(TOP).v
+FLOW_THREADS := $(PNR_THREADS)
+
+export FLOW_BUILD NETLIST SDC_FILE FLOW_THREADS
+
+FLOW_COMMON  := flow/settings.tcl flow/kit.tcl
+
+# Each stage reads the database of the one before and writes its own.
+# A failed stage prints the end of its log and stops the build.
+define run_stage
+	@mkdir -p $(FLOW_LOGS)
+	$(1) $(PNR) $(2) > $(FLOW_LOGS)/$(3).log 2>&1 || (tail -40 $(FLOW_LOGS)/$(3).log; exit 1)
+	@grep -h '^$(3):' $(FLOW_LOGS)/$(3).log || true
+endef
+
+.PHONY: layout floorplan place layout-picture check-floorplan
+
+layout: place check-floorplan
+
+floorplan: $(FLOW_BUILD)/pdn.def
+
+place: $(FLOW_BUILD)/placed.def
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+$(FLOW_BUILD)/floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,,flow/floorplan.tcl,floorplan)
+
+$(FLOW_BUILD)/scan_replaced.odb: $(FLOW_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+	$(call run_stage,SCAN_STEP=replace,flow/scan.tcl,scan_replace)
+
+$(FLOW_BUILD)/macros.odb: $(FLOW_BUILD)/scan_replaced.odb flow/macros.tcl $(FLOW_COMMON)
+	$(call run_stage,,flow/macros.tcl,macros)
+
+$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/macros.odb flow/pins.tcl $(FLOW_COMMON)
+	$(call run_stage,,flow/pins.tcl,pins)
+
+$(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/pdn.def &: $(FLOW_BUILD)/pins.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,,flow/pdn.tcl,pdn)
+
+$(FLOW_BUILD)/scan_stitched.odb: $(FLOW_BUILD)/pdn.odb flow/scan.tcl $(FLOW_COMMON)
+	$(call run_stage,SCAN_STEP=stitch,flow/scan.tcl,scan_stitch)
+
+$(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def &: $(FLOW_BUILD)/scan_stitched.odb flow/place.tcl $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,,flow/place.tcl,place)
+
+# ---------------------------------------------------------------------------
+# Picture and floorplan check
+# ---------------------------------------------------------------------------
+
+layout-picture: $(FLOW_BUILD)/placed.png
+
+# drawn by KLayout, because save_image of the OpenROAD GUI writes no file
+# here, offscreen or under Xvfb
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.py
+	$(PYTHON) flow/picture.py $< $@
+	test -s $@
+
+check-floorplan: $(FLOW_BUILD)/pdn.def $(FLOW_BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_BUILD)/pdn.def --placed $(FLOW_BUILD)/placed.def

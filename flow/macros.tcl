@@ -1,0 +1,150 @@
+# ---------------------------------------------------------------------------
+# macros.tcl  SRAM places, orientations and keep-outs
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/kit.tcl
+
+read_db $flow_dir/scan_replaced.odb
+source flow/outline.tcl
+
+proc macro_size {wrapper} {
+  set master [[dict get $::sram_of $wrapper] getMaster]
+  list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]
+}
+
+# lower-left corner onto the manufacturing grid
+set grid [expr {double([[[ord::get_db] getTech] getManufacturingGrid]) / $dbu}]
+proc place_sram {wrapper x y orientation} {
+  set x [expr {round($x / $::grid) * $::grid}]
+  set y [expr {round($y / $::grid) * $::grid}]
+  set inst [dict get $::sram_of $wrapper]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %-13s %-3s %9.2f %9.2f" $wrapper $orientation $x $y]
+}
+
+# ---------------------------------------------------------------------------
+# History SRAMs on the north edge of the north arm
+# ---------------------------------------------------------------------------
+
+# R0 puts the pins on the south side, facing the logic. The row starts at
+# the west end of the arm.
+set north_row {u_hist_m1 u_hist_mh u_hist_p1}
+set row_width [expr {$macro_row_gap * ([llength $north_row] - 1)}]
+foreach wrapper $north_row {
+  set row_width [expr {$row_width + [lindex [macro_size $wrapper] 0]}]
+}
+set arm_width [expr {$core_notch_x - $core_left}]
+if {$row_width + $macro_halo > $arm_width} {
+  error [format "north SRAM row of %.1f um does not fit the %.1f um arm" $row_width $arm_width]
+}
+
+set x $core_left
+foreach wrapper $north_row {
+  lassign [macro_size $wrapper] width height
+  place_sram $wrapper $x [expr {$core_top - $height}] R0
+  set x [expr {$x + $width + $macro_row_gap}]
+}
+
+# ---------------------------------------------------------------------------
+# Facing pair on the east edge under the notch
+# ---------------------------------------------------------------------------
+
+# The gap above u_hist_ph leaves room for the gnss_pps route.
+lassign [macro_size u_hist_ph] width height
+set upper_y [expr {$core_notch_y - $notch_clearance - $height}]
+place_sram u_hist_ph [expr {$core_right - $width}] $upper_y R0
+
+lassign [macro_size u_hist_p0] width height
+place_sram u_hist_p0 [expr {$core_right - $width}] [expr {$upper_y - $macro_pin_channel - $height}] MX
+
+# ---------------------------------------------------------------------------
+# Result SRAM and configuration pair on the south edge
+# ---------------------------------------------------------------------------
+
+lassign [macro_size u_result] width height
+set result_x [expr {$core_right - $width}]
+place_sram u_result $result_x $core_bottom MX
+
+lassign [macro_size u_cfg_offset] width height
+set pair_x [expr {$result_x - $south_pair_gap - $width}]
+place_sram u_cfg_offset $pair_x $core_bottom MX
+place_sram u_cfg_code $pair_x [expr {$core_bottom + $height + $macro_pin_channel}] R0
+
+# ---------------------------------------------------------------------------
+# Read data capture at the pins
+# ---------------------------------------------------------------------------
+
+# flops that take an SRAM's read data, with the gates in between (at most
+# three deep)
+proc capture_cells {sram} {
+  set flops {}
+  set gates {}
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set next_nets {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $sram || ![$load isInputSignal]} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[[$load getMTerm] getName] eq "D"} {
+            lappend flops $inst
+          }
+          continue
+        }
+        lappend gates $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next_nets [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next_nets]
+  }
+  return [list [lsort -unique $flops] [lsort -unique $gates]]
+}
+
+# Read data leaves an SRAM about 5.3 ns into the 6.45 ns cycle at the slow
+# corner, so its capture flops are held in a band along the pin edge,
+# just outside the halo.
+dict for {wrapper sram} $sram_of {
+  set box [$sram getBBox]
+  set band [expr {round($capture_band * $dbu)}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  if {[$sram getOrient] eq "R0"} {
+    set low  [expr {[$box yMin] - $halo - $band}]
+    set high [expr {[$box yMin] - $halo}]
+  } else {
+    set low  [expr {[$box yMax] + $halo}]
+    set high [expr {[$box yMax] + $halo + $band}]
+  }
+  set region [odb::dbRegion_create $block capture_$wrapper]
+  odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
+  lassign [capture_cells $sram] flops gates
+  foreach inst [concat $flops $gates] {
+    $region addInst $inst
+  }
+  puts [format "macros: %-13s %3d capture flops, %3d gates in y %.1f to %.1f um" \
+    $wrapper [llength $flops] [llength $gates] \
+    [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+}
+
+# ---------------------------------------------------------------------------
+# Keep-outs
+# ---------------------------------------------------------------------------
+
+# No row is left in a halo, so no standard cell can land there. Row
+# pieces narrower than the minimum, between the SRAMs and beside them,
+# are dropped as well, because the TopMetal1 straps are too far apart to
+# feed both supplies of such a short piece.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+write_db $flow_dir/macros.odb
