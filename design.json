@@ -63,16 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=start_all +case=start_all",
-      "+test=track +case=track",
-      "+test=carry +case=carry",
-      "+test=muted +case=muted",
-      "+test=irq +case=irq",
-      "+test=wide +case=wide",
-      "+test=restart +case=restart",
-      "+test=tswrap +case=tswrap",
-      "+test=resets +case=wide +seed=1"
+      "+test=workload",
+      "+test=start_all",
+      "+test=track",
+      "+test=carry +seed=3",
+      "+test=muted +seed=4",
+      "+test=irq +jitter +seed=5",
+      "+test=wide +jitter +seed=7",
+      "+test=restart",
+      "+test=tswrap",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +jitter"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,7 @@ module sfn_history
 );
 
   localparam int SITES          = LANES * SITES_PER_LANE;
+  localparam int SITE_BITS      = $clog2(SITES);
   localparam int PORTS          = 2;
   localparam int LANES_PER_PORT = 4;
   localparam int DEPTH          = queue_depth(LANES);
@@ -211,7 +212,7 @@ module sfn_history
       occupancy  <= 4'd0;
     end else begin
       if (push_second) begin
-        write_slot <= {write_slot[DEPTH-3:0], write_slot[DEPTH-1:DEPTH-2]};
+        write_slot <= DEPTH'({write_slot, write_slot} >> (DEPTH - 2));
       end else if (push_first) begin
         write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
       end
@@ -290,8 +291,8 @@ module sfn_history
   logic                head_current;
   logic                retire;
 
-  assign head_seq     = site_seq[head_site];
-  assign head_current = (head_tag == site_tag[head_site]);
+  assign head_seq     = site_seq[head_site[SITE_BITS-1:0]];
+  assign head_current = (head_tag == site_tag[head_site[SITE_BITS-1:0]]);
 
   // A record dumped before its site was restarted is dropped, so that the
   // restarted site's history begins with its own first dump.

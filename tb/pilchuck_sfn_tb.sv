@@ -1,0 +1,2073 @@
+// ---------------------------------------------------------------------------
+// pilchuck_sfn_tb.sv  Top-level self-checking testbench
+// ---------------------------------------------------------------------------
+
+module pilchuck_sfn_tb;
+
+  // ===========================================================================
+  // Register map and formats
+  // ===========================================================================
+
+  localparam logic [15:0] ADDR_ID              = 16'h0000;
+  localparam logic [15:0] ADDR_SITE_START      = 16'h0004;
+  localparam logic [15:0] ADDR_SITE_ACTIVE     = 16'h0008;
+  localparam logic [15:0] ADDR_IRQ_PENDING     = 16'h000C;
+  localparam logic [15:0] ADDR_IRQ_ENABLE      = 16'h0010;
+  localparam logic [15:0] ADDR_LOOP_GAIN       = 16'h0014;
+  localparam logic [15:0] ADDR_WRAP_CORRECTION = 16'h0018;
+  localparam logic [15:0] ADDR_PPS_TIME_LO     = 16'h001C;
+  localparam logic [15:0] ADDR_PPS_TIME_HI     = 16'h0020;
+  localparam logic [15:0] ADDR_QUEUE_PEAK      = 16'h0024;
+  localparam logic [15:0] BASE_CFG_CODE        = 16'h1000;
+  localparam logic [15:0] BASE_CFG_OFFSET      = 16'h2000;
+  localparam logic [15:0] BASE_RESULT          = 16'h4000;
+  localparam logic [15:0] BASE_HISTORY         = 16'h8000;
+  localparam logic [15:0] END_MARKER           = 16'hFFFF;
+  localparam logic [15:0] MISSING_MARKER       = 16'hFFFE;
+
+  localparam logic [15:0] ID_MARK       = 16'h5346;
+  localparam logic [7:0]  ID_VERSION    = 8'h01;
+  localparam int          SITES         = 32;
+  localparam int          FRAME_CYCLES  = 21;
+  localparam int          QUEUE_LIMIT   = 13;
+  localparam longint      PHASE_PERIOD  = 64'd8191 * 64'd1024;
+  localparam longint      PHASE_HALF    = PHASE_PERIOD / 2;
+  localparam int          WRAP_STEP     = 512;
+
+  localparam int MAX_SAMPLES = 65536;
+  localparam int MAX_LINES   = 8192;
+  localparam int MAX_XFERS   = 4;
+
+  localparam int RESP_OKAY  = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_LOST  = 2;
+
+  localparam int RESET_FABRIC = 0;
+  localparam int RESET_CORE   = 1;
+  localparam int RESET_BOTH   = 2;
+
+  // interrupt path: core register, two hclk flops and the output register
+  localparam int IRQ_LATENCY  = 10;
+
+  // A clear timed against a set lands this many core cycles after it, which
+  // covers the spread of the two measured latencies.
+  localparam int IRQ_CLEAR_MARGIN = 6;
+
+  // Every input changes this long after the clock edge that launched it, so
+  // neither the design nor the checkers can see it at that edge.
+  localparam real DRIVE_DELAY = 0.25;
+
+  // ===========================================================================
+  // Run configuration
+  // ===========================================================================
+
+  string  test_name   = "workload";
+  string  case_name   = "";
+  string  cases_dir   = "tests/cases";
+  int     seed        = 1;
+  bit     jitter      = 1'b0;
+  int     restart_delay = 3;
+  real    core_period = 6.45;
+  real    hclk_period = 10.0;
+  real    hclk_phase  = 2.917;
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) ;
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    if ($value$plusargs("cases=%s", cases_dir)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("restart_delay=%d", restart_delay)) ;
+    if ($value$plusargs("period_ns=%f", core_period)) ;
+    jitter      = $test$plusargs("jitter");
+    hclk_phase  = 1.5 + real'((seed * 7919) % 7000) / 1000.0;
+  end
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  logic clk_core   = 1'b0;
+  logic hclk       = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic hresetn    = 1'b0;
+  logic scan_en    = 1'b0;
+  logic test_mode  = 1'b0;
+  logic [15:0] scan_in = '0;
+
+  real next_hclk_rise = 0.0;
+  real last_hclk_rise = 0.0;
+  logic [31:0] jitter_state = 32'h2545_F491;
+
+  function automatic real hclk_half();
+    real offset;
+    offset = 0.0;
+    if (jitter) begin
+      jitter_state = jitter_state ^ (jitter_state << 13);
+      jitter_state = jitter_state ^ (jitter_state >> 17);
+      jitter_state = jitter_state ^ (jitter_state << 5);
+      offset = (real'(jitter_state % 91) - 45.0) / 1000.0;
+    end
+    return hclk_period / 2.0 + offset;
+  endfunction
+
+  initial begin : core_clock
+    #0.731;
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin : fabric_clock
+    real high;
+    real low;
+    #1.0;
+    #(hclk_phase);
+    jitter_state = jitter_state ^ 32'(seed);
+    forever begin
+      high = hclk_half();
+      low  = hclk_half();
+      hclk = 1'b1;
+      last_hclk_rise = $realtime;
+      next_hclk_rise = $realtime + high + low;
+      #(high);
+      hclk = 1'b0;
+      #(low);
+    end
+  end
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic [31:0] s_axis_tdata   = '0;
+  logic        s_axis_tvalid  = 1'b0;
+  logic        s_axis_tuser   = 1'b0;
+  logic        s_axis_tready;
+  logic [47:0] gnss_timestamp = '0;
+  logic        gnss_pps       = 1'b0;
+
+  logic        ahb_hsel   = 1'b0;
+  logic [15:0] ahb_haddr  = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize  = 3'd2;
+  logic [2:0]  ahb_hburst = 3'd0;
+  logic [3:0]  ahb_hprot  = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        irq_offset;
+  logic [15:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  pilchuck_sfn dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tready  (s_axis_tready),
+    .gnss_timestamp (gnss_timestamp),
+    .gnss_pps       (gnss_pps),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .irq_offset     (irq_offset)
+  );
+
+  // ===========================================================================
+  // Protocol checkers
+  // ===========================================================================
+
+  int ahb_errors;
+  int ahb_okay;
+  int ahb_error_responses;
+  int stream_errors;
+  int stream_transfers;
+  int stream_intervals;
+  int longest_interval;
+
+  ahb_checker u_ahb_checker (
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .hsel            (ahb_hsel),
+    .htrans          (ahb_htrans),
+    .hready          (ahb_hready),
+    .hreadyout       (ahb_hreadyout),
+    .hresp           (ahb_hresp),
+    .hrdata          (ahb_hrdata),
+    .errors          (ahb_errors),
+    .okay_responses  (ahb_okay),
+    .error_responses (ahb_error_responses)
+  );
+
+  stream_checker #(.FRAME_CYCLES(FRAME_CYCLES)) u_stream_checker (
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .tvalid           (s_axis_tvalid),
+    .tready           (s_axis_tready),
+    .errors           (stream_errors),
+    .transfers        (stream_transfers),
+    .intervals        (stream_intervals),
+    .longest_interval (longest_interval)
+  );
+
+  // ===========================================================================
+  // Random numbers and error reporting
+  // ===========================================================================
+
+  logic [31:0] random_state = 32'h1357_9BDF;
+  int          bench_errors = 0;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    logic [31:0] value;
+    value = random32();
+    return int'(value % 32'(limit));
+  endfunction
+
+  function automatic logic [63:0] random64();
+    logic [63:0] value;
+    value[31:0]  = random32();
+    value[63:32] = random32();
+    return value;
+  endfunction
+
+  // lanes and sites of the block as built, from the ID register
+  int          lanes        = 8;
+  int          site_count   = SITES;
+  logic [31:0] id_value     = {ID_MARK, 8'd8, ID_VERSION};
+
+  // bits of the per-site registers that exist
+  function automatic logic [31:0] site_bits(input logic [31:0] value);
+    return (site_count >= 32) ? value : value & ((32'd1 << site_count) - 32'd1);
+  endfunction
+
+  task automatic fail(input string message);
+    bench_errors = bench_errors + 1;
+    if (bench_errors <= 40)
+      $display("%0t ERROR %s", $realtime, message);
+    else if (bench_errors == 41)
+      $display("%0t further errors are counted, not shown", $realtime);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = bench_errors + ahb_errors + stream_errors;
+    $display("summary: %0d bench, %0d AHB protocol, %0d stream errors; %0d OKAY, %0d ERROR responses; %0d samples accepted",
+             bench_errors, ahb_errors, stream_errors, ahb_okay, ahb_error_responses, stream_transfers);
+    if (total == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", total);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  function automatic string address_name(input logic [15:0] address);
+    string half;
+    half = address[2] ? "high" : "low";
+    case (address)
+      ADDR_ID:              return "ID";
+      ADDR_SITE_START:      return "SITE_START";
+      ADDR_SITE_ACTIVE:     return "SITE_ACTIVE";
+      ADDR_IRQ_PENDING:     return "IRQ_PENDING";
+      ADDR_IRQ_ENABLE:      return "IRQ_ENABLE";
+      ADDR_LOOP_GAIN:       return "LOOP_GAIN";
+      ADDR_WRAP_CORRECTION: return "WRAP_CORRECTION";
+      ADDR_PPS_TIME_LO:     return "PPS_TIME_LO";
+      ADDR_PPS_TIME_HI:     return "PPS_TIME_HI";
+      ADDR_QUEUE_PEAK:      return "QUEUE_PEAK";
+      default: ;
+    endcase
+    if (address[15:12] == 4'h1)
+      return $sformatf("CFG_CODE[%0d].%s", int'(address[8:3]), half);
+    if (address[15:12] == 4'h2)
+      return $sformatf("CFG_OFFSET[%0d].%s", int'(address[8:3]), half);
+    if (address[15:12] == 4'h4)
+      return $sformatf("RESULT[site %0d, slot %0d].%s", int'(address[10:6]), int'(address[5:3]), half);
+    if (address >= BASE_HISTORY)
+      return $sformatf("HISTORY_%0d[site %0d, slot %0d].%s", int'(address[13:11]),
+                       int'(address[10:6]), int'(address[5:3]), half);
+    return $sformatf("0x%04h", address);
+  endfunction
+
+  // ===========================================================================
+  // Test vectors
+  // ===========================================================================
+
+  logic [31:0] params        [0:15];
+  logic [47:0] setup_lines   [0:MAX_LINES-1];
+  logic [47:0] restart_lines [0:MAX_LINES-1];
+  logic [47:0] expect_lines  [0:MAX_LINES-1];
+  logic [35:0] samples       [0:MAX_SAMPLES-1];
+  logic [31:0] observed      [0:MAX_LINES-1];
+
+  int          sample_count  = 0;
+  int          setup_count   = 0;
+  int          restart_count = 0;
+  int          expect_count  = 0;
+  int          restart_after = -1;
+  logic [47:0] time_origin   = '0;
+
+  function automatic string case_file(input string name);
+    return {cases_dir, "/", case_name, "/", name};
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic require_file(input string path);
+    if (!file_exists(path)) begin
+      $display("%0t ERROR cannot open %s", $realtime, path);
+      $display("BENCH FAIL (missing test vectors)");
+      $fatal(1, "missing test vectors");
+    end
+  endtask
+
+  function automatic int count_lines(input int which);
+    logic [47:0] line;
+    for (int index = 0; index < MAX_LINES; index++) begin
+      case (which)
+        0:       line = setup_lines[index];
+        1:       line = restart_lines[index];
+        default: line = expect_lines[index];
+      endcase
+      if (line[47:32] == END_MARKER)
+        return index;
+      if (line[47:32] == MISSING_MARKER || $isunknown(line))
+        return -1;
+    end
+    return -1;
+  endfunction
+
+  task automatic load_case();
+    string path;
+    for (int index = 0; index < 16; index++)
+      params[index] = 32'hFFFF_FFFF;
+    for (int index = 0; index < MAX_LINES; index++) begin
+      setup_lines[index]   = {MISSING_MARKER, 32'h0};
+      restart_lines[index] = {MISSING_MARKER, 32'h0};
+      expect_lines[index]  = {MISSING_MARKER, 32'h0};
+    end
+    for (int index = 0; index < MAX_SAMPLES; index++)
+      samples[index] = 36'hF_0000_0000;
+
+    path = case_file("params.hex");
+    require_file(path);
+    $readmemh(path, params);
+    path = case_file("setup.hex");
+    require_file(path);
+    $readmemh(path, setup_lines);
+    path = case_file("samples.hex");
+    require_file(path);
+    $readmemh(path, samples);
+    path = case_file("expect.hex");
+    require_file(path);
+    $readmemh(path, expect_lines);
+
+    sample_count = int'(params[0]);
+    time_origin  = {params[2][15:0], params[1]};
+    setup_count  = count_lines(0);
+    expect_count = count_lines(2);
+    if (params[0] == 32'hFFFF_FFFF || params[2] == 32'hFFFF_FFFF || sample_count > MAX_SAMPLES)
+      fail("params.hex: missing or bad sample count or T0");
+    if (setup_count < 0)
+      fail("setup.hex: no end marker");
+    if (expect_count <= 0)
+      fail("expect.hex: no end marker or no lines");
+    for (int index = 0; index < sample_count && index < MAX_SAMPLES; index++)
+      if (samples[index][35:33] != 3'b000 || $isunknown(samples[index])) begin
+        fail($sformatf("samples.hex: line %0d missing or malformed", index));
+        break;
+      end
+
+    if (test_name == "restart") begin
+      path = case_file("restart.hex");
+      require_file(path);
+      $readmemh(path, restart_lines);
+      restart_count = count_lines(1);
+      restart_after = int'(params[3]);
+      if (restart_count <= 0 || params[3] == 32'hFFFF_FFFF || restart_after >= sample_count)
+        fail("restart.hex or params.hex line 3: missing restart writes or point");
+    end
+    if (bench_errors != 0) begin
+      $display("BENCH FAIL (unusable test vectors in %s/%s)", cases_dir, case_name);
+      $fatal(1, "unusable test vectors");
+    end
+    $display("case %s: %0d samples, %0d setup writes, %0d expected reads, T0 = 0x%012h",
+             case_name, sample_count, setup_count, expect_count, time_origin);
+  endtask
+
+  // ===========================================================================
+  // AHB-Lite master
+  // ===========================================================================
+
+  logic        xfer_write [MAX_XFERS];
+  logic [15:0] xfer_addr  [MAX_XFERS];
+  logic [31:0] xfer_wdata [MAX_XFERS];
+  logic [2:0]  xfer_size  [MAX_XFERS];
+  int          xfer_gap   [MAX_XFERS];
+  logic [31:0] xfer_rdata [MAX_XFERS];
+  int          xfer_resp  [MAX_XFERS];
+  int          xfer_count    = 0;
+  bit          ahb_busy      = 1'b0;
+  int          fabric_resets = 0;
+
+  logic        hready_seen = 1'b1;
+  logic        hresp_seen  = 1'b0;
+  logic [31:0] hrdata_seen = '0;
+
+  // DUT outputs are taken mid-cycle, where every output register has settled
+  always @(negedge hclk) begin
+    hready_seen = ahb_hreadyout;
+    hresp_seen  = ahb_hresp;
+    hrdata_seen = ahb_hrdata;
+  end
+
+  function automatic int random_gap();
+    int draw;
+    draw = random_below(10);
+    if (draw < 3)
+      return 0;
+    if (draw < 7)
+      return 1;
+    return 2 + random_below(3);
+  endfunction
+
+  task automatic drive_idle();
+    logic [31:0] noise;
+    noise = random32();
+    ahb_hsel    = noise[0];
+    ahb_htrans  = noise[0] ? 2'b00 : noise[2:1];
+    ahb_haddr   = noise[31:16];
+    ahb_hwrite  = noise[3];
+    ahb_hsize   = noise[6:4];
+  endtask
+
+  task automatic drive_transfer(input int slot);
+    ahb_hsel    = 1'b1;
+    ahb_htrans  = 2'b10;
+    ahb_haddr   = xfer_addr[slot];
+    ahb_hwrite  = xfer_write[slot];
+    ahb_hsize   = xfer_size[slot];
+    ahb_hburst  = 3'd0;
+    ahb_hprot   = 4'b0011;
+  endtask
+
+  // Runs xfer_count single NONSEQ transfers, pipelined where a gap is zero.
+  // With immediate set the first address phase is driven at once (the caller
+  // is mid-cycle), otherwise from the next falling edge.
+  task automatic ahb_run(input bit immediate);
+    int next_slot;
+    int address_slot;
+    int data_slot;
+    int idle_left;
+    int resets_at_start;
+    bit ready;
+
+    for (int slot = 0; slot < xfer_count; slot++) begin
+      xfer_resp[slot]  = RESP_LOST;
+      xfer_rdata[slot] = 'x;
+    end
+    resets_at_start = fabric_resets;
+    if (hresetn !== 1'b1)
+      return;
+    if (!immediate)
+      @(negedge hclk);
+    else
+      while (next_hclk_rise - $realtime < 0.05 || $realtime - last_hclk_rise < 0.05)
+        #0.1;
+    if (fabric_resets != resets_at_start || hresetn !== 1'b1)
+      return;
+
+    next_slot       = 0;
+    address_slot    = -1;
+    data_slot       = -1;
+    idle_left       = xfer_gap[0];
+    ready           = 1'b1;
+    forever begin
+      if (ready) begin
+        if (data_slot >= 0) begin
+          xfer_rdata[data_slot] = hrdata_seen;
+          xfer_resp[data_slot]  = (hresp_seen === 1'b1) ? RESP_ERROR : RESP_OKAY;
+        end
+        data_slot    = address_slot;
+        address_slot = -1;
+        if (data_slot >= 0 && xfer_write[data_slot])
+          ahb_hwdata  = xfer_wdata[data_slot];
+        else
+          ahb_hwdata  = random32();
+        if (next_slot < xfer_count && idle_left == 0) begin
+          drive_transfer(next_slot);
+          address_slot = next_slot;
+          next_slot    = next_slot + 1;
+          if (next_slot < xfer_count)
+            idle_left = xfer_gap[next_slot];
+        end else begin
+          drive_idle();
+          if (idle_left > 0)
+            idle_left = idle_left - 1;
+        end
+      end
+      if (next_slot >= xfer_count && address_slot < 0 && data_slot < 0)
+        break;
+      @(posedge hclk);
+      ready = (hready_seen === 1'b1);
+      #(DRIVE_DELAY);
+      if (fabric_resets != resets_at_start)
+        return;
+    end
+  endtask
+
+  task automatic ahb_claim();
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1'b1;
+  endtask
+
+  task automatic ahb_release();
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_single(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            input logic [2:0] size, input bit immediate,
+                            output logic [31:0] rdata, output int response);
+    ahb_claim();
+    xfer_count    = 1;
+    xfer_write[0] = write;
+    xfer_addr[0]  = address;
+    xfer_wdata[0] = data;
+    xfer_size[0]  = size;
+    xfer_gap[0]   = immediate ? 0 : random_gap();
+    ahb_run(immediate);
+    rdata    = xfer_rdata[0];
+    response = xfer_resp[0];
+    ahb_release();
+  endtask
+
+  // low half, then high half, optionally with a long pause between them
+  task automatic ahb_wide(input bit write, input logic [15:0] address, input logic [63:0] data,
+                          input int pause, input bit immediate,
+                          output logic [63:0] rdata, output int response_low, output int response_high);
+    ahb_claim();
+    xfer_count    = 2;
+    xfer_write[0] = write;
+    xfer_addr[0]  = address;
+    xfer_wdata[0] = data[31:0];
+    xfer_size[0]  = 3'd2;
+    xfer_gap[0]   = immediate ? 0 : random_gap();
+    xfer_write[1] = write;
+    xfer_addr[1]  = address + 16'd4;
+    xfer_wdata[1] = data[63:32];
+    xfer_size[1]  = 3'd2;
+    xfer_gap[1]   = (pause >= 0) ? pause : random_gap();
+    ahb_run(immediate);
+    rdata         = {xfer_rdata[1], xfer_rdata[0]};
+    response_low  = xfer_resp[0];
+    response_high = xfer_resp[1];
+    ahb_release();
+  endtask
+
+  // ===========================================================================
+  // Register access
+  // ===========================================================================
+
+  // Interrupt bits as the bench knows them: the lower bounds take a bit
+  // away when its write starts and add it when the write ends, the upper
+  // bounds the other way round.
+  logic [31:0] enable_model   = '0;
+  logic [31:0] enable_upper   = '0;
+  logic [31:0] known_pending  = '0;
+  logic [31:0] pending_upper  = '0;
+  bit          pending_exact  = 1'b0;
+  bit          irq_checks     = 1'b0;
+  int          irq_high_age   = 0;
+  int          irq_low_age    = 0;
+
+  function automatic string response_name(input int response);
+    case (response)
+      RESP_OKAY:  return "OKAY";
+      RESP_ERROR: return "ERROR";
+      default:    return "no response";
+    endcase
+  endfunction
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    int response;
+    ahb_single(1'b0, address, 32'h0, 3'd2, 1'b0, data, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("read of %s: %s", address_name(address), response_name(response)));
+    else if ($isunknown(data))
+      fail($sformatf("read of %s returned unknown bits 0x%08h", address_name(address), data));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    int response;
+    if (address == ADDR_IRQ_ENABLE) begin
+      enable_model = enable_model & data;
+      enable_upper = enable_upper | data;
+    end
+    if (address == ADDR_IRQ_PENDING)
+      known_pending = known_pending & ~data;
+    ahb_single(1'b1, address, data, 3'd2, 1'b0, ignored, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("write of %s: %s", address_name(address), response_name(response)));
+    if (address == ADDR_IRQ_ENABLE) begin
+      enable_model = site_bits(data);
+      enable_upper = site_bits(data);
+    end
+    if (address == ADDR_IRQ_PENDING)
+      pending_upper = pending_upper & ~data;
+    if (address == ADDR_IRQ_ENABLE || address == ADDR_IRQ_PENDING)
+      irq_low_age = 0;
+  endtask
+
+  task automatic check_read(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: %s read 0x%08h, expected 0x%08h", what, address_name(address), data, expected));
+  endtask
+
+  task automatic wide_write(input logic [15:0] address, input logic [63:0] data, input int pause);
+    logic [63:0] ignored;
+    int response_low;
+    int response_high;
+    ahb_wide(1'b1, address, data, pause, 1'b0, ignored, response_low, response_high);
+    if (response_low != RESP_OKAY || response_high != RESP_OKAY)
+      fail($sformatf("wide write of %s: %s, %s", address_name(address),
+                     response_name(response_low), response_name(response_high)));
+  endtask
+
+  task automatic wide_read(input logic [15:0] address, input int pause, output logic [63:0] data);
+    int response_low;
+    int response_high;
+    ahb_wide(1'b0, address, 64'h0, pause, 1'b0, data, response_low, response_high);
+    if (response_low != RESP_OKAY || response_high != RESP_OKAY)
+      fail($sformatf("wide read of %s: %s, %s", address_name(address),
+                     response_name(response_low), response_name(response_high)));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input string what);
+    logic [31:0] data;
+    int response;
+    ahb_single(write, address, random32(), size, 1'b0, data, response);
+    if (response != RESP_ERROR)
+      fail($sformatf("%s %s of %s (hsize %0d): %s, expected ERROR", what, write ? "write" : "read",
+                     address_name(address), size, response_name(response)));
+  endtask
+
+  // ID gives the lane count; every other check takes the site count from it.
+  task automatic identify();
+    logic [31:0] data;
+    reg_read(ADDR_ID, data);
+    if (data[31:16] !== ID_MARK || data[7:0] !== ID_VERSION || data[15:8] < 8'd4 || data[15:8] > 8'd8) begin
+      fail($sformatf("ID read 0x%08h", data));
+      return;
+    end
+    id_value   = data;
+    lanes      = int'(data[15:8]);
+    site_count = 4 * lanes;
+    $display("block with %0d lanes, %0d sites", lanes, site_count);
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    if (count > 0) begin
+      repeat (count) @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
+  endtask
+
+  task automatic core_cycles(input int count);
+    if (count > 0) begin
+      repeat (count) @(posedge clk_core);
+      #(DRIVE_DELAY);
+    end
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  real core_minimum    = 0.0;
+  real fabric_minimum  = 0.0;
+
+  task automatic assert_fabric_reset();
+    hresetn    = 1'b0;
+    fabric_resets = fabric_resets + 1;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  task automatic assert_core_reset();
+    rst_core_n    = 1'b0;
+    known_pending = '0;
+    pending_upper = '0;
+    enable_model  = '0;
+    enable_upper  = '0;
+    pending_exact = 1'b0;
+  endtask
+
+  // Both resets from the start, released in random order, then a settle time.
+  task automatic power_on_reset();
+    core_minimum   = 4.0 * core_period + 0.05;
+    fabric_minimum = 2.0 * hclk_period + 0.2;
+    hresetn    = 1'b0;
+    rst_core_n = 1'b0;
+    #(40.0 + real'(random_below(40)));
+    if (random_below(2) == 0) begin
+      rst_core_n = 1'b1;
+      #(real'(random_below(300)) / 10.0);
+      hresetn = 1'b1;
+    end else begin
+      hresetn = 1'b1;
+      #(real'(random_below(300)) / 10.0);
+      rst_core_n = 1'b1;
+    end
+    hclk_cycles(12);
+  endtask
+
+  // ===========================================================================
+  // Sample stream
+  // ===========================================================================
+
+  logic tready_seen   = 1'b0;
+  int   accepted      = 0;
+  real  accept_time   = 0.0;
+  bit   stream_done   = 1'b0;
+  bit   stream_stop   = 1'b0;
+  bit   valid_gaps    = 1'b0;
+  bit   flag_request  = 1'b0;
+
+  always @(negedge clk_core)
+    tready_seen = s_axis_tready;
+
+  task automatic present_sample(input logic [31:0] data, input logic user);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = data;
+    s_axis_tuser  = user;
+    @(posedge clk_core);
+    while (tready_seen !== 1'b1)
+      @(posedge clk_core);
+    accepted = accepted + 1;
+    accept_time = $realtime;
+    #(DRIVE_DELAY);
+    gnss_timestamp = time_origin + 48'(accepted);
+  endtask
+
+  // tvalid low between samples, with junk on the data lines
+  task automatic stream_pause();
+    int draw;
+    int cycles;
+    logic [31:0] noise;
+    draw   = random_below(20);
+    cycles = 0;
+    if (draw >= 18)
+      cycles = 21 + random_below(25);
+    else if (draw >= 14)
+      cycles = 1 + random_below(20);
+    if (cycles == 0)
+      return;
+    noise = random32();
+    s_axis_tvalid  = 1'b0;
+    s_axis_tdata   = noise;
+    s_axis_tuser   = noise[7];
+    core_cycles(cycles);
+  endtask
+
+  task automatic stream_end();
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser  = 1'b0;
+  endtask
+
+  // tvalid falls after the last sample, so a pause cannot repeat it
+  task automatic stream_case(input int first, input int last);
+    for (int index = first; index < last; index++) begin
+      present_sample(samples[index][31:0], samples[index][32]);
+      if (valid_gaps)
+        stream_pause();
+    end
+    stream_end();
+  endtask
+
+  // random samples until stopped; a flag is sent when requested
+  task automatic stream_random();
+    logic [31:0] data;
+    bit user;
+    while (!stream_stop) begin
+      data = random32();
+      user = flag_request;
+      present_sample(data, user);
+      if (user)
+        flag_request = 1'b0;
+      if (valid_gaps)
+        stream_pause();
+    end
+    stream_end();
+  endtask
+
+  // ===========================================================================
+  // Timestamp capture on gnss_pps
+  // ===========================================================================
+
+  logic [47:0] pps_expected = '0;
+
+  // Rises a few cycles after an acceptance, so the timestamp is steady around
+  // the edge whatever the detector's own delay.
+  task automatic pulse_pps(input int high_cycles);
+    int count_now;
+    count_now = accepted;
+    wait (accepted > count_now);
+    core_cycles(4);
+    pps_expected = gnss_timestamp;
+    gnss_pps     = 1'b1;
+    core_cycles(high_cycles);
+    gnss_pps     = 1'b0;
+  endtask
+
+  task automatic check_pps(input string what);
+    check_read(ADDR_PPS_TIME_LO, pps_expected[31:0], what);
+    check_read(ADDR_PPS_TIME_HI, {1'b1, 15'h0, pps_expected[47:32]}, what);
+  endtask
+
+  // ===========================================================================
+  // Interrupt output
+  // ===========================================================================
+
+  int core_reset_age = 0;
+
+  // irq_offset is 0 during a reset of either domain, once the core reset has
+  // had time to cross
+  always @(negedge hclk) begin
+    core_reset_age = (rst_core_n === 1'b1) ? 0 : core_reset_age + 1;
+    if (irq_checks && (hresetn === 1'b0 || core_reset_age > 4) && irq_offset !== 1'b0)
+      fail("irq_offset is not 0 during a reset");
+  end
+
+  // irq_offset must follow every enabled pending bit that a read has shown and
+  // no write has cleared, and may be high only while such a bit can exist.
+  always @(negedge hclk) begin
+    if (!irq_checks || hresetn !== 1'b1 || rst_core_n !== 1'b1) begin
+      irq_high_age = 0;
+      irq_low_age  = 0;
+    end else if ((known_pending & enable_model) != 0) begin
+      irq_low_age  = 0;
+      irq_high_age = irq_high_age + 1;
+      if (irq_high_age > IRQ_LATENCY && irq_offset !== 1'b1)
+        fail($sformatf("irq_offset is %b with enabled pending bits 0x%08h", irq_offset,
+                       known_pending & enable_model));
+    end else if (pending_exact && (pending_upper & enable_upper) == 0) begin
+      irq_high_age = 0;
+      irq_low_age  = irq_low_age + 1;
+      if (irq_low_age > IRQ_LATENCY && irq_offset !== 1'b0)
+        fail($sformatf("irq_offset is %b with no enabled pending bit", irq_offset));
+    end else begin
+      irq_high_age = 0;
+      irq_low_age  = 0;
+    end
+  end
+
+  task automatic read_pending(output logic [31:0] data);
+    reg_read(ADDR_IRQ_PENDING, data);
+    known_pending = data;
+    pending_upper = data;
+  endtask
+
+  // ===========================================================================
+  // Setup and expected contents
+  // ===========================================================================
+
+  logic [63:0] offset_config     [0:63];
+  bit          offset_configured [0:63];
+  logic [63:0] code_config       [0:63];
+
+  task automatic apply_setup();
+    logic [47:0] line;
+    for (int index = 0; index < setup_count; index++) begin
+      line = setup_lines[index];
+      reg_write(line[47:32], line[31:0]);
+      if (line[47:32] >= BASE_CFG_OFFSET && line[47:32] < BASE_CFG_OFFSET + 16'h0200) begin
+        if (line[34])
+          offset_config[line[40:35]][63:32] = line[31:0];
+        else
+          offset_config[line[40:35]][31:0] = line[31:0];
+        offset_configured[line[40:35]] = 1'b1;
+      end
+      if (line[47:32] >= BASE_CFG_CODE && line[47:32] < BASE_CFG_CODE + 16'h0200) begin
+        if (line[34])
+          code_config[line[40:35]][63:32] = line[31:0];
+        else
+          code_config[line[40:35]][31:0] = line[31:0];
+      end
+    end
+  endtask
+
+  // Reads back every configuration word the setup wrote, low half first.
+  task automatic verify_setup();
+    logic [47:0] line;
+    logic [15:0] address;
+    logic [31:0] words   [0:255];
+    bit          written [0:255];
+    logic [63:0] data;
+    int slot;
+    for (int index = 0; index < 256; index++)
+      written[index] = 1'b0;
+    for (int index = 0; index < setup_count; index++) begin
+      line    = setup_lines[index];
+      address = line[47:32];
+      if (address[15:9] == 7'h08 || address[15:9] == 7'h10) begin
+        slot          = int'({address[13], address[8:2]});
+        words[slot]   = line[31:0];
+        written[slot] = 1'b1;
+      end
+    end
+    for (int word = 0; word < 128; word++) begin
+      if (!written[2 * word] && !written[2 * word + 1])
+        continue;
+      address = ((word >= 64) ? BASE_CFG_OFFSET : BASE_CFG_CODE) + 16'((word % 64) * 8);
+      wide_read(address, -1, data);
+      if (written[2 * word] && data[31:0] !== words[2 * word])
+        fail($sformatf("setup read-back %s: 0x%08h, written 0x%08h", address_name(address),
+                       data[31:0], words[2 * word]));
+      if (written[2 * word + 1] && data[63:32] !== words[2 * word + 1])
+        fail($sformatf("setup read-back %s: 0x%08h, written 0x%08h", address_name(address + 16'd4),
+                       data[63:32], words[2 * word + 1]));
+    end
+  endtask
+
+  // Checks that follow from the word formats alone, applied to the vectors.
+  task automatic check_vector_formats();
+    logic [15:0] address;
+    logic [31:0] value;
+    int results;
+    int histories;
+    results   = 0;
+    histories = 0;
+    for (int index = 0; index < expect_count; index++) begin
+      address = expect_lines[index][47:32];
+      value   = expect_lines[index][31:0];
+      if (address[15:11] == 5'b01000) begin
+        if (!address[2]) begin
+          results = results + 1;
+          if (value[31:25] != 7'h0)
+            fail($sformatf("vector: %s has bits 31:25 set", address_name(address)));
+        end else if (value[18:16] != address[5:3] || value[15:10] != 6'h0) begin
+          fail($sformatf("vector: %s sequence 0x%04h does not fit its slot", address_name(address),
+                         value[31:16]));
+        end
+      end
+      if (address[15] && !address[2])
+        histories = histories + 1;
+      if (address[15] && address[2] && value[31:16] != 16'h0)
+        fail($sformatf("vector: %s has bits above 47 set", address_name(address)));
+    end
+    if (test_name == "start_all" && (results != site_count || histories != 5 * site_count))
+      fail($sformatf("vector: start_all expects %0d result and %0d history words, not %0d and %0d",
+                     site_count, 5 * site_count, results, histories));
+  endtask
+
+  task automatic read_expected();
+    logic [31:0] data;
+    for (int index = 0; index < expect_count; index++) begin
+      reg_read(expect_lines[index][47:32], data);
+      observed[index] = data;
+    end
+  endtask
+
+  // ===========================================================================
+  // Collisions of wide accesses with dumps
+  // ===========================================================================
+
+  logic [63:0] first_pair      [0:MAX_LINES-1];
+  bit          first_seen      [0:MAX_LINES-1];
+  bit          final_seen      [0:MAX_LINES-1];
+  logic [63:0] alternate_config [0:63];
+  bit          alternate_used  [0:63];
+  int          wide_targets    [0:MAX_LINES-1];
+  int          toggle_sites    [0:63];
+  int          toggle_count      = 0;
+  int          wide_target_count = 0;
+  int          torn_checks       = 0;
+  int          offset_toggles    = 0;
+
+  function automatic logic [31:0] sign_extend_offset(input logic [23:0] offset);
+    return {{8{offset[23]}}, offset};
+  endfunction
+
+  // result low half for a record whose arrival gives the expected half under
+  // the configured word, but which used the alternate word
+  function automatic logic [31:0] alternate_result(input logic [31:0] expected_low, input int site);
+    longint offset;
+    longint arrival;
+    longint other;
+    longint tolerance;
+    logic [31:0] low;
+    offset    = longint'(signed'(sign_extend_offset(expected_low[23:0])));
+    arrival   = (offset + longint'(offset_config[site][22:0])) % PHASE_PERIOD;
+    if (arrival < 0)
+      arrival = arrival + PHASE_PERIOD;
+    other     = arrival - longint'(alternate_config[site][22:0]);
+    if (other >= PHASE_HALF)
+      other = other - PHASE_PERIOD;
+    if (other < -PHASE_HALF)
+      other = other + PHASE_PERIOD;
+    tolerance = longint'(alternate_config[site][54:32]);
+    low       = '0;
+    low[23:0] = 24'(other);
+    low[24]   = (other > tolerance) || (-other > tolerance);
+    return low;
+  endfunction
+
+  task automatic prepare_wide_collisions();
+    logic [15:0] address;
+    longint tolerance;
+    longint delta;
+    for (int index = 0; index < expect_count; index++) begin
+      address           = expect_lines[index][47:32];
+      first_seen[index] = 1'b0;
+      final_seen[index] = 1'b0;
+      if (!address[2] && (address[15] || address[15:11] == 5'b01000) && index + 1 < expect_count
+          && expect_lines[index + 1][47:32] == address + 16'd4) begin
+        wide_targets[wide_target_count] = index;
+        wide_target_count = wide_target_count + 1;
+      end
+    end
+    for (int site = 0; site < 64; site++) begin
+      alternate_used[site] = 1'b0;
+      if (site >= site_count || !offset_configured[site])
+        continue;
+      tolerance = longint'(offset_config[site][54:32]);
+      if (tolerance < 4)
+        continue;
+      delta = tolerance / 2 + 1;
+      alternate_config[site]        = '0;
+      alternate_config[site][22:0]  = 23'((longint'(offset_config[site][22:0]) + delta) % PHASE_PERIOD);
+      alternate_config[site][54:32] = 23'h0;
+      toggle_sites[toggle_count]    = site;
+      toggle_count                  = toggle_count + 1;
+    end
+  endtask
+
+  // Wide reads of words that dumps are writing, and wide rewrites of the
+  // offset configuration that the offset unit is reading.
+  task automatic collide_wide_accesses();
+    int target;
+    int site;
+    logic [15:0] address;
+    logic [63:0] pair;
+    logic [63:0] expected;
+    bit rewritten;
+    while (!stream_done) begin
+      if (random_below(3) == 0 && toggle_count > 0) begin
+        site = toggle_sites[random_below(toggle_count)];
+        alternate_used[site] = 1'b1;
+        offset_toggles = offset_toggles + 1;
+        wide_write(BASE_CFG_OFFSET + 16'(site * 8), alternate_config[site], random_below(30));
+        hclk_cycles(random_below(20));
+        wide_write(BASE_CFG_OFFSET + 16'(site * 8), offset_config[site], random_below(30));
+      end else if (wide_target_count > 0) begin
+        target   = wide_targets[random_below(wide_target_count)];
+        address  = expect_lines[target][47:32];
+        expected = {expect_lines[target + 1][31:0], expect_lines[target][31:0]};
+        wide_read(address, random_below(12), pair);
+        torn_checks = torn_checks + 1;
+        if (!first_seen[target]) begin
+          first_seen[target] = 1'b1;
+          first_pair[target] = pair;
+        end
+
+        // a result made with the rewritten offset word is judged at the end
+        rewritten = address[15:11] == 5'b01000 && pair[63:32] === expected[63:32]
+                    && alternate_used[int'(address[10:6])];
+        if (pair === expected)
+          final_seen[target] = 1'b1;
+        else if ((final_seen[target] || pair !== first_pair[target]) && !rewritten)
+          fail($sformatf("wide read of %s during dumps returned 0x%016h: neither 0x%016h nor the earlier 0x%016h",
+                         address_name(address), pair, expected, first_pair[target]));
+      end
+      hclk_cycles(random_below(3));
+    end
+  endtask
+
+  // ===========================================================================
+  // Interrupt run
+  // ===========================================================================
+
+  logic [31:0] cleared_bits = '0;
+  int          irq_clears   = 0;
+
+  function automatic int count_bits(input logic [31:0] value);
+    int total;
+    total = 0;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      total = total + int'(value[bit_index]);
+    return total;
+  endfunction
+
+  function automatic logic [31:0] lowest_bit(input logic [31:0] value);
+    return value & (~value + 32'd1);
+  endfunction
+
+  // Clears the oldest pending bit while another stays set, as dumps set more.
+  task automatic poll_interrupts();
+    logic [31:0] pending;
+    logic [31:0] target;
+    while (!stream_done) begin
+      hclk_cycles(5 + random_below(30));
+      read_pending(pending);
+      if (count_bits(pending & enable_model) >= 2) begin
+        target       = lowest_bit(pending & enable_model);
+        cleared_bits = cleared_bits | target;
+        irq_clears   = irq_clears + 1;
+        reg_write(ADDR_IRQ_PENDING, target);
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] expected_value(input logic [15:0] address);
+    for (int index = 0; index < expect_count; index++)
+      if (expect_lines[index][47:32] == address)
+        return expect_lines[index][31:0];
+    return 'x;
+  endfunction
+
+  // Frame whose dump sets a site's pending bit, for a run of one dump per
+  // site. A frame carries the flag of the sample two before it, so an armed
+  // site starts two frames after the flagged sample and dumps 8190 - k0
+  // frames later.
+  function automatic int dump_frame(input int site);
+    int flagged;
+    flagged = -1;
+    for (int index = 0; index < sample_count; index++)
+      if (samples[index][32]) begin
+        flagged = index;
+        break;
+      end
+    if (flagged < 0)
+      return -1;
+    return flagged + 2 + 8190 - int'(code_config[site][38:26]);
+  endfunction
+
+  // frame cycle of a site's dump register: lane offset, two cycles a site,
+  // and four cycles from the first read
+  function automatic int dump_cycle(input int site);
+    int offsets [0:7];
+    offsets = '{0, 1, 8, 9, 4, 5, 12, 13};
+    return offsets[site / 4] + 2 * (site % 4) + 4;
+  endfunction
+
+  // hclk edge at which irq_offset reaches a level, or -1.0 after a limit
+  task automatic irq_edge(input logic level, output real edge_time);
+    edge_time = -1.0;
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(posedge hclk);
+      if (irq_offset === level) begin
+        edge_time = $realtime;
+        break;
+      end
+    end
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic clear_at_once(input logic [31:0] bits, output real issued);
+    logic [31:0] data;
+    int response;
+    known_pending = known_pending & ~bits;
+    cleared_bits  = cleared_bits | bits;
+    irq_clears    = irq_clears + 1;
+    issued        = $realtime;
+    ahb_single(1'b1, ADDR_IRQ_PENDING, bits, 3'd2, 1'b1, data, response);
+    pending_upper = pending_upper & ~bits;
+    irq_low_age   = 0;
+    if (response != RESP_OKAY)
+      fail($sformatf("clear of IRQ_PENDING: %s", response_name(response)));
+  endtask
+
+  // The stream is stepped so that the latencies from a dump to irq_offset
+  // rising and from a clear to irq_offset falling can be measured. A clear
+  // of one pending bit is then timed to land just after the set of the next.
+  task automatic irq_stream();
+    logic [31:0] expected;
+    logic [31:0] setup_enable;
+    logic [31:0] pending;
+    int order [0:2];
+    int frame [0:2];
+    int found;
+    int low_run;
+    int longest_low;
+    real rise;
+    real fall;
+    real issued;
+    real rise_latency;
+    real fall_latency;
+    real target;
+
+    expected     = expected_value(ADDR_IRQ_PENDING);
+    setup_enable = enable_model;
+    found        = 0;
+    for (int next_frame = 0; next_frame < sample_count && found < 3; next_frame++)
+      for (int site = 0; site < site_count; site++)
+        if (expected[site] && dump_frame(site) == next_frame && (found == 0 || frame[found - 1] < next_frame)) begin
+          order[found] = site;
+          frame[found] = next_frame;
+          found        = found + 1;
+          break;
+        end
+    if ($isunknown(expected) || found < 3) begin
+      fail("irq: the vectors give fewer than three pending sites in separate frames");
+      stream_case(0, sample_count);
+      return;
+    end
+    reg_write(ADDR_IRQ_ENABLE, setup_enable | expected);
+
+    // dump to irq_offset rising
+    stream_case(0, frame[0] + 1);
+    irq_edge(1'b1, rise);
+    rise_latency = rise - accept_time;
+    read_pending(pending);
+    if (rise < 0.0 || !pending[order[0]])
+      fail($sformatf("irq: site %0d not pending after its dump (IRQ_PENDING 0x%08h)", order[0], pending));
+
+    // clear to irq_offset falling, with no other enabled bit pending
+    clear_at_once(pending, issued);
+    irq_edge(1'b0, fall);
+    fall_latency = fall - issued;
+    if (fall < 0.0)
+      fail("irq: irq_offset did not fall after the last pending bit was cleared");
+
+    // the second site's bit, cleared as the third site's bit is set
+    stream_case(frame[0] + 1, frame[1] + 1);
+    irq_edge(1'b1, rise);
+    if (rise >= 0.0)
+      rise_latency = rise - accept_time;
+    read_pending(pending);
+    if (!pending[order[1]])
+      fail($sformatf("irq: site %0d not pending after its dump (IRQ_PENDING 0x%08h)", order[1], pending));
+    stream_case(frame[1] + 1, frame[2]);
+    longest_low = 0;
+    fork
+      stream_case(frame[2], frame[2] + 1);
+      begin
+        wait (accepted == frame[2] + 1);
+        target = accept_time + rise_latency - fall_latency
+                 + real'(dump_cycle(order[2]) - dump_cycle(order[1]) + IRQ_CLEAR_MARGIN) * core_period;
+        if (target > $realtime)
+          #(target - $realtime);
+        clear_at_once(32'd1 << order[1], issued);
+      end
+      begin
+        wait (accepted == frame[2] + 1);
+        low_run = 0;
+        repeat (60) begin
+          @(posedge hclk);
+          low_run = (irq_offset === 1'b1) ? 0 : low_run + 1;
+          if (low_run > longest_low)
+            longest_low = low_run;
+        end
+      end
+    join
+    read_pending(pending);
+    $display("irq: rise %0.1f ns after a dump, fall %0.1f ns after a clear; clear of site %0d issued %0.1f ns after the sample of site %0d's dump, irq_offset low for %0d cycles",
+             rise_latency, fall_latency, order[1], issued - accept_time, order[2], longest_low);
+    if (!pending[order[2]] || pending[order[1]])
+      fail($sformatf("irq: IRQ_PENDING 0x%08h after the clear of site %0d and the set of site %0d", pending,
+                     order[1], order[2]));
+    if (longest_low > 0)
+      fail($sformatf("irq: irq_offset low for %0d cycles while a clear followed the next set", longest_low));
+
+    // the rest, with clears of older bits as newer ones are set
+    fork
+      begin
+        stream_case(frame[2] + 1, sample_count);
+        stream_end();
+        stream_done = 1'b1;
+      end
+      poll_interrupts();
+    join
+    reg_write(ADDR_IRQ_ENABLE, setup_enable);
+  endtask
+
+  task automatic finish_interrupts();
+    logic [31:0] pending;
+    logic [31:0] target;
+    read_pending(pending);
+    pending_exact = 1'b1;
+    if (pending == 0) begin
+      fail("irq: no pending bit is left to clear at the end of the stream");
+      return;
+    end
+    reg_write(ADDR_IRQ_ENABLE, ~pending);
+    hclk_cycles(3 * IRQ_LATENCY);
+    reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    hclk_cycles(3 * IRQ_LATENCY);
+    while (pending != 0) begin
+      target = lowest_bit(pending);
+      reg_write(ADDR_IRQ_PENDING, target);
+      pending = pending & ~target;
+      hclk_cycles(random_below(2 * IRQ_LATENCY));
+    end
+    hclk_cycles(3 * IRQ_LATENCY);
+    check_read(ADDR_IRQ_PENDING, 32'h0, "irq after clearing every bit");
+    reg_write(ADDR_IRQ_PENDING, 32'hFFFF_FFFF);
+    check_read(ADDR_IRQ_PENDING, 32'h0, "irq after a clear of nothing");
+    $display("irq: %0d clears during the stream, %0d cleared bits", irq_clears, count_bits(cleared_bits));
+  endtask
+
+  // ===========================================================================
+  // Comparison with the expected contents
+  // ===========================================================================
+
+  task automatic compare_expected();
+    logic [15:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] alternate_sites;
+    int site;
+    int mismatches;
+    mismatches      = 0;
+    alternate_sites = '0;
+
+    for (int index = 0; index < expect_count; index++) begin
+      address  = expect_lines[index][47:32];
+      expected = expect_lines[index][31:0];
+      data     = observed[index];
+      if (data === expected || address == ADDR_IRQ_PENDING)
+        continue;
+      site = int'(address[10:6]);
+      if (test_name == "wide" && address[15:11] == 5'b01000 && !address[2] && alternate_used[site]
+          && data === alternate_result(expected, site)) begin
+        alternate_sites[site] = 1'b1;
+        continue;
+      end
+      mismatches = mismatches + 1;
+      fail($sformatf("%s read 0x%08h, expected 0x%08h", address_name(address), data, expected));
+    end
+
+    for (int index = 0; index < expect_count; index++) begin
+      address  = expect_lines[index][47:32];
+      expected = expect_lines[index][31:0];
+      data     = observed[index];
+      if (address != ADDR_IRQ_PENDING)
+        continue;
+      if (test_name == "irq") begin
+        if ((data & ~expected) != 0 || ((expected & ~cleared_bits) & ~data) != 0) begin
+          mismatches = mismatches + 1;
+          fail($sformatf("IRQ_PENDING read 0x%08h, expected 0x%08h less cleared bits 0x%08h", data,
+                         expected, cleared_bits));
+        end
+      end else if (test_name == "wide") begin
+        if ((expected & ~data) != 0 || (data & ~(expected | alternate_sites)) != 0) begin
+          mismatches = mismatches + 1;
+          fail($sformatf("IRQ_PENDING read 0x%08h, expected 0x%08h with alternate sites 0x%08h", data,
+                         expected, alternate_sites));
+        end
+      end else if (data !== expected) begin
+        mismatches = mismatches + 1;
+        fail($sformatf("IRQ_PENDING read 0x%08h, expected 0x%08h", data, expected));
+      end
+    end
+    $display("compared %0d expected words, %0d mismatches", expect_count, mismatches);
+    if (test_name == "wide")
+      $display("wide: results of sites 0x%08h were made with a rewritten offset word", alternate_sites);
+  endtask
+
+  function automatic bit expects_address(input logic [15:0] address);
+    for (int index = 0; index < expect_count; index++)
+      if (expect_lines[index][47:32] == address)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // One dump per code period: the records of a site fill its slots from 0
+  // with sequence numbers 0, 1, 2 and so on.
+  task automatic check_sequences();
+    logic [15:0] address;
+    int slots [0:SITES-1];
+    int site;
+    for (site = 0; site < SITES; site++)
+      slots[site] = 0;
+    for (int index = 0; index < expect_count; index++) begin
+      address = expect_lines[index][47:32];
+      if (address[15:11] != 5'b01000 || !address[2])
+        continue;
+      site = int'(address[10:6]);
+      if (int'(address[5:3]) != slots[site] || int'(observed[index][31:16]) != slots[site])
+        fail($sformatf("%s: sequence %0d where %0d was due", address_name(address), observed[index][31:16],
+                       slots[site]));
+      slots[site] = slots[site] + 1;
+    end
+    for (site = 0; site < SITES; site++)
+      if (slots[site] != 0)
+        $display("site %0d: %0d records in sequence", site, slots[site]);
+  endtask
+
+  // Offsets of a site must stay within one sample of each other and inside
+  // their tolerance over every code period of the run.
+  task automatic check_offsets_steady();
+    logic [15:0] address;
+    longint offset;
+    longint lowest  [0:SITES-1];
+    longint highest [0:SITES-1];
+    int     records [0:SITES-1];
+    int site;
+    for (site = 0; site < SITES; site++)
+      records[site] = 0;
+    for (int index = 0; index < expect_count; index++) begin
+      address = expect_lines[index][47:32];
+      if (address[15:11] != 5'b01000 || address[2])
+        continue;
+      site   = int'(address[10:6]);
+      offset = longint'(signed'(sign_extend_offset(observed[index][23:0])));
+      if (observed[index][24])
+        fail($sformatf("%s is out of tolerance (offset %0d)", address_name(address), offset));
+      if (records[site] == 0 || offset < lowest[site])
+        lowest[site] = offset;
+      if (records[site] == 0 || offset > highest[site])
+        highest[site] = offset;
+      records[site] = records[site] + 1;
+    end
+    for (site = 0; site < SITES; site++) begin
+      if (records[site] == 0)
+        continue;
+      $display("site %0d: %0d records, offsets %0d to %0d", site, records[site], lowest[site], highest[site]);
+      if (highest[site] - lowest[site] > 1024)
+        fail($sformatf("site %0d: offsets spread over %0d units", site, highest[site] - lowest[site]));
+    end
+  endtask
+
+  // ===========================================================================
+  // Runs from the reference model's vectors
+  // ===========================================================================
+
+  // The writes are timed from the acceptance of sample R-1, whose frame holds
+  // the old run's dump, so that the start is taken while that dump is in the
+  // delay-lock pipe. With tvalid held the acceptance is exactly one frame
+  // after the one before, so a negative delay starts the writes earlier.
+  task automatic restart_sites();
+    logic [31:0] data;
+    int response;
+    int target;
+    target = restart_after;
+    if (restart_delay < 0) begin
+      wait (accepted >= target - 1);
+      core_cycles(FRAME_CYCLES + restart_delay);
+    end else begin
+      wait (accepted >= target);
+      core_cycles(restart_delay);
+    end
+    for (int index = 0; index < restart_count; index++) begin
+      ahb_single(1'b1, restart_lines[index][47:32], restart_lines[index][31:0], 3'd2, 1'b1, data, response);
+      if (response != RESP_OKAY)
+        fail($sformatf("restart write of %s: %s", address_name(restart_lines[index][47:32]),
+                       response_name(response)));
+    end
+    $display("%0t restart writes done after sample %0d (%0d accepted)", $realtime, target, accepted);
+  endtask
+
+  task automatic run_case();
+    logic [31:0] data;
+    bit pps_wanted;
+
+    load_case();
+    for (int site = 0; site < 64; site++) begin
+      offset_configured[site] = 1'b0;
+      code_config[site]       = '0;
+    end
+    valid_gaps = (test_name == "carry" || test_name == "muted" || test_name == "wide");
+    power_on_reset();
+    irq_checks = 1'b1;
+    identify();
+    check_vector_formats();
+    apply_setup();
+    verify_setup();
+    if (test_name == "wide")
+      prepare_wide_collisions();
+
+    // starts must be taken before the first flagged sample
+    core_cycles(100);
+    gnss_timestamp = time_origin;
+    accepted       = 0;
+    pps_wanted     = !expects_address(ADDR_PPS_TIME_LO) && !expects_address(ADDR_PPS_TIME_HI)
+                     && sample_count > 8;
+
+    fork
+      begin
+        if (test_name == "restart") begin
+          fork
+            stream_case(0, sample_count);
+            restart_sites();
+          join
+        end else if (test_name == "irq") begin
+          irq_stream();
+        end else begin
+          stream_case(0, sample_count);
+        end
+        stream_end();
+        stream_done = 1'b1;
+      end
+      begin
+        if (pps_wanted) begin
+          wait (accepted >= sample_count / 2);
+          pulse_pps(3);
+        end
+      end
+      begin
+        if (test_name == "wide")
+          collide_wide_accesses();
+      end
+    join
+
+    // drain the dump queue and the offset pipeline
+    core_cycles(40 * FRAME_CYCLES);
+    if (stream_transfers != sample_count || accepted != sample_count)
+      fail($sformatf("%0d transfers on the stream for %0d samples", stream_transfers, sample_count));
+    read_expected();
+    compare_expected();
+
+    if (pps_wanted)
+      check_pps("timestamp capture");
+    if (test_name == "workload") begin
+      $display("FIGURE sample_interval_cycles %0d", longest_interval);
+      if (stream_intervals < sample_count / 2)
+        fail($sformatf("workload: only %0d intervals measured", stream_intervals));
+      if (longest_interval > FRAME_CYCLES)
+        fail($sformatf("workload: longest sample interval %0d cycles", longest_interval));
+    end
+    if (test_name == "start_all") begin
+      reg_read(ADDR_QUEUE_PEAK, data);
+      $display("FIGURE queue_peak %0d", data[3:0]);
+      if (int'(data[3:0]) > QUEUE_LIMIT || data[3:0] == 4'h0 || data[31:4] != 28'h0)
+        fail($sformatf("start_all: QUEUE_PEAK 0x%08h", data));
+      reg_write(ADDR_QUEUE_PEAK, random32());
+      check_read(ADDR_QUEUE_PEAK, 32'h0, "queue peak after its clear");
+    end
+    if (test_name == "track" || test_name == "tswrap")
+      check_offsets_steady();
+    if (test_name == "carry")
+      check_sequences();
+    if (test_name == "tswrap" && !expects_address(ADDR_WRAP_CORRECTION))
+      check_read(ADDR_WRAP_CORRECTION, 32'(WRAP_STEP), "wrap correction after the timestamp wrap");
+    if (test_name == "wide") begin
+      $display("wide: %0d pair reads checked, %0d offset word rewrites", torn_checks, offset_toggles);
+      for (int site = 0; site < site_count; site++)
+        if (offset_configured[site])
+          wide_write(BASE_CFG_OFFSET + 16'(site * 8), offset_config[site], -1);
+    end
+
+    // the interrupt follows the final pending and enable bits
+    reg_read(ADDR_IRQ_ENABLE, data);
+    enable_model = data;
+    enable_upper = data;
+    read_pending(data);
+    pending_exact = 1'b1;
+    hclk_cycles(3 * IRQ_LATENCY);
+    if (test_name == "irq")
+      finish_interrupts();
+  endtask
+
+  // ===========================================================================
+  // Reset run
+  // ===========================================================================
+
+  int first_access_errors = 0;
+  int first_accesses      = 0;
+  int cut_off_done        = 0;
+  int cut_off_kept        = 0;
+
+  // Every site with k0 = 8190, so a flagged sample makes all of them dump.
+  task automatic prepare_sites();
+    logic [63:0] word;
+    logic [63:0] offset_word;
+    for (int site = 0; site < site_count; site++) begin
+      word         = '0;
+      word[12:0]   = 13'(random32()) | 13'h1;
+      word[25:13]  = 13'(random32()) | 13'h1;
+      word[38:26]  = 13'd8190;
+      word[48:39]  = 10'(random32());
+      word[49]     = 1'b1;
+      wide_write(BASE_CFG_CODE + 16'(site * 8), word, -1);
+      offset_word        = '0;
+      offset_word[22:0]  = 23'(random32() % 32'(PHASE_PERIOD));
+      offset_word[54:32] = 23'(random32());
+      wide_write(BASE_CFG_OFFSET + 16'(site * 8), offset_word, -1);
+    end
+    reg_write(ADDR_LOOP_GAIN, random32());
+    reg_write(ADDR_IRQ_ENABLE, random32());
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [63:0] readback;
+    logic [15:0] address;
+    logic [15:0] read_only [0:10];
+    logic [15:0] unmapped  [0:11];
+
+    check_read(ADDR_ID, id_value, "identification");
+    check_read(ADDR_SITE_START, 32'h0, "write-only register");
+    check_read(ADDR_SITE_ACTIVE, 32'h0, "sites after reset");
+    check_read(ADDR_IRQ_PENDING, 32'h0, "pending bits after reset");
+    check_read(ADDR_QUEUE_PEAK, 32'h0, "queue peak after reset");
+    reg_read(ADDR_PPS_TIME_HI, data);
+    if (data[31])
+      fail("PPS_TIME_HI shows a pulse before any was sent");
+
+    // read-only locations and windows
+    read_only = '{ADDR_ID, ADDR_SITE_ACTIVE, ADDR_PPS_TIME_LO, ADDR_PPS_TIME_HI, BASE_RESULT,
+                  BASE_RESULT + 16'h07FC, 16'h8000, 16'h8804, 16'h9010, 16'h9800, 16'hA7FC};
+    foreach (read_only[index])
+      expect_error(1'b1, read_only[index], 3'd2, "read-only");
+    check_read(ADDR_ID, id_value, "identification after a refused write");
+
+    // unmapped addresses
+    unmapped = '{16'h0028, 16'h0100, 16'h0FFC, 16'h1200, 16'h1FFC, 16'h2200, 16'h3000,
+                 16'h4800, 16'h7FFC, 16'hA800, 16'hC000, 16'hFFFC};
+    foreach (unmapped[index]) begin
+      expect_error(1'b0, unmapped[index], 3'd2, "unmapped");
+      expect_error(1'b1, unmapped[index], 3'd2, "unmapped");
+    end
+
+    // sizes other than a word
+    expect_error(1'b0, ADDR_ID, 3'd0, "byte");
+    expect_error(1'b0, ADDR_ID, 3'd1, "halfword");
+    expect_error(1'b0, ADDR_LOOP_GAIN, 3'd3, "doubleword");
+    reg_write(ADDR_LOOP_GAIN, 32'h1234_5678);
+    expect_error(1'b1, ADDR_LOOP_GAIN, 3'd1, "halfword");
+    expect_error(1'b1, BASE_CFG_CODE + 16'h0100, 3'd0, "byte");
+    check_read(ADDR_LOOP_GAIN, 32'h1234_5678, "loop gain after a refused halfword write");
+
+    // read-write registers
+    data = random32();
+    reg_write(ADDR_LOOP_GAIN, data);
+    check_read(ADDR_LOOP_GAIN, data, "loop gain");
+    data = random32();
+    reg_write(ADDR_IRQ_ENABLE, data);
+    check_read(ADDR_IRQ_ENABLE, site_bits(data), "interrupt enable");
+    reg_write(ADDR_SITE_START, ~site_bits(32'hFFFF_FFFF));
+    check_read(ADDR_SITE_ACTIVE, 32'h0, "start of sites that do not exist");
+    reg_write(ADDR_IRQ_PENDING, 32'hFFFF_FFFF);
+    check_read(ADDR_IRQ_PENDING, 32'h0, "pending bits after a clear of nothing");
+    reg_write(ADDR_WRAP_CORRECTION, 32'h0000_1FFF);
+    check_read(ADDR_WRAP_CORRECTION, 32'h0, "wrap correction written with 8191");
+    reg_write(ADDR_WRAP_CORRECTION, 32'hFFFF_2005);
+    check_read(ADDR_WRAP_CORRECTION, 32'h5, "wrap correction written with 0xFFFF2005");
+    reg_write(ADDR_WRAP_CORRECTION, 32'd8190);
+    check_read(ADDR_WRAP_CORRECTION, 32'd8190, "wrap correction written with 8190");
+    reg_write(ADDR_WRAP_CORRECTION, 32'h0);
+    reg_write(ADDR_QUEUE_PEAK, 32'h0);
+    check_read(ADDR_QUEUE_PEAK, 32'h0, "queue peak after its clear");
+    reg_write(ADDR_SITE_START, 32'h0);
+
+    // configuration windows, every bit of a word, low half then high half
+    for (int trial = 0; trial < 6; trial++) begin
+      address = ((trial % 2 == 0) ? BASE_CFG_CODE : BASE_CFG_OFFSET) + 16'(random_below(64) * 8);
+      word    = random64();
+      wide_write(address, word, random_below(6));
+      wide_read(address, random_below(6), readback);
+      if (readback !== word)
+        fail($sformatf("%s read back 0x%016h, written 0x%016h", address_name(address), readback, word));
+    end
+  endtask
+
+  task automatic pps_checks();
+    pulse_pps(3);
+    check_pps("first timestamp capture");
+    pulse_pps(60);
+    check_pps("timestamp capture held over acceptances");
+    pulse_pps(1);
+    check_pps("one-cycle timestamp capture");
+  endtask
+
+  // Waits for the fabric to see the core out of reset, reading ID until OKAY.
+  task automatic settle_after_reset(input string what);
+    logic [31:0] data;
+    int response;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ahb_single(1'b0, ADDR_ID, 32'h0, 3'd2, 1'b0, data, response);
+      if (response == RESP_OKAY) begin
+        if (data[31:16] !== ID_MARK || data[7:0] !== ID_VERSION || (first_accesses > 1 && data !== id_value))
+          fail($sformatf("%s: ID read 0x%08h", what, data));
+        return;
+      end
+    end
+    fail($sformatf("%s: still ERROR after 20 reads", what));
+  endtask
+
+  task automatic release_time_check(input real released, input string what, input int response);
+    if (response == RESP_ERROR) begin
+      first_access_errors = first_access_errors + 1;
+      if ($realtime - released > 8.0 * hclk_period)
+        fail($sformatf("%s: ERROR %0.1f ns after the reset ended", what, $realtime - released));
+    end else if (response != RESP_OKAY) begin
+      fail($sformatf("%s: %s", what, response_name(response)));
+    end
+  endtask
+
+  // The access in the first cycle after a reset: a read of ID, or a write
+  // that is read back. ERROR is allowed only while the core is seen in reset.
+  // At power-on it is the read, because ID gives the site count.
+  task automatic first_access(input bit immediate, input real released, input string what,
+                              input bit read_only);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] previous;
+    int response;
+    first_accesses = first_accesses + 1;
+    if (read_only || random_below(2) == 0) begin
+      ahb_single(1'b0, ADDR_ID, 32'h0, 3'd2, immediate, data, response);
+      release_time_check(released, what, response);
+      if (response == RESP_OKAY && (data[31:16] !== ID_MARK || data[7:0] !== ID_VERSION))
+        fail($sformatf("%s: first read of ID returned 0x%08h", what, data));
+    end else begin
+      value = random32();
+      previous     = enable_model;
+      enable_model = enable_model & value;
+      enable_upper = enable_upper | value;
+      ahb_single(1'b1, ADDR_IRQ_ENABLE, value, 3'd2, immediate, data, response);
+      release_time_check(released, what, response);
+      settle_after_reset(what);
+      if (response == RESP_OKAY) begin
+        enable_model = site_bits(value);
+        check_read(ADDR_IRQ_ENABLE, site_bits(value), {what, ": first write"});
+      end else begin
+        check_read(ADDR_IRQ_ENABLE, previous, {what, ": refused first write"});
+        enable_model = previous;
+      end
+      enable_upper = enable_model;
+    end
+  endtask
+
+  // One access cut off by a reset at a swept point of its handshake.
+  task automatic cut_off(input int kind, input int step);
+    int access;
+    int word_index;
+    logic [15:0] address;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] readback;
+    logic [31:0] register_old;
+    int response_low;
+    int response_high;
+    real delay;
+    real core_length;
+    real fabric_length;
+    real core_lead;
+    real released;
+    bit burst;
+    string what;
+
+    access     = step % 3;
+    word_index = 40 + (step % 24);
+    burst      = (step % 4 == 3);
+    address    = ((access == 1) ? BASE_CFG_CODE : BASE_CFG_OFFSET) + 16'(word_index * 8);
+    what       = $sformatf("%s reset, step %0d", kind == RESET_FABRIC ? "fabric" : kind == RESET_CORE ? "core" : "both",
+                           step);
+
+    // known state
+    old_value = random64();
+    new_value = random64();
+    if (access == 2) begin
+      register_old = random32();
+      reg_write(ADDR_LOOP_GAIN, register_old);
+    end else begin
+      wide_write(address, old_value, -1);
+    end
+    if (burst) begin
+      reg_write(ADDR_SITE_START, 32'hFFFF_FFFF);
+      flag_request = 1'b1;
+      wait (flag_request == 1'b0);
+    end
+
+    delay         = real'(step) * 4.93 + real'(random_below(100)) / 100.0;
+    core_length   = (step % 5 == 4) ? core_minimum + real'(random_below(40)) : core_minimum;
+    fabric_length = (step % 5 == 4) ? fabric_minimum + real'(random_below(40)) : fabric_minimum;
+    core_lead     = (random_below(3) == 0) ? 0.0 : real'(random_below(61)) - 30.0;
+    released      = 0.0;
+
+    fork
+      begin
+        if (access == 0) begin
+          ahb_wide(1'b1, address, new_value, random_below(3), 1'b0, readback, response_low, response_high);
+        end else if (access == 1) begin
+          ahb_wide(1'b0, address, 64'h0, random_below(3), 1'b0, readback, response_low, response_high);
+          if (response_low == RESP_OKAY && readback[31:0] !== old_value[31:0])
+            fail($sformatf("%s: cut-off read of %s returned 0x%08h, stored 0x%08h", what,
+                           address_name(address), readback[31:0], old_value[31:0]));
+          if (response_low == RESP_OKAY && response_high == RESP_OKAY && kind == RESET_FABRIC
+              && readback[63:32] !== old_value[63:32])
+            fail($sformatf("%s: cut-off read of %s returned 0x%08h, stored 0x%08h", what,
+                           address_name(address + 16'd4), readback[63:32], old_value[63:32]));
+        end else begin
+          ahb_single(1'b1, ADDR_LOOP_GAIN, new_value[31:0], 3'd2, 1'b0, readback[31:0], response_low);
+        end
+      end
+      begin
+        #(delay);
+        if (kind == RESET_FABRIC) begin
+          assert_fabric_reset();
+          #(fabric_length);
+          hresetn = 1'b1;
+        end else if (kind == RESET_CORE) begin
+          assert_core_reset();
+          #(core_length);
+          rst_core_n = 1'b1;
+        end else begin
+          fork
+            begin
+              if (core_lead < 0.0)
+                #(-core_lead);
+              assert_core_reset();
+              #(core_length);
+              rst_core_n = 1'b1;
+            end
+            begin
+              if (core_lead > 0.0)
+                #(core_lead);
+              assert_fabric_reset();
+              #(fabric_length);
+              hresetn = 1'b1;
+            end
+          join
+        end
+        released = $realtime;
+      end
+    join
+
+    // an access at once after the reset, then the outcome
+    first_access(1'b1, released, what, 1'b0);
+    settle_after_reset(what);
+    if (access == 2) begin
+      reg_read(ADDR_LOOP_GAIN, readback[31:0]);
+      if (kind == RESET_FABRIC ? (readback[31:0] !== register_old && readback[31:0] !== new_value[31:0])
+                               : (readback[31:0] !== 32'h0 && readback[31:0] !== new_value[31:0]))
+        fail($sformatf("%s: cut-off write left LOOP_GAIN 0x%08h (before 0x%08h, written 0x%08h)", what,
+                       readback[31:0], register_old, new_value[31:0]));
+    end else begin
+      wide_read(address, -1, readback);
+      if (access == 0 && readback === new_value)
+        cut_off_done = cut_off_done + 1;
+      else if (readback === old_value)
+        cut_off_kept = cut_off_kept + 1;
+      else
+        fail($sformatf("%s: %s holds 0x%016h, neither 0x%016h nor 0x%016h", what, address_name(address),
+                       readback, old_value, new_value));
+    end
+    if (kind != RESET_FABRIC) begin
+      check_read(ADDR_SITE_ACTIVE, 32'h0, {what, ": sites after a core reset"});
+      check_read(ADDR_IRQ_PENDING, 32'h0, {what, ": pending bits after a core reset"});
+    end
+    hclk_cycles(random_below(4));
+  endtask
+
+  // A long core reset: every access is refused and nothing is written.
+  task automatic long_core_reset();
+    logic [63:0] old_value;
+    logic [63:0] readback;
+    logic [31:0] data;
+    int response_low;
+    int response_high;
+    int response;
+    real released;
+    old_value = random64();
+    wide_write(BASE_CFG_OFFSET + 16'h01F0, old_value, -1);
+    @(posedge clk_core);
+    #(core_period * 0.37);
+    assert_core_reset();
+    hclk_cycles(4);
+    ahb_single(1'b0, ADDR_ID, 32'h0, 3'd2, 1'b0, data, response);
+    if (response != RESP_ERROR)
+      fail($sformatf("core in reset: read of ID answered %s", response_name(response)));
+    ahb_wide(1'b1, BASE_CFG_OFFSET + 16'h01F0, ~old_value, 0, 1'b0, readback, response_low, response_high);
+    if (response_low != RESP_ERROR || response_high != RESP_ERROR)
+      fail("core in reset: wide write not refused");
+    ahb_wide(1'b0, BASE_CFG_CODE + 16'h01F0, 64'h0, 1, 1'b0, readback, response_low, response_high);
+    if (response_low != RESP_ERROR || response_high != RESP_ERROR)
+      fail("core in reset: wide read not refused");
+    ahb_single(1'b1, ADDR_LOOP_GAIN, random32(), 3'd2, 1'b0, data, response);
+    if (response != RESP_ERROR)
+      fail($sformatf("core in reset: write of LOOP_GAIN answered %s", response_name(response)));
+    core_cycles(10);
+    rst_core_n = 1'b1;
+    released = $realtime;
+    first_access(1'b1, released, "long core reset", 1'b0);
+    settle_after_reset("long core reset");
+    wide_read(BASE_CFG_OFFSET + 16'h01F0, -1, readback);
+    if (readback !== old_value)
+      fail($sformatf("write refused in core reset changed the word to 0x%016h", readback));
+  endtask
+
+  // Test mode passes both resets straight to the flops; the block must still
+  // reset and answer.
+  task automatic test_mode_resets();
+    assert_core_reset();
+    assert_fabric_reset();
+    core_cycles(8);
+    test_mode = 1'b1;
+    core_cycles(8);
+    rst_core_n = 1'b1;
+    hresetn    = 1'b1;
+    hclk_cycles(6);
+    settle_after_reset("test mode");
+    check_read(ADDR_SITE_ACTIVE, 32'h0, "test mode reset");
+    reg_write(ADDR_LOOP_GAIN, 32'hA5A5_5A5A);
+    check_read(ADDR_LOOP_GAIN, 32'hA5A5_5A5A, "test mode");
+    core_cycles(3 * FRAME_CYCLES);
+    assert_core_reset();
+    assert_fabric_reset();
+    core_cycles(8);
+    test_mode = 1'b0;
+    core_cycles(8);
+    rst_core_n = 1'b1;
+    hresetn    = 1'b1;
+    hclk_cycles(6);
+    settle_after_reset("back from test mode");
+  endtask
+
+  task automatic run_resets();
+    int steps;
+    logic [31:0] upper;
+    steps = 48;
+    upper = random32();
+    time_origin = {upper[15:0], random32()};
+    power_on_reset_with_access();
+    identify();
+    irq_checks = 1'b1;
+    valid_gaps = (seed % 2 == 0);
+
+    fork
+      stream_random();
+    join_none
+
+    register_checks();
+    pps_checks();
+    prepare_sites();
+    reg_write(ADDR_SITE_START, 32'hFFFF_FFFF);
+    flag_request = 1'b1;
+    wait (flag_request == 1'b0);
+
+    for (int kind = RESET_FABRIC; kind <= RESET_BOTH; kind++)
+      for (int step = 0; step < steps; step++)
+        cut_off(kind, step);
+    long_core_reset();
+    pps_checks();
+    test_mode_resets();
+
+    stream_stop = 1'b1;
+    core_cycles(2 * FRAME_CYCLES);
+    $display("resets: %0d first accesses after a reset, %0d answered ERROR; cut-off writes done %0d, not done %0d",
+             first_accesses, first_access_errors, cut_off_done, cut_off_kept);
+  endtask
+
+  // power-on reset whose last release is followed at once by an access
+  task automatic power_on_reset_with_access();
+    real released;
+    core_minimum   = 4.0 * core_period + 0.05;
+    fabric_minimum = 2.0 * hclk_period + 0.2;
+    #(40.0 + real'(random_below(40)));
+    if (seed % 2 == 0) begin
+      rst_core_n = 1'b1;
+      hclk_cycles(10);
+      #(hclk_period * (0.1 + real'(random_below(80)) / 100.0));
+      hresetn  = 1'b1;
+      released = $realtime;
+      first_access(1'b1, released, "power-on, fabric released last", 1'b1);
+    end else begin
+      hresetn = 1'b1;
+      hclk_cycles(4);
+      #(real'(random_below(100)) / 10.0);
+      rst_core_n = 1'b1;
+      released   = $realtime;
+      first_access(1'b1, released, "power-on, core released last", 1'b1);
+    end
+    settle_after_reset("power-on");
+  endtask
+
+  // ===========================================================================
+  // Main sequence and watchdog
+  // ===========================================================================
+
+  initial begin : main
+    real limit;
+    $timeformat(-9, 3, " ns", 0);
+    #0.5;
+    if ($realtime != 0.5) begin
+      $display("BENCH FAIL (the bench needs a time unit of 1 ns with 1 ps precision)");
+      $fatal(1, "time unit");
+    end
+    random_state = random_state ^ 32'(seed * 32'h9E37_79B9);
+    void'(random32());
+    $display("run %s, case %s, seed %0d, clk_core %0.3f ns, hclk %0.1f ns%s", test_name, case_name, seed,
+             core_period, hclk_period, jitter ? " with jitter" : "");
+
+    limit = 2.0e6;
+    if (test_name != "resets") begin
+      limit = 1.0e6;
+      fork
+        begin
+          wait (sample_count > 0);
+          limit = 1.0e6 + 3.0 * real'(sample_count) * real'(FRAME_CYCLES) * core_period;
+        end
+      join_none
+    end
+    fork
+      begin
+        while ($realtime < limit)
+          #(limit - $realtime + 1.0);
+        $display("%0t ERROR watchdog: run still going", $realtime);
+        $display("BENCH FAIL (watchdog)");
+        $fatal(1, "watchdog");
+      end
+    join_none
+
+    case (test_name)
+      "workload", "start_all", "track", "carry", "muted", "irq", "wide", "restart", "tswrap":
+        run_case();
+      "resets":
+        run_resets();
+      default: begin
+        $display("BENCH FAIL (unknown test %s)", test_name);
+        $fatal(1, "unknown test");
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
