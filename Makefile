@@ -13,7 +13,10 @@ PYTHON     ?= python3
 # package first, then every module
 RTL_FILES  := rtl/sfn_pkg.sv $(sort $(filter-out rtl/sfn_pkg.sv,$(wildcard rtl/*.sv)))
 
+comma := ,
+
 include tools/tools.mk
+include tools/eqcheck.mk
 
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
