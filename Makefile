@@ -21,7 +21,7 @@ include tools/eqcheck.mk
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth layout views signoff ci test model-test vectors bench early clean
+.PHONY: all synth layout views signoff ci model-test vectors bench clean layout-netlist
 
 all: layout
 
@@ -52,12 +52,34 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)
 
 -include flow/layout.mk
 
+layout-netlist:
+	NETLIST_STAGE=$(NETLIST_STAGE) FLOW_BUILD=$(BUILD)/flow NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
+	  $(PNR) flow/netlist.tcl > $(BUILD)/flow/logs/netlist_$(NETLIST_STAGE).log 2>&1
+	grep '^netlist:' $(BUILD)/flow/logs/netlist_$(NETLIST_STAGE).log
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+# ---------------------------------------------------------------------------
+# Continuous integration: model, bench and mutants, the flow as far as it
+# goes, the early sign-off on the placed layout, equivalence and slack
+# ---------------------------------------------------------------------------
+
+ci:
+	$(MAKE) model-test
+	$(PYTHON) model/gen_cases.py --check
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) synth
+	$(MAKE) layout
+	$(MAKE) layout-netlist NETLIST_STAGE=placed
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/flow/placed.v
+	signoff run $(SIGNOFF) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff_early
+	$(PYTHON) scripts/check_slack.py $(BUILD)/flow/logs/place.log place
+	@echo "ci: all steps passed"
 
 signoff: layout
 	signoff run $(SIGNOFF)
