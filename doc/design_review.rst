@@ -11,9 +11,11 @@ Pilchuck-SFN Design Review
 
 The plan was reviewed against the requirements by working concrete cases
 through it, and a second review worked the reset, restart and wrap cases.
-Every finding below was shown with a failing case and is fixed in the
-*Pilchuck-SFN Specification*. Bench runs are named by their test, and the
-project scripts and sign-off checks by their function.
+The change of the SRAM arrangement that the four-lane build forced is
+recorded in the same form as F1. Every finding below was shown with a
+failing case and is fixed in the *Pilchuck-SFN Specification*. Bench runs
+are named by their test, and the project scripts and sign-off checks by
+their function.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +32,10 @@ project scripts and sign-off checks by their function.
        queue drops 1 to 5 records at every full start.
      - high
      - Lane offsets fixed at 0, 1, 8, 9, 4, 5, 12, 13, so at most 12 cycles
-       carry two dumps. Queue of 14 entries.
-     - bench run start_all (32 history and result records, peak occupancy)
+       carry two dumps. Queue of 14 entries at eight lanes, its depth
+       derived from the lane count (2 at four lanes).
+     - bench run start_all (history and result records of every site, peak
+       occupancy)
    * - R2
      - The arrival time grows by 8191 x 1024 units at every dump while the
        expected time is fixed, so every other dump is out of tolerance.
@@ -74,8 +78,9 @@ project scripts and sign-off checks by their function.
      - A dump between the two halves of a 64-bit access tears a written word
        or pairs I of one dump with Q of the next.
      - medium
-     - A holding register in the core half of the bridge makes each wide
-       access one SRAM access. The access order is specified.
+     - A holding register in the core domain makes each wide access one
+       SRAM access. The access order is specified, and a high half out of
+       order gets ERROR.
      - bench run wide
    * - R8
      - The planned delay-lock stages left 2.1 ns to 4.1 ns of slack, a spread
@@ -138,6 +143,16 @@ project scripts and sign-off checks by their function.
      - Start tags in lanes and pipes. Returns and write-backs with an old tag
        are dropped.
      - bench run restart
+   * - F1
+     - At four lanes the outline at 62% utilization leaves a north arm of
+       1743 um, and the planned north row of three history SRAMs
+       (3 x 596.48 + 2 x 40 = 1869 um) does not fit it.
+     - high
+     - Two history SRAMs on the north edge. ``u_result``, ``u_hist_p1``,
+       ``u_hist_p0`` and ``u_hist_ph`` stand in a column on the east edge
+       from the southeast corner, as two facing pairs with 80 um channels.
+       The configuration pair sits on the south edge west of ``u_result``.
+     - floorplan check in CI
 
 
 2 Raised and not changed
@@ -155,5 +170,7 @@ and to the sign-off machine's capacity of about 150,000 cells in one level.
 
 The lane's 18 x 13 products in one stage were estimated at about 5.9 ns
 against about 5.35 ns available, and E + L = 20 leaves no spare cycle to add
-a stage. The products stay in carry-save form into the sum stage, and routed
-timing of the evaluator is (recorded at RTL freeze).
+a stage. The products and c0 are summed in one adder tree with no
+carry-save form, because synthesis at the slow corner rated the single tree
+fastest, and registering the products apart was no faster and larger.
+Routed timing of the evaluator is (recorded at RTL freeze).

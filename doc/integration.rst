@@ -10,11 +10,12 @@ Pilchuck-SFN Integration Notes
 =======
 
 Pilchuck-SFN is delivered as one hard block, ``pilchuck_sfn``, in IHP SG13G2,
-built with LANES = 8 for 32 transmitter sites. It takes baseband samples from
-the demodulator on AXI4-Stream, the sample timestamp and 1PPS from the GNSS
-timing unit, and is controlled over AHB-Lite. Its function, formats and
-floorplan are given in the *Pilchuck-SFN Specification* and its ports and
-registers in the *Pilchuck-SFN Interface*.
+built with LANES = 4 for 16 transmitter sites (0 to 15), and its ``ID``
+register reads 0x53460401. It takes baseband samples from the demodulator on
+AXI4-Stream, the sample timestamp and 1PPS from the GNSS timing unit, and is
+controlled over AHB-Lite. Its function, formats and floorplan are given in
+the *Pilchuck-SFN Specification* and its ports and registers in the
+*Pilchuck-SFN Interface*.
 
 
 2 Views
@@ -41,9 +42,9 @@ README.
 3 Outline and pins
 ==================
 
-The block is an L with its northeast corner notched out, about 2.62 mm by
-1.87 mm with a notch of about 0.65 mm by 0.62 mm. The frozen figures are in
-the LEF and in the specification, section 8.1. The notch lies outside the
+The block is an L with its northeast corner notched out, about 2350 um by
+1678 um with a notch of about 588 um by 559 um in the first placement run.
+The frozen figures are in the LEF and in the specification, section 8.1. The notch lies outside the
 outline and is left for the GNSS timing unit. The timestamp
 pins face the unit on the notch's west inner edge and ``gnss_pps`` on its
 south inner edge, so the unit's outputs reach them in a short run. The pin
@@ -74,13 +75,19 @@ other, and either may lead. Both clocks must run while their resets are
 asserted, because the core reset asserts synchronously. The resets must meet
 the minimum low times of the specification, section 2.2, and may be
 asserted and released in any order. Either domain can be reset alone, with
-the effects given there.
+the effects given there. Those minimum times and the protection of the
+bridge hold for an ``hclk`` period of 10 ns or shorter and a ``clk_core``
+period of about 20 ns or shorter.
 
-After ``hresetn`` rises, the AHB master must keep ``ahb_htrans`` at IDLE for
-three ``hclk`` cycles, while the block's reset synchronizer releases. After
-``rst_core_n`` rises, AHB transfers get ERROR until the block has left reset,
-so software should read ``ID`` until it answers OKAY before configuring the
-sites.
+``hresetn`` must be released on an ``hclk`` rising edge, as AHB requires,
+because the block's AHB slave uses it without a synchronizer and it is timed
+as an AHB input with a budget of 5.0 ns. A transfer may start in the first
+cycle after ``hresetn`` rises. After ``rst_core_n`` rises, AHB transfers get
+ERROR until the block has left reset, so software should read ``ID`` until it
+answers OKAY before configuring the sites.
+
+Every AHB transfer has at least one wait state, and a register access takes
+about 8 to 9 ``hclk`` cycles, because it crosses to the core clock and back.
 
 
 6 Scan
@@ -111,5 +118,6 @@ It needs no synchronizer when the interrupt controller runs on ``hclk``.
 Every output is driven from a register, and inputs are timed with the
 budgets of the interface, section 1, against an ``sg13g2_buf_4`` driver and
 a 10 fF load. The chip must meet the complement of each budget on its side.
-The AHB ports and ``irq_offset`` time against ``hclk``, and the sample stream
-and timestamp ports against ``clk_core``. The reset ports are asynchronous.
+The AHB ports, ``hresetn`` and ``irq_offset`` time against ``hclk``, and the
+sample stream and timestamp ports against ``clk_core``. ``rst_core_n`` is
+asynchronous.

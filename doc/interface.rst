@@ -10,17 +10,19 @@ Pilchuck-SFN Interface
 =======
 
 The block has the ports below. Budgets count from the mean clock arrival at
-the registers. Every input is driven by an ``sg13g2_buf_4`` and every output
-drives 10 fF. The scan ports are timed in shift mode, where both clocks run
-at 25 MHz, and the other ports in function mode.
+the registers and apply in both modes. Every input is driven by an
+``sg13g2_buf_4`` and every output drives 10 fF. The scan chain ports get a
+quarter of their clock's period, which is 2.5 ns (``hclk``) or 1.61 ns
+(``clk_core``) in function mode and 10 ns in shift mode.
 
-======================  ===  =====  ============  ===================
+======================  ===  =====  ============  ========================
 Port                    Dir  Width  Clock         Budget (ns)
-======================  ===  =====  ============  ===================
+======================  ===  =====  ============  ========================
 ``clk_core``            in   1
-``rst_core_n``          in   1                    asynchronous
+``rst_core_n``          in   1                    asynchronous, bound 6.0
+                                                  (20 in shift mode)
 ``hclk``                in   1
-``hresetn``             in   1                    asynchronous
+``hresetn``             in   1      ``hclk``      input 5.0
 ``s_axis_tdata``        in   32     ``clk_core``  input 2.6
 ``s_axis_tvalid``       in   1      ``clk_core``  input 2.6
 ``s_axis_tuser``        in   1      ``clk_core``  input 2.6
@@ -40,11 +42,13 @@ Port                    Dir  Width  Clock         Budget (ns)
 ``ahb_hreadyout``       out  1      ``hclk``      output 5.0
 ``ahb_hresp``           out  1      ``hclk``      output 5.0
 ``irq_offset``          out  1      ``hclk``      output 4.0
-``scan_en``             in   1      shift clocks  input 10
-``scan_in``             in   16     shift clocks  input 10
-``scan_out``            out  16     shift clocks  output 10
+``scan_en``             in   1      ``clk_core``  input 2.0
+``scan_in[0]``          in   1      ``hclk``      input, quarter period
+``scan_in[15:1]``       in   15     ``clk_core``  input, quarter period
+``scan_out[0]``         out  1      ``hclk``      output, quarter period
+``scan_out[15:1]``      out  15     ``clk_core``  output, quarter period
 ``test_mode``           in   1                    static
-======================  ===  =====  ============  ===================
+======================  ===  =====  ============  ========================
 
 Scan chain 0 (``scan_in[0]``, ``scan_out[0]``) is clocked by ``hclk`` and
 chains 1 to 15 by ``clk_core``. In function mode ``scan_en`` and
@@ -70,7 +74,9 @@ After a transfer ``s_axis_tready`` stays 0 for 20 cycles and then returns to
 
 ``gnss_pps`` is sampled at every ``clk_core`` rising edge. At the first edge
 at which it is 1 after an edge at which it was 0, ``PPS_TIME`` loads
-``gnss_timestamp`` and the PPS-seen bit is set.
+``gnss_timestamp`` and the PPS-seen bit is set. The edge detector resets to
+1, so a pulse that is already high when the core reset ends is not
+captured.
 
 
 3 AHB-Lite
@@ -81,49 +87,59 @@ at which it is 1 after an edge at which it was 0, ``PPS_TIME`` loads
 
 The slave samples an address phase at an ``hclk`` rising edge at which
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 (NONSEQ or SEQ).
-Every such transfer crosses to the core domain, so its data phase has wait
-states (``ahb_hreadyout`` at 0) and ends with the response below. An IDLE or
-BUSY transfer gets a zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are
-ignored, a burst is served as single transfers, and ``ahb_haddr[1:0]`` is
-ignored because AHB word transfers are aligned.
+Every such transfer has at least one wait state (``ahb_hreadyout`` at 0) and
+ends with the response below. An IDLE or BUSY transfer gets a zero-wait
+OKAY. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and a burst is served as
+single transfers.
 
 ==========  =======================================================================
 Response    Data phase
 ==========  =======================================================================
 OKAY        wait states, then one cycle with ``ahb_hreadyout`` 1 and ``ahb_hresp``
             0, read data on ``ahb_hrdata`` in that cycle
-ERROR       wait states, then one cycle with ``ahb_hreadyout`` 0 and ``ahb_hresp``
-            1, then one cycle with both at 1
+ERROR       wait states with ``ahb_hresp`` 0, then one cycle with
+            ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then one cycle with both
+            at 1
 ==========  =======================================================================
 
-A transfer gets ERROR in the cases below. In the first three its access has
-no effect, and the last is described in section 8.
+A transfer gets ERROR in the cases below, and its access has no effect
+except in the last case, which section 8 describes. The slave checks the
+first two on ``hclk`` and answers them with exactly one wait state before
+the two ERROR cycles, without crossing to the core. The core domain checks
+the next three.
 
 - ``ahb_hsize`` is not 2 (word).
+- ``ahb_haddr[1:0]`` is not 0.
 - The address is not mapped.
 - It writes a read-only register or window.
+- It accesses the high half of a wide word out of order (section 5.1).
 - The core domain is in reset, as seen by the fabric domain.
 
 3.2 Completion time
 -------------------
 
-A transfer completes within 48 ``hclk`` cycles of its address phase. The
-bound is derived from the longest path, a transfer that follows another and
-waits for a busy SRAM, as listed below.
+A transfer that passes the slave's checks crosses to the core domain and
+back. A register access
+made while the bridge is idle completes in about 8 to 9 ``hclk`` cycles from
+its address phase. The longest path is a transfer that follows another
+directly and waits for a busy SRAM, whose steps are listed below with their
+longest time.
 
-=================================================  ====================  =======
-Step                                               Longest               ns
-=================================================  ====================  =======
-Previous acknowledge falls and is seen             3 core + 3 ``hclk``   49.35
-Request raised and synchronized                    1 ``hclk`` + 3 core   29.35
-Wait for the SRAM (section 7)                      32 core               206.40
-SRAM read and response                             3 core                19.35
-Acknowledge synchronized, transfer completed       4 ``hclk``            40.00
-Total                                                                    344.45
-=================================================  ====================  =======
+=================================================  ======================================
+Step                                               Longest
+=================================================  ======================================
+Previous request seen low, acknowledge dropped     4 ``clk_core``
+Acknowledge seen low                               3 ``hclk``
+Request raised                                     1 ``hclk``
+Request seen, access offered                       4 ``clk_core``
+Wait for the SRAM (section 7)                      SITES ``clk_core``
+SRAM read and acknowledge raised                   3 ``clk_core``
+Acknowledge seen, transfer completed               4 ``hclk``
+Total                                              8 ``hclk`` + (11 + SITES) ``clk_core``
+=================================================  ======================================
 
-The total rounds up to 35 ``hclk`` cycles, and the remaining 13 cycles are left for the
-bridge's own register stages.
+At LANES = 4 (SITES = 16) the total is 80 ns + 27 x 6.45 ns = 254.2 ns, so
+a transfer completes within 26 ``hclk`` cycles of its address phase.
 
 
 4 Registers
@@ -135,7 +151,7 @@ is listed below. Reset values are those after a core reset.
 ======  ===================  ============  ==========  ===============================================
 Offset  Name                 Access        Reset       Fields
 ======  ===================  ============  ==========  ===============================================
-0x0000  ``ID``               RO            0x53460801  [31:16] 0x5346, [15:8] LANES, [7:0] version 1
+0x0000  ``ID``               RO            0x53460401  [31:16] 0x5346, [15:8] LANES, [7:0] version 1
 0x0004  ``SITE_START``       WO            0           [n] 1 starts site n, reads 0
 0x0008  ``SITE_ACTIVE``      RO            0           [n] site n active
 0x000C  ``IRQ_PENDING``      RW1C          0           [n] offset of site n out of tolerance
@@ -150,16 +166,18 @@ Offset  Name                 Access        Reset       Fields
 The fields behave as follows.
 
 - Bits n of ``SITE_START``, ``SITE_ACTIVE``, ``IRQ_PENDING`` and
-  ``IRQ_ENABLE`` at or above SITES read 0 and ignore writes.
-- A write of 1 to a ``SITE_START`` bit starts that site. Bits already waiting
-  for their start merge with the new ones, and each site is started once.
+  ``IRQ_ENABLE`` at or above SITES are not stored, read 0 and ignore writes.
+  At LANES = 4 these are bits 16 to 31.
+- A write of 1 to a ``SITE_START`` bit starts that site. Bits of sites still
+  waiting for their start merge with the new ones. A site's bit clears when
+  its start begins, so writing it again after that starts the site again.
 - ``SITE_ACTIVE`` reads 0 for an armed site until its first frame with the
   frame-start flag.
 - ``IRQ_PENDING`` bits are set by out-of-tolerance records and cleared by
   writing 1.
 - ``WRAP_CORRECTION`` stores bits [12:0] of a write, with 8191 stored as 0.
-- A write of any value to ``QUEUE_PEAK`` clears it, and occupancy from the
-  next cycle on is counted.
+- A write of any value to ``QUEUE_PEAK`` clears it. The register then loads
+  the present occupancy of the dump queue and follows its peak from there.
 - Unlisted bits read 0 and ignore writes.
 
 A write to ``ID``, ``SITE_ACTIVE``, ``PPS_TIME_LO`` or ``PPS_TIME_HI`` gets
@@ -196,34 +214,39 @@ history read returns its bits [47:32] with bits [31:16] at 0.
 ---------------------
 
 A wide word is accessed low half first, then high half, through one 32-bit
-holding register in the core half of the bridge. The four accesses behave as
-listed below.
+holding register in the core domain. The register unit also keeps the kind
+(read or write) and the word of the last low-half access. The four accesses
+behave as listed below.
 
-=============  ============================================================  ==========
+=============  ============================================================  ===========
 Access         Effect                                                        SRAM access
-=============  ============================================================  ==========
+=============  ============================================================  ===========
 Read low       returns bits [31:0], loads bits [63:32] into the holding      one read
                register
 Read high      returns the holding register                                  none
 Write low      loads the write data into the holding register                none
 Write high     writes {write data, holding register} to the word             one write
-=============  ============================================================  ==========
+=============  ============================================================  ===========
 
 Each wide read or write is therefore one SRAM access and atomic against
-dumps. The holding register is shared by all windows and clears on a core
-reset, and it keeps its value otherwise. Any other order gets the result that
-the table gives, for example a read high with no read low before it returns
-whatever the holding register holds. Writes of either half to a read-only
-window get ERROR and leave the holding register unchanged.
+dumps. A high-half access gets ERROR, and has no effect, unless the last
+low-half access was of the same kind to the same word. Register accesses in
+between do not change this. A core reset clears the holding register and
+the kept word, so a reset between the two halves gives ERROR and never a
+torn word. Writes of either half to a read-only window get ERROR and leave
+the holding register unchanged.
 
 
 6 Interrupt
 ===========
 
 ``irq_offset`` is an active-high level on ``hclk``. It is 1 while any bit of
-``IRQ_PENDING`` and ``IRQ_ENABLE`` is 1 in the same position. It follows a
-change of those bits one ``clk_core`` cycle and three to four ``hclk`` cycles
-later. It is 0 during a reset of either domain.
+``IRQ_PENDING`` and ``IRQ_ENABLE`` is 1 in the same position. The core
+domain registers the OR of those bits, and three ``hclk`` flip-flops carry it
+to the port, so ``irq_offset`` follows a change of the bits one ``clk_core``
+cycle and three to four ``hclk`` cycles later. It is 0 during a fabric
+reset, and it falls three to four ``hclk`` cycles after the core domain
+enters reset.
 
 
 7 Requests that meet
@@ -241,7 +264,7 @@ AHB access against functional use of an SRAM
    is reached when all sites dump in one frame. ``u_cfg_code`` is read once
    per started site, and no ``SITE_START`` write can arrive while an AHB
    access waits. The longest wait at any SRAM is therefore SITES
-   ``clk_core`` cycles (32 cycles, 206.4 ns).
+   ``clk_core`` cycles (16 cycles or 103.2 ns at LANES = 4).
 
 Wide access against a dump
    A read low or write high is one SRAM access, so a dump between the two
@@ -258,19 +281,21 @@ AHB write against a functional read of a configuration word
    1.
 
 ``SITE_START`` of a site whose dump is in flight
-   The start increments the site's tag in its lane and pipe. The lane drops
-   the old run's return, and the pipe skips its write-back, so the new run
-   starts from the configured state. Records of the old run already in the
-   dump queue are still written. One that retires after the start has taken
-   place gets the cleared sequence number 0, and the new run's first record
-   then gets 1.
+   The start increments the site's tag in its lane, its delay-lock pipe and
+   the dump queue. The lane drops the old run's return and the pipe skips its
+   write-back, so the new run starts from the configured state. A record of
+   the old run that reaches the head of the dump queue after the start is
+   dropped. It writes no history word and no result and takes no sequence
+   number, so the new run's first record gets sequence number 0. Records
+   that retired before the start keep their words.
 
 ``SITE_START`` while earlier starts are waiting
    The new bits join the waiting ones, and sites are started lowest first.
 
 ``LOOP_GAIN`` write against a dump
-   A dump uses the gains held when it reaches the gain products, and both
-   gains change together.
+   A dump uses the value that the delay-lock pipe's gain register holds at
+   edge t + 9 after the dump register (*Pilchuck-SFN Specification*,
+   section 3.3), and both gains change together.
 
 ``WRAP_CORRECTION`` write while a record is processed
    A record uses W after its own wrap check. A write reaches the records
@@ -278,8 +303,8 @@ AHB write against a functional read of a configuration word
    written value, and the step is lost.
 
 ``QUEUE_PEAK`` write against an enqueue
-   The clear wins in its cycle, and the occupancy of the next cycle, which
-   includes the new record, is counted.
+   The register loads the occupancy of the cycle in which the clear acts. A
+   record queued at the same edge is counted from the next cycle on.
 
 ``gnss_pps`` edge between reads of ``PPS_TIME_LO`` and ``PPS_TIME_HI``
    The two halves are separate registers and can come from different
@@ -295,10 +320,11 @@ Two records in one cycle
 =====================
 
 A reset cuts a waiting AHB access so that it is performed completely or not
-at all. The access ends with ERROR when the core domain is reset. When the
-fabric domain is reset, the bus master is reset with it and no response is
-given. No port accepts a transfer while the logic behind it is in reset, and
-the outputs take the values below.
+at all. The access ends with ERROR when the core domain is reset, and it may
+have been performed whole all the same. When the fabric domain is reset, the
+bus master is reset with it and no response is given. No port accepts a
+transfer while the logic behind it is in reset, and the outputs take the
+values below.
 
 ==================  ============================  ==========================
 Output              Core reset                    Fabric reset
@@ -312,12 +338,11 @@ Output              Core reset                    Fabric reset
 
 The core domain leaves reset at the second or third ``clk_core`` rising edge
 after ``rst_core_n`` rises, and ``s_axis_tready`` is 1 from the next edge.
-AHB transfers get ERROR until the fabric's view of the core reset clears,
-three to four ``hclk`` cycles after ``rst_core_n`` rises.
+AHB transfers get ERROR until the fabric's view of the core reset clears, up
+to about 4 ``hclk`` cycles after ``rst_core_n`` rises.
 
-The fabric domain leaves reset at the second or third ``hclk`` rising edge
-after ``hresetn`` rises. ``ahb_hreadyout`` is 1 during the reset, as the
-protocol requires, so an address phase sampled before the domain leaves
-reset would be ignored and would end with OKAY. The master must therefore
-keep ``ahb_htrans`` at IDLE for three ``hclk`` cycles after ``hresetn``
-rises. A transfer in the first cycle after that is served normally.
+The AHB slave runs from ``hresetn`` without a synchronizer, so it leaves
+reset as soon as ``hresetn`` rises on an ``hclk`` edge. A transfer whose
+address phase falls in the first cycle after that is served. It waits in
+wait states until the bridge leaves reset at the second or third ``hclk``
+edge, and then completes normally.

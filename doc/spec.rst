@@ -25,10 +25,13 @@ site's expected emission phase. Software controls the block over AHB-Lite on
 the fabric clock.
 
 The block is one flat level, ``pilchuck_sfn``, in IHP SG13G2. The parameter
-``LANES`` (4 to 8, default 8) sets the number of lanes, and the block serves
+``LANES`` (4 to 8) sets the number of lanes, and the block serves
 SITES = 4 x LANES sites. Site n is local site n mod 4 of lane n / 4 (integer
-division). Figures in this document are for LANES = 8 where no formula is
-given.
+division). The block is built with LANES = 4, the top level's default, and
+serves 16 sites (0 to 15). The RTL keeps every other lane count of the range,
+and tables list lanes 4 to 7 for those builds. Figures in this document are
+for LANES = 4 where no formula is given. The choice of lane count is derived
+in section 10.
 
 The units are listed in the table below.
 
@@ -37,14 +40,15 @@ Unit                           Module                          Instances  Functi
 =============================  ==============================  =========  ==========================================================
 Front end                      ``sfn_frontend``                1          stream slave, Farrow terms, timestamps, broadcast registers
 Correlator lane                ``sfn_lane``                    LANES      two evaluations per site, Gold codes, five taps per site
-Delay-lock unit                ``sfn_dll``, ``sfn_dll_pipe``   1          two pipes, early and late power, divider, loop filter, carry
-Dump queue and history writer  ``sfn_history``                 1          14-entry record queue, history SRAM writes
+Delay-lock unit                ``sfn_dll``, ``sfn_dll_pipe``   1          one pipe per four lanes, powers, divider, loop filter, carry
+Dump queue and history writer  ``sfn_history``                 1          record queue sized by LANES, history SRAM writes
 Offset unit                    ``sfn_offset``                  1          arrival phase, offset, tolerance, result SRAM writes
 Configuration                  ``sfn_config``                  1          site start from the configuration SRAM
-Registers                      ``sfn_regs``                    1          control and status registers, SRAM arbitration
-AHB slave                      ``sfn_ahb``                     1          AHB-Lite slave on ``hclk``
-Bridge                         ``sfn_bridge_fabric``,          1          request and acknowledge handshake, wide-access holding
-                               ``sfn_bridge_core``                        register
+Registers                      ``sfn_regs``                    1          control and status registers, SRAM arbitration, wide-access
+                                                                          holding register
+AHB slave                      ``sfn_ahb``                     1          AHB-Lite slave on ``hclk``, size and alignment check
+Bridge                         ``sfn_bridge_fabric``,          1          request and acknowledge handshake, interrupt synchronizer
+                               ``sfn_bridge_core``
 Wrappers                       ``sram_*``, ``clock_gate``,     many       SRAM macros, clock gates and synchronizers
                                ``sync_2ff``, ``reset_sync``
 =============================  ==============================  =========  ==========================================================
@@ -73,15 +77,16 @@ Port          Domain    Function mode  Shift mode       Drives
 2.2 Resets
 ----------
 
-Each clock has its own active-low reset. The two resets are synchronized as
+Each clock has its own active-low reset. The resets reach their logic as
 listed below.
 
-==============  ========  ======================================  ==================================  ================
-Port            Domain    Assertion                               Release                             Minimum low time
-==============  ========  ======================================  ==================================  ================
-``rst_core_n``  core      through two ``clk_core`` flip-flops     through the same two flip-flops     4 ``clk_core``
-``hresetn``     fabric    asynchronous                            through two ``hclk`` flip-flops     2 ``hclk``
-==============  ========  ======================================  ==================================  ================
+==============  =================================  ===================================  ===================================  ================
+Port            Logic                              Assertion                            Release                              Minimum low time
+==============  =================================  ===================================  ===================================  ================
+``rst_core_n``  every core register                through two ``clk_core`` flip-flops  through the same two flip-flops      4 ``clk_core``
+``hresetn``     AHB slave                          asynchronous                         direct, on an ``hclk`` edge          2 ``hclk``
+``hresetn``     bridge fabric half, interrupt      asynchronous                         through two ``hclk`` flip-flops      2 ``hclk``
+==============  =================================  ===================================  ===================================  ================
 
 The core reset is synchronized at both edges (``reset_sync`` with
 ``ASYNC_ASSERT = 0``). The internal core reset therefore changes only just
@@ -92,9 +97,13 @@ internal reset asserts at the second or third ``clk_core`` rising edge after
 Because assertion is synchronous, ``clk_core`` must run while ``rst_core_n``
 is low.
 
-The fabric reset asserts at once and releases at the second or third ``hclk``
-rising edge after ``hresetn`` rises. The fabric domain is out of reset from
-that edge on.
+The AHB slave (``sfn_ahb``) runs from ``hresetn`` itself. AHB releases
+HRESETn on an ``hclk`` edge, so the port is timed as an AHB input (section
+9.1), and the slave serves a transfer whose address phase falls in the first
+cycle after ``hresetn`` rises. The fabric half of the bridge and the
+interrupt output register use the synchronized fabric reset, which asserts
+at once and releases at the second or third ``hclk`` rising edge after
+``hresetn`` rises. Until then the slave holds such a transfer in wait states.
 
 The fabric domain keeps its own view of the core reset. A capture flip-flop
 on ``hclk`` is set asynchronously while ``rst_core_n`` is low, whatever the
@@ -118,14 +127,20 @@ again. The fabric half drops its request within 3 ``hclk`` cycles (30 ns) of
 the fall of ``rst_core_n``, and the core half samples the request no earlier
 than 2 ``clk_core`` cycles (12.9 ns) after ``rst_core_n`` rises. The low time
 must therefore exceed 17.1 ns, or 3 cycles, and one cycle is added as margin.
-This derivation holds for an ``hclk`` period of at most 10 ns.
+This derivation holds for an ``hclk`` period of 10 ns or shorter.
 
 ``hresetn`` must stay low for at least 2 ``hclk`` cycles. Assertion is
 asynchronous, so a pulse longer than the flip-flops' minimum reset width
 clears the fabric logic, and two cycles give both release stages an edge in
 reset. The handshake needs no longer pulse, because after a fabric reset the
 bridge raises no request until its synchronized acknowledge is low, and that
-synchronizer resets to 1.
+synchronizer resets to 1. The core half must also see the old request low
+before a new one rises, or it would answer the new request with the old
+access. With ``hclk`` at 10 ns the request stays low for at least about
+60 ns (two reset cycles, the release through two flip-flops and two edges of
+the acknowledge synchronizer), and the core half needs up to three
+``clk_core`` cycles to see it low. This protection therefore needs a
+``clk_core`` period of about 20 ns or shorter.
 
 2.2.2 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -145,6 +160,8 @@ A core reset with the fabric running has the effects listed below.
 - While the fabric's view of the core reset is asserted, every AHB access
   ends with ERROR. An access that was waiting in the bridge ends with ERROR
   and was performed whole or not at all.
+- The wide-access holding register clears, so the high half of a word
+  started before the reset gets ERROR.
 - ``irq_offset`` falls after the interrupt synchronizer's delay.
 
 2.2.3 Fabric reset alone
@@ -152,7 +169,7 @@ A core reset with the fabric running has the effects listed below.
 
 A fabric reset with the core running clears the AHB slave, the fabric half of
 the bridge and the interrupt output register, so the AHB outputs and
-``irq_offset`` take their reset values. Sampling, tracking, records and
+``irq_offset`` take their reset values at once. Sampling, tracking, records and
 pending interrupt bits carry on. An access that was waiting in the bridge is
 performed whole or not at all. The core half drops it when the synchronized
 request falls before the access is performed, and otherwise completes it and
@@ -179,10 +196,22 @@ are stitched by location after the first global placement, so no chain
 crosses a clock domain. No chain ends on the first stage of a synchronizer.
 Chain lengths are (recorded at RTL freeze).
 
-Clock gates (``clock_gate``, on ``sg13g2_slgcp_1``) gate each site's
-accumulator bank and the evaluator registers in every lane, the dump queue
-entries, and the clocks of the five history SRAMs. The test enable of every
-clock gate is ``scan_en``.
+Clock gates (``clock_gate``, on ``sg13g2_slgcp_1``) are placed where
+registers load rarely. Each is enabled only in the cycles in which its
+registers load, as listed below.
+
+==================  ==========================================================  ==============
+Unit                Gated registers                                             Gates
+==================  ==========================================================  ==============
+Lane                each site's accumulator and code bank, each site's weight   10 per lane
+                    bank, the evaluator, the dump register
+Delay-lock pipe     each stage from the input register to the return            13 + sites
+                    register (7), each divider stage (6), each site's state
+Dump queue          both input registers, every entry, the output registers     DEPTH + 3
+History SRAMs       the macro clock of each of the five                         5
+==================  ==========================================================  ==============
+
+The test enable of every clock gate is ``scan_en``.
 
 
 3 Sample frame and schedule
@@ -206,9 +235,13 @@ after reset on.
 
 Frame cycle 0 is the first cycle in which the broadcast registers hold the
 new frame, and edge c is the ``clk_core`` rising edge that ends frame cycle
-c. The broadcast registers hold a frame for at least 21 cycles. The front end
-keeps one copy of them for each group of two lanes (lanes 0 and 1, 2 and 3,
-4 and 5, 6 and 7), and synthesis keeps every copy.
+c. Frame cycle 0 is the fourth cycle after the cycle of the transfer, and the
+``frame`` pulse is high in it. The broadcast registers hold a frame for at
+least 21 cycles. The front end keeps one copy of them for each group of two
+lanes (lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7) that is built, so
+(LANES + 1) / 2 copies exist, two at LANES = 4. Synthesis keeps every copy.
+A copy stores only the bits of the terms that carry information (section
+4.2).
 
 3.2 Lane schedule
 -----------------
@@ -232,7 +265,14 @@ Lane  Offset f(j)  Read edges  Dump register edges  Delay-lock pipe
 ====  ===========  ==========  ===================  ==============
 
 The last read is at edge 20, so a frame takes 21 cycles and the next frame
-can start in cycle 21. Each pipe receives at most one dump per cycle.
+can start in cycle 21. Each pipe receives at most one dump per cycle. Lanes 4
+to 7 and pipe 1 exist only for LANES above 4.
+
+A dump register takes the frame's timestamp with the taps. Lanes 0 to 5 take
+it from the broadcast registers, which still hold the frame at their last
+dump. The last dumps of lanes 6 and 7 (edges 20 to 23) can fall after the
+next frame has loaded, so these two lanes copy the timestamp at their first
+read of the frame.
 
 3.3 Fine-delay loop
 -------------------
@@ -246,51 +286,56 @@ of 18 cycles from dump to new fine delay and leaves no spare cycle. L is the
 same for every dump, whatever the traffic, and the reference model carries
 it.
 
-The lane's stages inside E are planned as follows, counted from the H read
-at edge r.
+The lane's stages inside E are listed below, counted from the H read at
+edge r. Each stage holds the registers that load at its edge.
 
-=======  ==========================================================
-Edge     Work
-=======  ==========================================================
-r        H operands (terms, H weights)
-r + 1    P operands, H products in carry-save form
-r + 2    P products, H sum and rounding
-r + 3    P sum and rounding, H taps accumulated
-r + 4    P taps accumulated, dump register loaded on a code wrap
-=======  ==========================================================
+=======  ==================================================================
+Edge     Registers
+=======  ==================================================================
+r        H operands (information bits of the terms, H fraction and weights)
+r + 1    H sum, P operands
+r + 2    H point rounded to 16 bits, P sum
+r + 3    P point rounded, chip signs and tap select of the site
+r + 4    five taps accumulated, dump register loaded on a code wrap
+=======  ==================================================================
+
+The sum of the three products and c0 is one adder tree with a single carry
+network and no carry-save form. Synthesis at the slow corner rated the single
+tree fastest, and registering the products apart was no faster and larger.
 
 Every one of the 16 register stages in L, counted from the dump register at
 edge t, is a delay-lock stage. The worst setup slack of each stage, taken
 from routed timing, must be positive, and all 16 must lie within 15% of the
 core period (0.97 ns) of each other. The stages therefore share one logic
 budget, light steps are merged and the transport stages carry logic. The
-split below is planned and will be confirmed from placed timing. The
-confirmed split and each stage's worst slack are (recorded at RTL freeze).
+built split is listed below. Each stage's worst slack from placed and routed
+timing is (recorded at RTL freeze).
 
-=======  ==========  ==================================================================
-Edge     Owner       Planned work
-=======  ==========  ==================================================================
+=======  ==========  ====================================================================
+Edge     Owner       Registers
+=======  ==========  ====================================================================
 t        lane        dump register
-t + 1    pipe        input register, lane select, rounding of the four tap values to e
-t + 2    pipe        squares, partial products of 8-bit halves
-t + 3    pipe        squares summed to E and L
-t + 4    pipe        D = E - L, S = E + L, zero detection
-t + 5    pipe        divider, quotient bits 11 and 10
-t + 6    pipe        divider, quotient bits 9 and 8
-t + 7    pipe        divider, quotient bits 7 and 6
-t + 8    pipe        divider, quotient bits 5 and 4
-t + 9    pipe        divider, quotient bits 3 and 2
-t + 10   pipe        divider, quotient bits 1 and 0
-t + 11   pipe        sign and clamp of q, products K1 x q and K2 x q
-t + 12   pipe        rounding, new integrator v', correction delta
-t + 13   pipe        phase update, carry, return register
-t + 14   lane        return register, start of the weight products
-t + 15   lane        weight products
+t + 1    pipe        input register: lane select, the four tap values rounded to 16 bits
+t + 2    pipe        early and late powers E and L, both in one stage
+t + 3    pipe        sum S = E + L, magnitude of E - L and its sign, zero flag
+t + 4    pipe        divider, quotient bits 11 and 10
+t + 5    pipe        divider, quotient bits 9 and 8
+t + 6    pipe        divider, quotient bits 7 and 6
+t + 7    pipe        divider, quotient bits 5 and 4
+t + 8    pipe        divider, quotient bits 3 and 2
+t + 9    pipe        divider, quotient bits 1 and 0, ``LOOP_GAIN`` register
+t + 10   pipe        clamp of q, products K1 x q and K2 x q, integrator read
+t + 11   pipe        rounding, new integrator v'
+t + 12   pipe        correction delta
+t + 13   pipe        phase, carry, tag check, write-back, return register
+t + 14   lane        return register, square of d[8:0]
+t + 15   lane        cube of d[8:0]
 t + 16   lane        new fine delay and weights loaded
-=======  ==========  ==================================================================
+=======  ==========  ====================================================================
 
-A no-update flag travels down the same stages, so a dump that leaves the
-fine delay unchanged still takes L cycles.
+A dump with no update travels down the same stages to the lane's return
+register and is dropped there, so the site keeps its fine delay and weights.
+The latency is L for every dump.
 
 3.4 Sample interval
 -------------------
@@ -366,6 +411,23 @@ The polynomial y(mu) = c0 + c1 mu + c2 mu^2 + c3 mu^3 is then the cubic
 Lagrange interpolant through x(-1) to x(2) at offset mu after x(0). The
 largest magnitude is that of c1, 192 x 2048 / 6 = 65536, which fits 18 bits.
 
+The front end forms the node sums m1 = 6 x(1) - 2 x(-1) - 3 x(0) - x(2),
+m2 = x(-1) - 2 x(0) + x(1) and m3 = 3 x(0) - x(-1) - 3 x(1) + x(2), so that
+c1 = round_away(8 m1 / 3), c2 = 8 m2 and c3 = round_away(8 m3 / 3). A third
+of an integer is never halfway between two integers, so the rounding is
+floor((8m + 1) / 3), which is formed without a divider as follows.
+
+::
+
+    floor((8m + 1) / 3) = (((8m + 1 + 3 x 2^17) x M) >> 21) - 2^17,    M = ceil(2^21 / 3)
+
+The bias 3 x 2^17 keeps the product positive. The result is exact for
+abs(m) <= 24570, which is the largest abs(m1) of 12-bit samples and exceeds
+every abs(m3). The broadcast registers store only the bits that carry
+information, which are x(0) (12 bits), c1 (18 bits), m2 (14 bits) and c3
+(17 bits), 61 bits for each component. The lanes rebuild the 18-bit terms by
+shifting and sign extension.
+
 4.3 Evaluation points and weights
 ---------------------------------
 
@@ -389,8 +451,19 @@ nearest with ties up, and all are positive.
     w2 = floor((e^2 + 64) / 128)
     w3 = floor((e^3 + 65536) / 131072)
 
-A lane keeps the six weights of each site in registers and recomputes them
-when the site's fine delay changes or the site is started.
+A lane keeps each site's d and the four weights w2 and w3 of P and H in
+registers, and forms w1 = 8 e from the fraction when it reads the site. The H
+fraction dh is d with bit 9 inverted, so both fractions share the low nine
+bits r = d[8:0] and differ only in t = e[9]. With e = 512 t + r the powers
+are as follows, and one square and one cube of r serve both points.
+
+::
+
+    e^2 = r^2 + t (1024 r + 2^18)
+    e^3 = r^3 + t (1536 r^2 + 786432 r + 2^27)
+
+The weights are recomputed when the site's fine delay changes or the site
+is started, in the lane's return stages t + 14 to t + 16 of section 3.3.
 
 4.4 Evaluation
 --------------
@@ -493,8 +566,9 @@ d             10     the fine delay used in this frame
 4.8 Delay-lock arithmetic
 -------------------------
 
-Pipe 0 serves lanes 0 to 3 and pipe 1 serves lanes 4 to 7. Each pipe keeps,
-for each of its 16 sites, the phase phi, the integrator v and the tag. The
+Pipe 0 serves lanes 0 to 3 and pipe 1 serves lanes 4 to 7, so only pipe 0
+is built at LANES = 4. Each pipe keeps, for each site of its lanes (16 at
+most), the phase phi, the integrator v and the tag. The
 early taps are tap 1 and the late taps are tap 3. For each dump the pipe
 computes the following, with q truncated toward zero.
 
@@ -512,14 +586,27 @@ computes the following, with q truncated toward zero.
     phi' = p mod 2^24
     d'   = phi'[23:14]
 
-The divider forms 2048 abs(E - L) / (E + L) in radix 4, two quotient bits per
-stage, and applies the sign afterwards. Because the magnitude of delta is below 2^23, one
-dump carries at most one sample. With no update the pipe keeps phi and v,
-sends no carry and leaves the fine delay unchanged. The pipe writes phi' and
-v' back only when the dump's tag equals its tag for the site, and it returns
-the site, tag, d', carry and the update flag to the lanes at edge t + 13. A
-lane takes a return for one of its sites and drops it when the tag differs
-from the site's current tag.
+The divider is a restoring divider with two compare-subtract steps in each
+of its six stages. It forms floor(2048 abs(E - L) / (E + L)), whose bit 11
+is set only when one power is zero, and the clamp then limits it to 2047.
+The sign of q is applied in the rounding of the products. Because the
+magnitude of delta is below 2^23, one dump carries at most one sample. With
+no update the pipe keeps phi and v, sends no carry and returns the present
+fine delay with the update flag at 0.
+
+The pipe writes phi' and v' back and returns the site, tag, d', carry and
+update flag from its return register at edge t + 13, unless the return is
+stale. A return is stale when the dump's tag differs from the pipe's tag for
+the site, or when a start of the site lands in the pipe while the dump is in
+stages t + 10 to t + 13, after the integrator was read. A stale return is
+dropped in the pipe and nothing is written back. A start lands in the pipe
+one edge after the lane takes it, and it wins over a write-back of the same
+site in the same cycle. The lane registers the return at t + 14 and drops it
+there when the update flag is 0 or the tag differs from the site's present
+tag.
+
+Clock gates in the pipe enable each stage only when it holds a dump and
+each site's state only when it is started or written back.
 
 4.9 Offset
 ----------
@@ -545,47 +632,114 @@ after reset, and software can read and write W. The offset lies in
 [-P/2, P/2), P/2 = 4,193,792, and fits 24 bits. An offset out of tolerance
 sets the site's interrupt pending bit.
 
+The offset unit is a pipeline of seven register stages that takes one record
+per cycle. It reads the site's offset configuration word in the cycle after
+the record arrives from the dump queue, and the result write and the pending
+bit set come from registers loaded at the seventh edge after the record.
+
 4.10 Site start
 ---------------
 
 A site is started by writing its bit to ``SITE_START``. The configuration
-unit reads the site's code configuration word and offers it to the site's
-lane, one site at a time and lowest site first. The lane may hold off the
-start for the cycles in which it is turning a return into weights. When the
-lane takes the start, the site loads k, A, B and d, recomputes its weights,
-clears its accumulators and pending carry and increments its tag. The site's
-delay-lock pipe sets phi = d x 2^14 and v = 0 and increments its tag, and the
-site's sequence number clears. The site is then armed when the word's enable
-bit is 1 and inactive otherwise. An armed site becomes active at the next
-frame with F = 1 and is read and accumulated in that frame.
+unit (``sfn_config``) keeps one pending bit for each site and ignores the
+bits of sites that have no lane. It starts one site at a time, lowest site
+first, in the steps below, so one start takes at least 5 cycles.
+
+1. It takes the lowest pending site, clears that site's pending bit and
+   issues the read of the site's code configuration word.
+2. It waits two cycles for the word (section 6).
+3. It offers the word on the start bus until the site's lane takes it.
+4. It clears the site's sequence number in the dump queue.
+
+Because the pending bit clears when the read is issued, a bit written again
+after that starts the site a second time.
+
+A lane refuses a start while the site is read in the present cycle or is in
+the evaluator, so no dump of the old run follows the start. A taken start
+waits in a holding register, and the site is not read, until no site of the
+lane accumulates and the lane's return register is empty. The start is then
+applied: the site loads k, A and B, clears its pending carry, increments its
+tag and becomes inactive. Its weights for d follow through the return
+stages two edges later, and the site is armed then when the word's enable
+bit is 1. An armed site becomes active at the next frame with F = 1 and is
+read and accumulated in that frame. A start taken within about two cycles
+before the site's H read misses that frame, because the site is not yet
+armed.
+
+The accumulators are not cleared. Each site has a fresh flag, set by a start
+and by a dump, which makes its next accumulation start from zero.
+
+The site's delay-lock pipe applies the start one edge after the lane takes
+it, sets phi = d x 2^14 and v = 0 and increments its tag (section 4.8). The
+dump queue steps its own tag of the site when the sequence number clears
+(section 5).
 
 The 2-bit tag separates the site's runs. A return lives at most 16 cycles,
 and four starts of one site take far longer than that, so a tag never comes
 round while an old return is in flight.
 
+4.11 Loop characteristics
+-------------------------
+
+The reference model shows the three characteristics below. They follow from
+the arithmetic of this section and are not faults.
+
+- The discriminator has a lock bias that depends on the fractional delay.
+  It is zero at d = 0 and d = 512 and reaches about plus or minus 50/1024
+  sample for a band-limited signal. In the track case of the test vectors a
+  site with a true delay of 760.3/1024 sample locks at d = 813.
+- The first dump after a start covers only the chips from k0 to 8190. For a
+  weak site a short first period can round one power to zero, so the first
+  update is made with a saturated quotient of plus or minus 2047. A first
+  period of a few hundred chips avoids it, and the carry case of the test
+  vectors uses about 300.
+- A start with k0 = 8190 dumps after one frame. Both half-sample taps then
+  hold the same H point with a sign, so E = L and q = 0 at that dump. A weak
+  site's powers both round to zero there, which is a dump with no update.
 
 5 Dump queue and history
 ========================
 
 The history writer receives up to two records per cycle, one from lanes 0 to
 3 and one from lanes 4 to 7, and queues them in arrival order, the first
-group first. Each queued record holds the site, T, k, d and bits [27:4] of
-the ten tap values, 316 bits in all. The writer retires one record per cycle.
-It writes the word of each tap to its history SRAM at address
+group first. Each queued record holds the site, tag, T, k, d and bits [27:4]
+of the ten tap values, 318 bits in all. The writer retires one record per
+cycle. It writes the word of each tap to its history SRAM at address
 8 x site + (seq mod 8), passes site, seq, T, k and d to the offset unit and
 increments the site's sequence number seq. A history value is the upper 24
 bits of the accumulator, a bit selection without rounding.
 
-The queue has 14 entries, derived as follows. When all 32 sites are started
-on one flagged sample, all 32 dump in one frame. By the schedule of section
-3.2 their dump registers load over 20 edges (4 to 23), with two in each of
-the 12 edges 8 to 19. The writer retires one record per cycle, so the backlog
-grows by one in each of those 12 cycles and peaks at 12 records, or 13 with
-the registered input. One spare entry gives 14. Dumps of two consecutive
-frames come from different sites and give no larger excess of arrivals over
-cycles in any span, and a frame longer than 21 cycles only spreads them, so
-no record is lost and the writer never stalls a lane. ``QUEUE_PEAK`` reports
-the peak occupancy, which must not exceed 13.
+The writer keeps a 2-bit tag for each site, which steps when the site's
+sequence number clears at a start. A record whose tag differs from it at the
+head of the queue was dumped before its site was restarted. It is dropped
+there, so it writes no history word and no result and does not step the
+sequence number, and the restarted site's records begin with its own first
+dump at sequence number 0.
+
+The queue depth follows the lane count and is derived as follows. When every
+site is started on one flagged sample, every site dumps in one frame. Pipe
+0's lanes dump once in each of the edges 4 to 19 (section 3.2), and a cycle in
+which a lane of pipe 1 dumps as well brings two records. The writer retires
+one record per cycle, so the backlog grows by one in each such cycle and
+peaks at their number D. The registered input adds one record and one spare
+entry is added, so the depth is D + 2 (function ``queue_depth`` of the
+shared package). The depths are listed below.
+
+======  ===============================  =====
+LANES   Cycles with two dumps (D)        Depth
+======  ===============================  =====
+4       0                                2
+5       4                                6
+6       8                                10
+7       10                               12
+8       12                               14
+======  ===============================  =====
+
+Dumps of two consecutive frames come from different sites and give no larger
+excess of arrivals over cycles in any span, and a frame longer than 21
+cycles only spreads them, so no record is lost and the writer never stalls
+a lane. ``QUEUE_PEAK`` reports the peak occupancy, which must not exceed
+D + 1 (1 at LANES = 4, 13 at LANES = 8).
 
 
 6 Memories
@@ -611,16 +765,18 @@ Each wrapper (``sram_256x48``, ``sram_256x64``, ``sram_64x64``) ties
 ``A_DLY`` high, the bit mask to all ones and the BIST inputs to zero. The
 macro's access time at the slow corner is about 5.3 ns of the 6.45 ns period
 (the macros' slow Liberty), so ``A_DOUT`` goes straight into a flip-flop bank
-in the wrapper with no logic in between. A read requested in cycle t presents
-its address at edge t + 1, and its data is usable in cycle t + 2. The history
-wrappers clock their macros through a clock gate enabled by the request.
+in the wrapper with no logic in between. These flip-flops have no enable and
+load at every edge. A read requested in cycle t presents its address at edge
+t + 1, and its data is usable in cycle t + 2 only, which is the one cycle in
+which every user takes it. The history wrappers clock their macros through a
+clock gate enabled by the request.
 
 The register unit arbitrates each SRAM. A functional request is granted in
 the cycle it is made, and a waiting AHB access takes the first cycle without
-one. The longest wait is derived in the *Pilchuck-SFN Interface*, section 7.
-Words wider than 32 bits pass through a holding register in the core half of
-the bridge, so every AHB access to a word is one SRAM access. SRAM contents
-are not reset.
+one. The longest wait follows SITES and is derived in the *Pilchuck-SFN
+Interface*, section 7. Words wider than 32 bits pass through a holding
+register in the register unit, so every AHB access to a word is one SRAM
+access. SRAM contents are not reset.
 
 6.1 Word layouts
 ----------------
@@ -678,8 +834,11 @@ Bits       Content
 7.1 Bridge
 ----------
 
-Every AHB access crosses to the core domain through a four-phase request and
-acknowledge handshake, in the steps below.
+The AHB slave captures the address phase and checks the transfer size and
+address alignment on ``hclk``. Every other transfer crosses to the core
+domain through a four-phase request and acknowledge handshake, in the steps
+below, and the register unit checks the address map, writes to read-only
+registers and the order of wide-word halves.
 
 1. The fabric half waits until its synchronized acknowledge is low, loads the
    payload (word address bits [15:2], write flag, write data) and raises the
@@ -695,9 +854,12 @@ loaded only while its handshake is idle, so neither changes while the other
 side may be sampling it. The fabric half's acknowledge synchronizer resets to
 1, so after a fabric reset no request is raised until the core half has
 dropped an earlier acknowledge. The core half drops a waiting access when the
-synchronized request falls before the access is performed. While the
-fabric's view of the core reset is asserted, the fabric half ends a waiting
-access with ERROR and raises no request.
+synchronized request falls before the access is performed. An access that
+the register unit has taken is always completed, but when the request fell
+while it was in progress the core half does not raise the acknowledge, so a
+later request can never take its response. While the fabric's view of the
+core reset is asserted, the fabric half ends a waiting access with ERROR and
+raises no request.
 
 7.2 Interrupt
 -------------
@@ -733,62 +895,66 @@ bridge response               core to fabric   held while the acknowledge is hig
 
 The outline is a rectangle of about 1.4:1 whose northeast corner is notched
 out, a quarter of the width by a third of the height, for the chip's GNSS
-timing unit. The L-shaped area is therefore 11/12 of the rectangle. At 62%
-starting utilization, counting standard cells and SRAMs over the L, the
-outline follows from the cell area A_cells and the SRAM area.
+timing unit. At 62% starting utilization, counting standard cells and SRAMs
+over the L-shaped core, the floorplan solves the outline from the netlist as
+follows.
 
 ::
 
     A_sram = 5 x 596.48 x 118.78 + 784.48 x 118.78 + 2 x 784.48 x 64.36 um^2
            = 0.548 mm^2
     A_L    = (A_cells + A_sram) / 0.62
-    H      = sqrt(A_L / (11/12 x 1.4)),   W = 1.4 H
+           = (W - 2 mx) (H - 2 my) - (W / 4) (H / 3),    W = 1.4 H
 
-The planning estimate A_cells = 2.24 mm^2, which lies between the stated 2.0
-mm^2 and the 2.3 mm^2 of the unit estimates, gives A_L = 4.50 mm^2, an outline
-of W = 2.62 mm by H = 1.87 mm and a notch of 0.65 mm by 0.62 mm. These
-planning figures take the core as the whole L. The frozen outline, core
-margin and synthesized cell area are (recorded at RTL freeze).
+A_cells counts every flip-flop at the area of its scan twin, which replaces
+it after the floorplan. The core margins are mx = 10.08 um and my = 11.34 um,
+so the core's corners lie on the site and row grid, and the core and the
+notch are rounded to whole sites and rows. The first placement run at
+LANES = 4 gave an outline of about 2350 um by 1678 um with a notch of about
+588 um by 559 um. The core's north arm is then about 1743 um wide and its
+east edge below the notch about 1096 um high. The frozen outline and the
+synthesized cell area are (recorded at RTL freeze).
 
 8.2 SRAM placement
 ------------------
 
 The SRAMs block Metal1 to Metal4, so they sit on the core's edges with their
-pins facing the logic. Channels of 40 um between stacked SRAMs fail global
-routing on this kit, so facing pairs get 80 um. The places are listed below.
+pins facing a routing channel or the logic. Channels of 40 um between stacked
+SRAMs fail global routing on this kit, so facing pairs get 80 um. Two
+history SRAMs sit on the north edge, and the other three stand in a column
+against the east edge below the notch with ``u_result``. The places are
+listed below, the east column from bottom to top.
 
-================  ======================================================  ===========
-Instance          Place                                                   Orientation
-================  ======================================================  ===========
-``u_hist_m1``     north edge of the north arm, west                       R0
-``u_hist_mh``     north edge of the north arm, 40 um east of u_hist_m1    R0
-``u_hist_p1``     north edge of the north arm, 40 um east of u_hist_mh    R0
-``u_hist_ph``     east edge below the notch, top 80 um below the notch    R0
-``u_hist_p0``     east edge, 80 um below u_hist_ph                        MX
-``u_cfg_code``    south edge, x from about 1.0 mm, 80 um above            R0
-                  u_cfg_offset
-``u_cfg_offset``  south edge, x from about 1.0 mm                         MX
-``u_result``      south edge, flush with the southeast corner             MX
-================  ======================================================  ===========
+================  ==========================================================  ===========
+Instance          Place                                                       Orientation
+================  ==========================================================  ===========
+``u_hist_m1``     north edge of the north arm, flush with the west core edge  R0
+``u_hist_mh``     north edge of the north arm, 40 um east of u_hist_m1        R0
+``u_result``      east edge, flush with the southeast core corner             MX
+``u_hist_p1``     east edge, 80 um above u_result, facing it                  R0
+``u_hist_p0``     east edge, 40 um above u_hist_p1, back to back with it      MX
+``u_hist_ph``     east edge, 80 um above u_hist_p0, facing it                 R0
+``u_cfg_offset``  south edge, 40 um west of u_result                          MX
+``u_cfg_code``    80 um above u_cfg_offset, facing it                         R0
+================  ==========================================================  ===========
 
-In R0 a macro's pins face south, and in MX north. The three north SRAMs take
-3 x 596.48 + 2 x 40 = 1869 um of the north arm's 1965 um. The east pair,
-with its 80 um pin channel and 80 um gap below the notch, takes 318 um of the
-1246 um east edge below the notch. The placement halo around each SRAM is
-(recorded at RTL freeze).
+In R0 a macro's pins face south, and in MX north. The two north SRAMs take
+2 x 596.48 + 40 = 1233 um of the 1743 um arm. The east column takes
+4 x 118.78 + 80 + 40 + 80 = 675 um of the 1096 um east edge, and its top
+must stay at least 80 um below the notch, where the ``gnss_pps`` pin is
+routed. The configuration pair is 209 um tall and stands at x from about
+0.73 mm to 1.52 mm. Each SRAM has a placement halo of 10 um, and row pieces
+narrower than 40 um beside the SRAMs are removed, because the TopMetal1
+straps are too far apart to feed both supplies of such a short piece.
 
 8.3 Logic placement
 -------------------
 
-The logic is placed by data flow. The front end sits at the middle of the
-west edge, by the sample pins. The delay-lock unit and the dump queue sit at
-the centre of the L, so that every lane's dump and return path is one
-register stage each way, and the history writer and offset unit lie east of
-them toward the east SRAM pair. The lanes ring the centre. Lanes 4 to 6 lie
-under the north SRAMs, lane 7 lies by the front end, and lanes 0 to 3 lie
-along the south, with lane 3 between ``u_result`` and the east pair. The AHB
-slave, bridge and registers sit on the south edge west of the configuration
-pair, by their pins.
+The logic is placed by timing-driven global placement at a target density of
+0.68, from the connectivity and the pins, with no region for a unit. The
+exception is each SRAM's read-data capture flip-flops. Read data leaves the
+macro about 5.3 ns into the 6.45 ns cycle, so these flip-flops are held in a
+25 um band just outside the halo on the SRAM's pin side.
 
 8.4 Pins
 --------
@@ -829,22 +995,29 @@ each rail, counted from the block's supply pins.
 
 Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at the
 slow and fast corners for hold, with 5% on-chip variation. The constraints
-are arranged by mode, then by clock and interface, with the settings below.
+are arranged by mode, then by clock and interface. The layout flow uses a
+third set, ``flow``, which leaves ``scan_en`` and ``test_mode`` free so that
+one layout is repaired for both sign-off modes. The settings are listed
+below.
 
-===============================  ====================  =====================
-Setting                          ``func``              ``shift``
-===============================  ====================  =====================
-``clk_core`` period              6.45 ns               40 ns
-``hclk`` period                  10.0 ns               40 ns
-Setup uncertainty                0.2 ns                0.2 ns
-Hold uncertainty                 0.05 ns               0.05 ns
-``scan_en``, ``test_mode``       0, 0                  1, 1
-===============================  ====================  =====================
+===============================  ===========  ===========  ===========
+Setting                          ``func``     ``shift``    ``flow``
+===============================  ===========  ===========  ===========
+``clk_core`` period              6.45 ns      40 ns        6.45 ns
+``hclk`` period                  10.0 ns      40 ns        10.0 ns
+Setup uncertainty                0.2 ns       0.2 ns       0.2 ns
+Hold uncertainty                 0.05 ns      0.05 ns      0.05 ns
+``scan_en``, ``test_mode``       0, 0         1, 1         free
+``rst_core_n`` bound             6.0 ns       20 ns        20 ns
+===============================  ===========  ===========  ===========
 
 Port budgets count from the mean clock arrival at the registers and are
-listed with the ports in the *Pilchuck-SFN Interface*, section 1. In shift
-mode the functional ports keep their budgets, so that no endpoint is left
-unconstrained. Every output is driven straight from a register.
+listed with the ports in the *Pilchuck-SFN Interface*, section 1. Every mode
+keeps every budget, so that no endpoint is left unconstrained, and the scan
+chain budgets scale with the period. ``hresetn`` is released on an ``hclk``
+edge and is timed as an AHB input, because the AHB slave uses it without a
+synchronizer. Every output is driven straight from a register. A fanout
+limit of 8 is set on the design, the same as the cells' Liberty limit.
 
 9.2 Exceptions
 --------------
@@ -858,11 +1031,22 @@ Paths                                 Constraint             Reason
                                       without clock          cross, and a bound below one core period keeps a
                                       latency, no hold       payload settled before its synchronized request or
                                                              acknowledge is seen
-``rst_core_n``, ``hresetn``           set_max_delay 6.0 ns   asynchronous inputs that enter only synchronizers,
-                                      without clock          the capture flip-flop and, in test mode, the reset
-                                      latency, no hold       pins, so the bound keeps their wires short
-``test_mode``                         constant in each mode  changes only between modes
+``rst_core_n``                        set_max_delay 6.0 ns   asynchronous input that enters only the reset
+                                      (``func``) or 20 ns    synchronizer and the fabric's capture flip-flop, so
+                                      (``shift``, ``flow``)  the bound keeps its wires short. With ``test_mode``
+                                      without clock          at 1 it reaches every core flip-flop through the
+                                      latency, no hold       bypass, and half the shift period bounds that tree
+``test_mode``                         constant in ``func``   selects only the reset bypass and changes only
+                                      and ``shift``.         between modes
+                                      In ``flow``
+                                      set_max_delay 6.0 ns
+                                      without clock
+                                      latency, no hold
 ====================================  =====================  =====================================================
+
+``scan_en`` is timed against ``clk_core`` with an input budget of 2.0 ns in
+every mode. It also reaches the ``hclk`` flip-flops, where the crossing bound
+of 6.0 ns applies, so its budget is kept small.
 
 9.3 Hazards
 -----------
@@ -874,11 +1058,11 @@ Path                                Treatment
 ==================================  ==============================================================
 SRAM read data                      capture flip-flops at the macro pins, SRAM clocks early on the
                                     tree
-Front end to lanes, up to 2 mm      one broadcast register copy per lane group, duplicated further
-                                    from placed timing
+Front end to lanes, up to 2 mm      one broadcast register copy per lane group that is built,
+                                    duplicated further from placed timing
 Lane to delay-lock unit and back    one register stage each way, carrying logic
-Lane evaluator                      18 x 13 products in carry-save form, sum and round in the next
-                                    stage
+Lane evaluator                      three products and c0 in one adder tree, rounding in the next
+                                    stage (section 3.3)
 Delay-lock stages                   one logic budget for the 16 stages of section 3.3
 AHB and interrupt                   registered outputs, inputs captured before decode
 ==================================  ==============================================================
@@ -893,25 +1077,57 @@ and the fanout rule depend on them.
 10 Sizes and margins
 ====================
 
-Registers dominate the area. The register bits that the formats fix are
-listed below, for LANES = 8.
+10.1 Lane count
+---------------
 
-======================================  ==================================  ======
-Registers                               Derivation                          Bits
-======================================  ==================================  ======
-Tap accumulators                        32 sites x 5 taps x 2 x 28          8,960
-Dump queue                              14 entries x 316                    4,424
-Lane site state                         32 x (78 weights + 55 state)        4,256
-Lane dump registers                     8 x 358                             2,864
-Delay-lock site state                   32 x (24 + 24 + 2)                  1,600
-Broadcast registers                     4 groups x 194                      776
-Total                                                                       22,880
-======================================  ==================================  ======
+The lane count was set from trial synthesis at the slow corner with every
+register kept, on the full RTL. The cell counts below are synthesis's own,
+before scan, clock tree and repair, as kept in the *Run record: trial
+synthesis*.
 
-At about 64 um^2 for a scan flip-flop (``sg13g2_sdfrbpq_1``), these bits
-alone take 1.45 mm^2, before pipelines, arithmetic and clock gates. The
-planning estimate is about 105,000 cells and 2.24 mm^2, against the stated
-109,000 cells. The synthesized figures are (recorded at RTL freeze).
+=====================================  =====  ========  ======================
+Build                                  Sites  Cells     Area with SRAMs (mm2)
+=====================================  =====  ========  ======================
+LANES = 8                              32     173,853   3.48
+LANES = 6                              24     138,837   2.91
+LANES = 4                              16     94,961    2.22
+LANES = 4, dump queue sized by LANES   16     84,111    1.97
+=====================================  =====  ========  ======================
+
+A lane came to about 13,500 cells, against a planned 10,000, so eight lanes
+would exceed the required 109,000 placed cells by more than half and the
+capacity of one sign-off level. The block is built with LANES = 4, the lowest
+count of the accepted range. The first placement run at LANES = 4 gave about
+104,000 placed cells after scan insertion and repair, the count nearest
+109,000. Five lanes would add a lane and the second delay-lock pipe, about
+25,000 cells before scan and repair, and would land further above the
+required count than four lanes land below it.
+
+10.2 Registers
+--------------
+
+The register bits that the formats fix are listed below, for LANES = 4.
+
+======================================  =====================================  ======
+Registers                               Derivation                             Bits
+======================================  =====================================  ======
+Tap accumulators                        16 sites x 5 taps x 2 x 28             4,480
+Lane site state                         16 x (62 fine delay and weights        1,728
+                                        + 46 code and control)
+Lane dump registers                     4 x 359                                1,436
+Dump queue                              (2 entries + 2 input registers)        1,272
+                                        x 318
+Delay-lock site state                   16 x (24 + 24 + 2)                     800
+Broadcast registers                     2 groups x 172                         344
+Sequence numbers and queue tags         16 x (16 + 2)                          288
+Total                                                                          10,348
+======================================  =====================================  ======
+
+At about 64 um^2 for a scan flip-flop (``sg13g2_sdfrbpq_1``), these bits take
+0.66 mm^2, before pipelines, arithmetic and clock gates.
+
+10.3 Margins
+------------
 
 The main margins are listed below.
 
@@ -921,10 +1137,22 @@ Quantity                                Requirement                      Design
 Sample interval                         22.4 cycles (6.912 Msps)         21 cycles
 Dump to new fine delay                  at most 18 cycles                16 cycles
 Fine-delay loop, E + L                  at most 20 cycles                20 cycles
-Dump queue                              13 records peak                  14 entries
+Dump queue at LANES = 4                 1 record peak                    2 entries
 Delay-lock stage slack spread           15% of 6.45 ns                   0.97 ns
 SRAM read capture                       6.45 ns period                   about 5.3 ns access
 Register fanout                         24 loads                         (recorded at RTL freeze)
 Starting utilization                    62%                              62%
 Static IR drop per rail                 3%                               (recorded at RTL freeze)
 ======================================  ===============================  ========================
+
+
+11 Verification
+===============
+
+The reference model (``model/sfn_model.py``) is bit-exact to this
+specification per sample frame, with the fixed delay-lock latency. It
+writes the test vectors, whose cases are listed in *Test vectors*, section 1,
+for the block as built with LANES = 4. The self-checking testbench drives the
+block only through its ports and has the eleven runs listed in *Testbench*,
+section 3. The workload run measures the sample interval of section 3.4 and
+gives the activity for power.
