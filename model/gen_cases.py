@@ -91,8 +91,7 @@ class Case:
     noise_sigma: float = 10.0
     seed: int = 1
     overrides: dict = field(default_factory=dict)
-    restart_after: int = None
-    restart_writes: list = field(default_factory=list)
+    restarts: list = field(default_factory=list)     # (sample, address, data), written before that sample
     extra_reads: list = field(default_factory=list)
     check: object = None
 
@@ -138,8 +137,8 @@ def simulate(case, stream):
     for address, data in setup_writes(case):
         block.write(address, data)
     for index in range(case.length):
-        if index == case.restart_after:
-            for address, data in case.restart_writes:
+        for sample, address, data in case.restarts:
+            if sample == index:
                 block.write(address, data)
         block.accept(sample_i[index], sample_q[index], case.time_start + index, flags[index])
     block.finish()
@@ -239,13 +238,14 @@ def case_track():
     def check(case, block):
         for site in case.sites:
             offsets = [record.offset for record in records_of(block, site.number)]
-            require(len(offsets) == 4, f"track: site {site.number} has {len(offsets)} records")
+            require(len(offsets) == 5, f"track: site {site.number} has {len(offsets)} records")
             require(max(offsets) - min(offsets) <= 4, f"track: site {site.number} offsets {offsets}")
             require(all(lock.carry == 0 for lock in locks_of(block, site.number)), "track: carry")
         require_in_tolerance(case, block)
 
-    length = 2 + 3 * CODE_LENGTH + 8
-    return Case("track", "Two sites with steady delays tracked over three whole code periods.",
+    # five records a site, so the fifth fills history slot 4
+    length = 2 + 4 * CODE_LENGTH + 8
+    return Case("track", "Two sites with steady delays tracked over four whole code periods, five records each.",
                 0x0000_0BAD_F00D, length, sites, flags=[0], noise_sigma=40.0, seed=32, check=check)
 
 
@@ -353,27 +353,53 @@ def case_wide():
 
 
 def case_restart():
-    restart_after = 40
-    old_start = restart_after - 21
-    new_start = restart_after + 10
-    sites = [SiteSetup(0, 8170, 400, 400.3, amplitude=400.0, carrier_phase=0.8, align_frame=new_start),
-             SiteSetup(13, 8180, 700, 700.6, amplitude=400.0, carrier_phase=2.2)]
+    old_start = 19
+    new_start = 50
+    # (site, sample before which SITE_START is written)
+    restarts = ((0, 40), (5, 42), (7, 44), (9, 46))
+    sites = [SiteSetup(0, 8170, 388, 400.3, amplitude=300.0, carrier_phase=0.8, align_frame=new_start),
+             SiteSetup(13, 8180, 700, 700.6, amplitude=300.0, carrier_phase=2.2),
+             SiteSetup(5, 8174, 611, 622.8, amplitude=250.0, carrier_phase=4.0, align_frame=new_start),
+             SiteSetup(7, 8176, 151, 139.4, amplitude=250.0, carrier_phase=5.1, align_frame=new_start),
+             SiteSetup(9, 8172, 850, 861.7, amplitude=250.0, carrier_phase=1.6, align_frame=new_start),
+             SiteSetup(10, 8178, 290, 290.2, amplitude=250.0, carrier_phase=3.0)]
+    setups = {site.number: site for site in sites}
 
     def check(case, block):
-        restarted = case.sites[0]
-        require(dump_frames(block, 0) == [restart_after - 1, new_start + 20], f"restart: dumps {dump_frames(block, 0)}")
-        stale = locks_of(block, 0)[0]
-        require(stale.update and not stale.applied, "restart: stale return taken")
-        require(abs(stale.fine - restarted.fine) >= 4 or stale.carry != 0, "restart: stale return would be harmless")
-        records = records_of(block, 0)
-        require([record.sequence for record in records] == [0, 0], "restart: sequence not cleared")
-        require(records[0].out_of_tolerance and not records[1].out_of_tolerance, "restart: tolerance")
-        require(records[1].fine == restarted.fine, "restart: new fine delay")
-        require(block.irq_pending == 1, f"restart: pending 0x{block.irq_pending:08X}")
+        pending = 0
+        for number, sample in restarts:
+            restarted = setups[number]
+            frames = dump_frames(block, number)
+            old_dump = old_start + 8190 - restarted.chip
+            new_dump = new_start + 8190 - restarted.chip
+            require(len(frames) == 3 and frames[:2] == [old_dump, new_dump]
+                    and abs(frames[2] - new_dump - CODE_LENGTH) <= 1, f"restart: site {number} dumps {frames}")
+            if number == 0:
+                require(old_dump == sample - 1, "restart: site 0 does not dump in the frame of sample R-1")
+                stale = locks_of(block, 0)[0]
+                require(stale.update and not stale.applied, "restart: stale return taken")
+                require(abs(stale.fine - restarted.fine) >= 4 or stale.carry != 0, "restart: stale return would be harmless")
+            else:
+                require(old_dump < sample - 3, f"restart: site {number} dumps next to its restart")
+            records = records_of(block, number)
+            require([record.sequence for record in records] == [0, 0, 1], f"restart: site {number} sequences")
+            require(records[0].out_of_tolerance, f"restart: site {number} old run in tolerance")
+            require(not records[1].out_of_tolerance and not records[2].out_of_tolerance, f"restart: site {number} tolerance")
+            first = locks_of(block, number)[1]
+            require(records[1].fine == restarted.fine, f"restart: site {number} new fine delay")
+            require(first.update and first.applied and first.fine != restarted.fine,
+                    f"restart: site {number} first return leaves d at {first.fine}")
+            require(records[2].fine == first.fine, f"restart: site {number} first return not taken")
+            pending |= 1 << number
+        for number in (10, 13):
+            require(len(dump_frames(block, number)) == 2, f"restart: site {number} dumps")
+        require(block.irq_pending == pending, f"restart: pending 0x{block.irq_pending:08X}")
 
-    return Case("restart", "Site 0 is restarted after its dump in the frame of sample R-1 and starts again at sample 48.",
-                0x0000_0000_8000, 80, sites, flags=[old_start - 2, new_start - 2], seed=82,
-                restart_after=restart_after, restart_writes=[(ADDR_SITE_START, 1 << 0)], check=check)
+    return Case("restart", "Site 0 is restarted after its dump in the frame of sample R-1, sites 5, 7 and 9 "
+                "in mid-period while their lanes read them, and each restarted site dumps twice in its new run.",
+                0x0000_0000_8000, new_start + 20 + CODE_LENGTH + 10, sites, flags=[old_start - 2, new_start - 2],
+                seed=82, restarts=[(sample, ADDR_SITE_START, 1 << number) for number, sample in restarts],
+                check=check)
 
 
 def case_tswrap():
@@ -428,9 +454,9 @@ def write_case(case, directory):
 
     directory.mkdir(parents=True, exist_ok=True)
     params = [case.length, case.time_start & 0xFFFFFFFF, case.time_start >> 32]
-    if case.restart_after is not None:
-        params.append(case.restart_after)
-        write_lines(directory / "restart.hex", access_lines(case.restart_writes))
+    if case.restarts:
+        params += [sample for sample, _, _ in case.restarts]
+        write_lines(directory / "restart.hex", access_lines([(address, data) for _, address, data in case.restarts]))
     write_lines(directory / "params.hex", [f"{value:08X}" for value in params])
     write_lines(directory / "setup.hex", access_lines(setup_writes(case)))
 
@@ -485,11 +511,16 @@ rotated by a carrier phase and summed with noise. Each site's expected phase
 is its true arrival, so offsets stay within tolerance unless the case says
 otherwise.
 
-In the restart case the restarted site dumps in the frame of sample R-1
-(line 3 of ``params.hex``), and ``restart.hex`` holds the single SITE_START
-write. The expected values are the same for any start taken after that
-dump's record is written and before the flagged sample 48, whether or not
-the dump is still in the delay-lock pipe.
+In the restart case ``restart.hex`` holds four SITE_START writes, and
+``params.hex`` gives from line 3 on, for each write in order, the sample R
+before which the model applies it. Site 0 dumps in the frame of sample R-1,
+and the expected values hold for its start taken at any time after the
+record of that dump is written and before the flagged sample 48, whether or
+not the dump is still in the delay-lock pipe. Sites 5, 7 and 9 are restarted
+in mid-period, at least three frames after their last dump, and the expected
+values hold for their starts taken at any cycle from the frame of sample
+R-2 to the flagged sample 48. Every restarted site dumps twice in its new
+run, and the first of these dumps moves its fine delay.
 
 In the wide case the expected values assume that a wide write made during
 the stream writes back the value that the setup wrote. QUEUE_PEAK depends on

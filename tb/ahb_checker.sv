@@ -63,6 +63,8 @@ module ahb_checker #(
       wait_cycles = 0;
       if (readyout_seen !== 1'b1 && !reset_entry)
         report("hreadyout is not high during reset");
+      if (resp_seen !== 1'b0 && !reset_entry)
+        report("hresp is not 0 during reset");
       if (rdata_seen !== 32'h0 && !reset_entry)
         report($sformatf("hrdata is 0x%08h during reset", rdata_seen));
       reset_entry = 1'b0;

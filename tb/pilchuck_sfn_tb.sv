@@ -34,9 +34,10 @@ module pilchuck_sfn_tb;
   localparam longint      PHASE_HALF    = PHASE_PERIOD / 2;
   localparam int          WRAP_STEP     = 512;
 
-  localparam int MAX_SAMPLES = 65536;
-  localparam int MAX_LINES   = 8192;
-  localparam int MAX_XFERS   = 4;
+  localparam int MAX_SAMPLES  = 65536;
+  localparam int MAX_LINES    = 8192;
+  localparam int MAX_XFERS    = 4;
+  localparam int MAX_RESTARTS = 13;
 
   localparam int RESP_OKAY  = 0;
   localparam int RESP_ERROR = 1;
@@ -336,7 +337,7 @@ module pilchuck_sfn_tb;
   int          setup_count   = 0;
   int          restart_count = 0;
   int          expect_count  = 0;
-  int          restart_after = -1;
+  int          restart_points [0:MAX_RESTARTS-1];
   logic [47:0] time_origin   = '0;
 
   function automatic string case_file(input string name);
@@ -422,9 +423,14 @@ module pilchuck_sfn_tb;
       require_file(path);
       $readmemh(path, restart_lines);
       restart_count = count_lines(1);
-      restart_after = int'(params[3]);
-      if (restart_count <= 0 || params[3] == 32'hFFFF_FFFF || restart_after >= sample_count)
-        fail("restart.hex or params.hex line 3: missing restart writes or point");
+      if (restart_count <= 0 || restart_count > MAX_RESTARTS)
+        fail("restart.hex: no restart writes or too many");
+      for (int index = 0; index < restart_count && index < MAX_RESTARTS; index++) begin
+        restart_points[index] = int'(params[3 + index]);
+        if (params[3 + index] == 32'hFFFF_FFFF || restart_points[index] < 2 || restart_points[index] >= sample_count
+            || (index > 0 && restart_points[index] < restart_points[index - 1] + 2))
+          fail($sformatf("params.hex line %0d: missing or bad restart point", 3 + index));
+      end
     end
     if (bench_errors != 0) begin
       $display("BENCH FAIL (unusable test vectors in %s/%s)", cases_dir, case_name);
@@ -872,14 +878,25 @@ module pilchuck_sfn_tb;
   // Interrupt output
   // ===========================================================================
 
-  int core_reset_age = 0;
+  int core_reset_age    = 0;
+  int fabric_release_age = 0;
 
   // irq_offset is 0 during a reset of either domain, once the core reset has
   // had time to cross
   always @(negedge hclk) begin
     core_reset_age = (rst_core_n === 1'b1) ? 0 : core_reset_age + 1;
     if (irq_checks && (hresetn === 1'b0 || core_reset_age > 4) && irq_offset !== 1'b0)
-      fail("irq_offset is not 0 during a reset");
+      fail($sformatf("irq_offset is not 0 during a reset (hresetn %b, core reset for %0d cycles)", hresetn, core_reset_age));
+  end
+
+  // The fabric domain leaves reset at the second or third hclk edge after
+  // hresetn rises, and the interrupt then needs two synchronizer stages and
+  // its output register, so irq_offset stays 0 for four cycles whatever the
+  // core requests.
+  always @(negedge hclk) begin
+    fabric_release_age = (hresetn === 1'b1) ? fabric_release_age + 1 : 0;
+    if (irq_checks && hresetn === 1'b1 && fabric_release_age <= 4 && irq_offset !== 1'b0)
+      fail($sformatf("irq_offset is %b %0d cycles after the fabric reset", irq_offset, fabric_release_age));
   end
 
   // irq_offset must follow every enabled pending bit that a read has shown and
@@ -1477,29 +1494,53 @@ module pilchuck_sfn_tb;
   // Runs from the reference model's vectors
   // ===========================================================================
 
-  // The writes are timed from the acceptance of sample R-1, whose frame holds
-  // the old run's dump, so that the start is taken while that dump is in the
-  // delay-lock pipe. With tvalid held the acceptance is exactly one frame
-  // after the one before, so a negative delay starts the writes earlier.
+  // Core cycles from the address phase of a SITE_START write to the start
+  // offer, measured on the present bridge and configuration unit.
+  localparam int START_LATENCY = 8;
+
+  // A start of a site that dumps in the frame of sample R-1 is written
+  // restart_delay cycles after that sample is accepted, so that it is taken
+  // while the dump is in the delay-lock pipe. Any other start is offered one
+  // cycle after the lane's first read of the site, so the lane must refuse it
+  // until the site has left the evaluator. Where the next site of the lane
+  // is active, its accumulation then holds the start for one more cycle.
+  // With tvalid held the acceptances are exactly one frame apart, so a
+  // negative delay is counted from the sample before.
+  function automatic int start_delay(input logic [15:0] address, input logic [31:0] bits, input int point);
+    int site;
+    if (address != ADDR_SITE_START || count_bits(bits) != 1)
+      return restart_delay;
+    site = $clog2(bits);
+    if (dump_frame(site) == point - 1)
+      return restart_delay;
+    return dump_cycle(site) - 4 + 1 - START_LATENCY;
+  endfunction
+
   task automatic restart_sites();
     logic [31:0] data;
+    logic [15:0] address;
+    logic [31:0] bits;
     int response;
-    int target;
-    target = restart_after;
-    if (restart_delay < 0) begin
-      wait (accepted >= target - 1);
-      core_cycles(FRAME_CYCLES + restart_delay);
-    end else begin
-      wait (accepted >= target);
-      core_cycles(restart_delay);
-    end
+    int point;
+    int delay;
     for (int index = 0; index < restart_count; index++) begin
-      ahb_single(1'b1, restart_lines[index][47:32], restart_lines[index][31:0], 3'd2, 1'b1, data, response);
+      point   = restart_points[index];
+      address = restart_lines[index][47:32];
+      bits    = restart_lines[index][31:0];
+      delay   = start_delay(address, bits, point);
+      if (delay < 0) begin
+        wait (accepted >= point - 1);
+        core_cycles(FRAME_CYCLES + delay);
+      end else begin
+        wait (accepted >= point);
+        core_cycles(delay);
+      end
+      ahb_single(1'b1, address, bits, 3'd2, 1'b1, data, response);
       if (response != RESP_OKAY)
-        fail($sformatf("restart write of %s: %s", address_name(restart_lines[index][47:32]),
-                       response_name(response)));
+        fail($sformatf("restart write of %s: %s", address_name(address), response_name(response)));
+      $display("%0t restart write 0x%08h to %s, %0d cycles from the acceptance of sample %0d", $realtime, bits,
+               address_name(address), delay, point - 1);
     end
-    $display("%0t restart writes done after sample %0d (%0d accepted)", $realtime, target, accepted);
   endtask
 
   task automatic run_case();
@@ -1897,6 +1938,110 @@ module pilchuck_sfn_tb;
     hclk_cycles(random_below(4));
   endtask
 
+  // A fabric reset in the first or second cycle of an ERROR response. The
+  // slave must drive hresp 0 during the reset and after it.
+  task automatic error_cut_off(input int error_cycle);
+    logic [31:0] data;
+    int response;
+    int cycles;
+    bit seen;
+    string what;
+    what = $sformatf("fabric reset in cycle %0d of an ERROR response", error_cycle + 1);
+    seen = 1'b0;
+    fork
+      ahb_single(1'b0, 16'h0100, 32'h0, 3'd2, 1'b0, data, response);
+      begin
+        for (cycles = 0; cycles < 100 && !seen; cycles++) begin
+          @(negedge hclk);
+          #0.01;
+          seen = (hresp_seen === 1'b1 && hready_seen === 1'b0);
+        end
+        if (seen && error_cycle > 0) begin
+          @(negedge hclk);
+          #0.01;
+        end
+        assert_fabric_reset();
+        #(fabric_minimum);
+        hresetn = 1'b1;
+      end
+    join
+    if (!seen)
+      fail({what, ": no ERROR response to an unmapped read"});
+    hclk_cycles(3);
+    if (ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b1)
+      fail($sformatf("%s: hresp %b, hreadyout %b after the reset", what, ahb_hresp, ahb_hreadyout));
+    check_read(ADDR_ID, id_value, what);
+  endtask
+
+  // A fabric reset while irq_offset is high. The interrupt must fall during
+  // the reset, stay low until the synchronizer has been refilled and then
+  // follow the pending bits again.
+  task automatic irq_fabric_reset();
+    logic [31:0] pending;
+    logic [31:0] enable;
+    enable = enable_model;
+    reg_write(ADDR_SITE_START, 32'hFFFF_FFFF);
+    flag_request = 1'b1;
+    wait (flag_request == 1'b0);
+    core_cycles(6 * FRAME_CYCLES);
+    read_pending(pending);
+    if (pending == 0) begin
+      fail("irq before a fabric reset: no site is pending");
+      return;
+    end
+    reg_write(ADDR_IRQ_ENABLE, pending);
+    hclk_cycles(3 * IRQ_LATENCY);
+    if (irq_offset !== 1'b1)
+      fail($sformatf("irq_offset is %b before a fabric reset with pending bits 0x%08h", irq_offset, pending));
+    #(real'(random_below(100)) / 10.0);
+    assert_fabric_reset();
+    #(fabric_minimum);
+    hresetn = 1'b1;
+    hclk_cycles(3 * IRQ_LATENCY);
+    if (irq_offset !== 1'b1)
+      fail("irq_offset did not rise again after a fabric reset");
+    reg_write(ADDR_IRQ_ENABLE, enable);
+  endtask
+
+  // A fabric reset while the core half performs a wide read's SRAM access,
+  // swept in steps of 1.5 ns from the address phase. The read that follows
+  // must return its own word, never the cut-off one.
+  task automatic taken_read_cut_off(input int step);
+    logic [63:0] cut_word;
+    logic [63:0] next_word;
+    logic [63:0] readback;
+    logic [31:0] data;
+    int response_low;
+    int response_high;
+    int response;
+    real delay;
+    string what;
+    what      = $sformatf("fabric reset during a taken SRAM read, step %0d", step);
+    cut_word  = random64();
+    next_word = ~cut_word;
+    wide_write(BASE_CFG_CODE + 16'h0160, cut_word, -1);
+    wide_write(BASE_CFG_OFFSET + 16'h0168, next_word, -1);
+    delay = 10.37 + 1.5 * real'(step);
+    fork
+      ahb_wide(1'b0, BASE_CFG_CODE + 16'h0160, 64'h0, 0, 1'b0, readback, response_low, response_high);
+      begin
+        @(posedge hclk);
+        while (!(ahb_hsel === 1'b1 && ahb_htrans === 2'b10))
+          @(posedge hclk);
+        #(delay);
+        assert_fabric_reset();
+        #(fabric_minimum);
+        hresetn = 1'b1;
+      end
+    join
+    hclk_cycles(3);
+    ahb_single(1'b0, BASE_CFG_OFFSET + 16'h0168, 32'h0, 3'd2, 1'b1, data, response);
+    if (response != RESP_OKAY || data !== next_word[31:0])
+      fail($sformatf("%s: next read of %s gave %s 0x%08h, stored 0x%08h", what,
+                     address_name(BASE_CFG_OFFSET + 16'h0168), response_name(response), data, next_word[31:0]));
+    check_read(BASE_CFG_OFFSET + 16'h016C, next_word[63:32], what);
+  endtask
+
   // A long core reset: every access is refused and nothing is written.
   task automatic long_core_reset();
     logic [63:0] old_value;
@@ -1986,6 +2131,11 @@ module pilchuck_sfn_tb;
     for (int kind = RESET_FABRIC; kind <= RESET_BOTH; kind++)
       for (int step = 0; step < steps; step++)
         cut_off(kind, step);
+    error_cut_off(0);
+    error_cut_off(1);
+    irq_fabric_reset();
+    for (int step = 0; step < 40; step++)
+      taken_read_cut_off(step);
     long_core_reset();
     pps_checks();
     test_mode_resets();
