@@ -2,10 +2,14 @@ include = "signoff/pilchuck_sfn.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/flow"
+
 [files]
-synth = "build/synth/pilchuck_sfn.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$synth_dir/pilchuck_sfn.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
