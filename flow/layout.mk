@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# layout.mk  Layout stages from the netlist through placement
+# layout.mk  Layout stages from the netlist to GDS
 # ---------------------------------------------------------------------------
 
 FLOW_BUILD   := $(BUILD)/flow
@@ -7,16 +7,21 @@ FLOW_LOGS    := $(FLOW_BUILD)/logs
 NETLIST      ?= $(SYNTH_DIR)/$(TOP).v
 FLOW_THREADS := $(PNR_THREADS)
 
-export FLOW_BUILD NETLIST SDC_FILE FLOW_THREADS
+# CTS_ARGS holds the tree builder's own limits, set in the tool layer.
+CTS_ARGS     ?=
 
-FLOW_COMMON  := flow/settings.tcl flow/kit.tcl
+export FLOW_BUILD NETLIST SDC_FILE FLOW_THREADS CTS_ARGS
+
+FLOW_COMMON  := flow/settings.tcl flow/kit.tcl flow/outline.tcl
 
 # Each stage reads the database of the one before and writes its own.
 # A failed stage prints the end of its log and stops the build.
 define run_stage
 	@mkdir -p $(FLOW_LOGS)
+	@date +%s > $(FLOW_LOGS)/$(3).start
 	$(1) $(PNR) $(2) > $(FLOW_LOGS)/$(3).log 2>&1 || (tail -40 $(FLOW_LOGS)/$(3).log; exit 1)
 	@grep -h '^$(3):' $(FLOW_LOGS)/$(3).log || true
+	@echo "$(3): wall time $$(( $$(date +%s) - $$(cat $(FLOW_LOGS)/$(3).start) )) s"
 endef
 
 .PHONY: layout floorplan place layout-picture check-floorplan
@@ -49,7 +54,7 @@ $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/pdn.def &: $(FLOW_BUILD)/pins.odb flow/pdn.t
 $(FLOW_BUILD)/scan_stitched.odb: $(FLOW_BUILD)/pdn.odb flow/scan.tcl $(FLOW_COMMON)
 	$(call run_stage,SCAN_STEP=stitch,flow/scan.tcl,scan_stitch)
 
-$(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def &: $(FLOW_BUILD)/scan_stitched.odb flow/place.tcl $(SDC_FILE) $(FLOW_COMMON)
+$(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def &: $(FLOW_BUILD)/scan_stitched.odb flow/place.tcl flow/report.tcl $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,,flow/place.tcl,place)
 
 # ---------------------------------------------------------------------------
@@ -67,3 +72,30 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.py
 check-floorplan: $(FLOW_BUILD)/pdn.def $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(FLOW_BUILD)/pdn.def --placed $(FLOW_BUILD)/placed.def
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ---------------------------------------------------------------------------
+
+.PHONY: cts route final gds
+
+cts: $(FLOW_BUILD)/cts.def
+
+route: $(FLOW_BUILD)/routed.def
+
+final: $(FLOW_BUILD)/final.def
+
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def &: $(FLOW_BUILD)/placed.odb flow/cts.tcl flow/report.tcl $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,,flow/cts.tcl,cts)
+
+$(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/routed.def &: $(FLOW_BUILD)/cts.odb flow/route.tcl flow/report.tcl $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,,flow/route.tcl,route)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/routed.odb flow/finish.tcl flow/report.tcl $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,,flow/finish.tcl,final)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py $< $@
+	test -s $@

@@ -30,7 +30,7 @@ proc place_sram {wrapper x y orientation} {
 
 # R0 puts the pins on the south side, facing the logic. The row starts at
 # the west end of the arm.
-set north_row {u_hist_m1 u_hist_mh u_hist_p1}
+set north_row {u_hist_m1 u_hist_mh}
 set row_width [expr {$macro_row_gap * ([llength $north_row] - 1)}]
 foreach wrapper $north_row {
   set row_width [expr {$row_width + [lindex [macro_size $wrapper] 0]}]
@@ -48,24 +48,44 @@ foreach wrapper $north_row {
 }
 
 # ---------------------------------------------------------------------------
-# Facing pair on the east edge under the notch
+# East column under the notch
 # ---------------------------------------------------------------------------
+
+# From the southeast corner up: u_result and u_hist_p1 face each other
+# across a pin channel, u_hist_p1 and u_hist_p0 stand back to back, and
+# u_hist_p0 and u_hist_ph face each other across a second channel. All
+# are flush with the core's east edge.
+set east_column [list \
+  u_result  MX 0.0 \
+  u_hist_p1 R0 $macro_pin_channel \
+  u_hist_p0 MX $macro_row_gap \
+  u_hist_ph R0 $macro_pin_channel]
+set y $core_bottom
+foreach {wrapper orientation gap} $east_column {
+  lassign [macro_size $wrapper] width height
+  set y [expr {$y + $gap}]
+  place_sram $wrapper [expr {$core_right - $width}] $y $orientation
+  set y [expr {$y + $height}]
+}
+set result_x [expr {$core_right - [lindex [macro_size u_result] 0]}]
 
 # The gap above u_hist_ph leaves room for the gnss_pps route.
-lassign [macro_size u_hist_ph] width height
-set upper_y [expr {$core_notch_y - $notch_clearance - $height}]
-place_sram u_hist_ph [expr {$core_right - $width}] $upper_y R0
+set column_top [expr {double([[[dict get $sram_of u_hist_ph] getBBox] yMax]) / $dbu}]
+if {$column_top > $core_notch_y - $notch_clearance} {
+  error [format "east SRAM column reaches %.1f um, within %.1f um of the notch at %.1f um" \
+    $column_top $notch_clearance $core_notch_y]
+}
 
-lassign [macro_size u_hist_p0] width height
-place_sram u_hist_p0 [expr {$core_right - $width}] [expr {$upper_y - $macro_pin_channel - $height}] MX
+# Wires from the column's pins leave its channels westward only, so the
+# gap between the back-to-back pair is kept free of cells for them.
+set column_west [expr {$core_right - [lindex [macro_size u_hist_p1] 0] - $macro_halo}]
+set gap_bottom  [expr {double([[[dict get $sram_of u_hist_p1] getBBox] yMax]) / $dbu}]
+set gap_top     [expr {double([[[dict get $sram_of u_hist_p0] getBBox] yMin]) / $dbu}]
+create_blockage -region [list $column_west $gap_bottom $core_right $gap_top]
 
 # ---------------------------------------------------------------------------
-# Result SRAM and configuration pair on the south edge
+# Configuration pair on the south edge
 # ---------------------------------------------------------------------------
-
-lassign [macro_size u_result] width height
-set result_x [expr {$core_right - $width}]
-place_sram u_result $result_x $core_bottom MX
 
 lassign [macro_size u_cfg_offset] width height
 set pair_x [expr {$result_x - $south_pair_gap - $width}]

@@ -27,14 +27,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The database holds the core as a box, so the notch is closed to the
 # grid and the router by obstructions. The grid layers are also kept out
-# of the margin around the notch, where the timestamp pins sit on Metal3
-# and Metal4.
+# of the margin around the notch, where the timestamp and 1PPS pins sit on
+# Metal3 and Metal2. On the pin layers the obstruction stands back from the
+# notch's edges, because the router counts a pin that abuts one as a
+# short. The floorplan's own obstructions over the notch are taken off
+# the pin layers for that reason.
 set tech [[ord::get_db] getTech]
-set die_right [$die_box xMax]
-set die_top   [$die_box yMax]
+set die_right  [$die_box xMax]
+set die_top    [$die_box yMax]
+set pin_layers [list $pin_layer_horizontal $pin_layer_vertical]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] in $pin_layers} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  set inset 0.0
+  if {$layer_name in $pin_layers} {
+    set inset $notch_pin_clearance
+  }
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-    [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] $die_right $die_top
+    [expr {round(($notch_x + $inset) * $dbu)}] [expr {round(($notch_y + $inset) * $dbu)}] $die_right $die_top
 }
 foreach layer_name {Metal5 TopMetal1 TopMetal2} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \

@@ -68,9 +68,9 @@ place_pin_run [ports_of {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tready}
 # Timestamp and 1PPS on the notch's inner edges
 # ---------------------------------------------------------------------------
 
-# The timestamp run sits between the notch's south edge and the keep-out
-# of the history SRAM row above it.
-set north_sram [dict get $sram_of u_hist_p1]
+# The timestamp run is centred between the notch's south edge and the
+# keep-out line of the north SRAM row.
+set north_sram [dict get $sram_of u_hist_mh]
 set north_sram_bottom [expr {double([[$north_sram getBBox] yMin]) / $dbu - $macro_halo}]
 place_pin_run [ports_of {gnss_timestamp*}] $pin_layer_horizontal y \
   [expr {($notch_y + $north_sram_bottom) / 2}] $notch_x -1 $west_pitch

@@ -15,9 +15,13 @@ set flow_threads         $::env(FLOW_THREADS)
 set kit_dir              $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir         $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-set tech_lef             $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The sign-off reads the layout with the platform's technology LEF, whose
+# via rules differ from the kit's own copy.
+set tech_lef             $platform_dir/lef/sg13g2_tech.lef
 set cell_lef             $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set cell_lib_slow        $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast        $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_lib_suffix      {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
 set sram_masters         {
   RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -93,6 +97,7 @@ set pin_pitch_tracks     4
 set pin_width            0.2
 set pin_length           0.72
 set south_pin_pitch_max  8.0
+set notch_pin_clearance  1.0
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -118,3 +123,45 @@ set sram_strap_margin    1.5
 set place_density        0.68
 set signal_layer_range   Metal2-Metal5
 set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the tree's leaves too.
+set cts_cluster_size     8
+
+# tree levels by which the SRAM clock pins run ahead of the flops
+set sram_clock_advance_levels 3
+
+# Repair margins from the clock tree on. Hold into the SRAMs needs
+# 0.1 ns in hand.
+set setup_margin         0.05
+set hold_margin          0.10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set route_layer_range    Metal1-Metal5
+
+# Share of each layer's capacity held back at global route. Metal2 is
+# held back most, because crowding it slows detailed routing most. With
+# 0.65 on Metal2 and 0.5 on Metal3, global routes detoured round 800
+# gcells over capacity and misled the repair on them.
+set route_layer_adjustments {
+  Metal2 0.30
+  Metal3 0.25
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# Routing stops at global route where setup misses by more than this.
+set global_route_slack_floor -1.0
+
+# diode cell, and the margin kept below the antenna ratios in percent
+set antenna_diode        sg13g2_antennanp
+set antenna_margin       10
+
+# Fill cells only: the kit's decap cells break rule M1.b.
+set fill_cells           {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

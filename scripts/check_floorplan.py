@@ -392,19 +392,20 @@ def check_macros(report, design, settings, macros):
 
     gap = settings["macro_row_gap"] * dbu
     channel = settings["macro_pin_channel"] * dbu
-    row = [boxes[name] for name in ("u_hist_m1", "u_hist_mh", "u_hist_p1")]
+    row = [boxes[name] for name in ("u_hist_m1", "u_hist_mh")]
     report.check(all(near(b[3], core[3]) for b in row) and near(row[0][0], core[0])
-                 and near(row[1][0] - row[0][2], gap)
-                 and near(row[2][0] - row[1][2], gap) and row[0][0] >= core[0] and row[2][2] <= core_notch_x,
-                 "north SRAM row", f"tops at the core top, gaps {(row[1][0] - row[0][2]) / dbu:.2f} "
-                 f"and {(row[2][0] - row[1][2]) / dbu:.2f} um")
+                 and near(row[1][0] - row[0][2], gap) and row[1][2] <= core_notch_x,
+                 "north SRAM row", f"tops at the core top, gap {(row[1][0] - row[0][2]) / dbu:.2f} um, "
+                 f"east end {row[1][2] / dbu:.2f} um")
 
-    upper, lower = boxes["u_hist_ph"], boxes["u_hist_p0"]
+    column = [boxes[name] for name in ("u_result", "u_hist_p1", "u_hist_p0", "u_hist_ph")]
     clearance = settings["notch_clearance"] * dbu
-    report.check(near(upper[2], core[2]) and near(lower[2], core[2]) and near(upper[3], core_notch_y - clearance)
-                 and near(upper[1] - lower[3], channel),
-                 "east SRAM pair", f"top {(core_notch_y - upper[3]) / dbu:.2f} um under the notch, "
-                 f"channel {(upper[1] - lower[3]) / dbu:.2f} um")
+    gaps = [upper[1] - lower[3] for lower, upper in zip(column, column[1:])]
+    report.check(all(near(b[2], core[2]) for b in column) and near(column[0][1], core[1])
+                 and near(gaps[0], channel) and near(gaps[1], gap) and near(gaps[2], channel)
+                 and column[-1][3] <= core_notch_y - clearance + tolerance,
+                 "east SRAM column", f"gaps {', '.join(f'{value / dbu:.2f}' for value in gaps)} um, "
+                 f"top {(core_notch_y - column[-1][3]) / dbu:.2f} um under the notch")
 
     result, lower, upper = boxes["u_result"], boxes["u_cfg_offset"], boxes["u_cfg_code"]
     report.check(near(result[1], core[1]) and near(result[2], core[2]), "u_result corner",

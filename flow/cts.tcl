@@ -1,0 +1,138 @@
+# ---------------------------------------------------------------------------
+# cts.tcl  Clock trees, timing repair and legalization
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/kit.tcl
+source flow/report.tcl
+
+read_db $flow_dir/placed.odb
+source flow/outline.tcl
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_range
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# One call builds the trees of clk_core and hclk through the clock gates.
+# The SRAM clock pins are leaves of the register tree, like the flops.
+# Limits on skew and sink slew, which the tree builder takes in options of
+# its own, come from the tool layer in CTS_ARGS.
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_args
+
+# ---------------------------------------------------------------------------
+# Early SRAM clocks
+# ---------------------------------------------------------------------------
+
+# net that feeds the clock buffer driving a net, or "" at the root
+proc tree_parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        return ""
+      }
+      return [[$driver findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Read data leaves an SRAM 5.3 ns after its clock at the slow corner, and
+# the SRAM holds its inputs 0.9 ns after it, so each SRAM clock pin (or
+# the clock gate in front of it) is moved up the register tree by a few
+# levels. A net that is full takes the pin one level further up. A leaf
+# buffer left without loads is removed.
+dict for {wrapper sram} $sram_of {
+  set sink [$sram findITerm A_CLK]
+  foreach iterm [[$sink getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      set sink [[$iterm getInst] findITerm CLK]
+    }
+  }
+  set old_net [$sink getNet]
+  set target $old_net
+  set levels 0
+  while {$levels < $sram_clock_advance_levels || [load_count $target] >= $cts_cluster_size} {
+    set parent [tree_parent_net $target]
+    if {$parent eq ""} break
+    set target $parent
+    incr levels
+  }
+  if {$target eq $old_net} continue
+  $sink disconnect
+  $sink connect $target
+  puts [format "cts: %-13s clock pin %s moved up %d levels to %s" \
+    $wrapper [[$sink getInst] getName] $levels [$target getName]]
+
+  if {[load_count $old_net] == 0} {
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $old_net
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_slack cts_tree
+
+# ---------------------------------------------------------------------------
+# Port budgets from the tree
+# ---------------------------------------------------------------------------
+
+# The constraints measure the port budgets from the mean clock arrival at
+# the registers once the tree is built, so they are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# Hold repair may spend setup slack. Without that it left the hold misses
+# at the SRAM inputs standing, because the rows by their pins are full.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_slack cts
+
+report_clock_skew -setup
+report_clock_skew -hold
+
+report_area cts
+
+report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/cts_paths.rpt
+report_checks -path_delay max -path_group clk_core -digits 3 >> $flow_dir/cts_paths.rpt
+
+write_db  $flow_dir/cts.odb
+write_def $flow_dir/cts.def

@@ -1,0 +1,130 @@
+# ---------------------------------------------------------------------------
+# route.tcl  Global and detailed routing, antennas and fill
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/kit.tcl
+source flow/report.tcl
+
+read_db $flow_dir/cts.odb
+source flow/outline.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_layer_range
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+dict for {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+file delete -force $flow_dir/congestion.rpt
+global_route -congestion_report_file $flow_dir/congestion.rpt
+
+estimate_parasitics -global_routing
+report_slack global_route
+
+# entries of a congestion or DRC report, one "violation type" line each
+proc report_count {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set handle [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+puts "route: gcells over the adjusted capacity [report_count $flow_dir/congestion.rpt]"
+
+# ---------------------------------------------------------------------------
+# Repair on the global routes
+# ---------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Nets routed again in the first round can detour round crowded gcells,
+# so setup is repaired once more on their new routes.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+report_slack global_route_repaired
+
+# Detailed routing takes most of the run, so a design that misses setup
+# by far at this point stops here.
+set worst_setup [sta::worst_slack -max]
+if {$worst_setup < $global_route_slack_floor} {
+  write_db $flow_dir/global_route.odb
+  error [format "setup slack %.3f ns at global route is below %.3f ns" $worst_setup $global_route_slack_floor]
+}
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+set bottom_layer [lindex [split $route_layer_range -] 0]
+set top_layer    [lindex [split $route_layer_range -] 1]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# ---------------------------------------------------------------------------
+# Hold repair on extracted wires
+# ---------------------------------------------------------------------------
+
+# Hold at the SRAM inputs reads 0.1 to 0.2 ns worse on extracted wires
+# than on global routes, so it is repaired once more on the routed design
+# and the changed nets are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/routed.spef
+read_spef  $flow_dir/routed.spef
+report_slack routed
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+file delete -force $flow_dir/route_drc.rpt
+detailed_route \
+  -output_drc           $flow_dir/route_drc.rpt \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer    $top_layer
+
+puts "route: router DRC violations [report_count $flow_dir/route_drc.rpt]"
+
+# ---------------------------------------------------------------------------
+# Fill and supply connections
+# ---------------------------------------------------------------------------
+
+filler_placement $fill_cells
+check_placement
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set antenna_count [check_antennas -report_file $flow_dir/antenna.rpt]
+puts "route: antenna violations $antenna_count"
+
+write_db  $flow_dir/routed.odb
+write_def $flow_dir/routed.def
