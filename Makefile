@@ -21,7 +21,7 @@ include tools/eqcheck.mk
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth layout views signoff ci model-test vectors bench clean layout-netlist
+.PHONY: all synth layout views signoff ci model-test vectors bench clean layout-netlist stage-slack
 
 all: layout
 
@@ -52,6 +52,11 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)
 
 -include flow/layout.mk
 
+stage-slack:
+	FLOW_BUILD=$(BUILD)/flow NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
+	  $(PNR) flow/stage_slack.tcl > $(BUILD)/flow/logs/stage_slack.log 2>&1
+	$(PYTHON) scripts/check_stage_slack.py $(BUILD)/flow/logs/stage_slack.log
+
 layout-netlist:
 	NETLIST_STAGE=$(NETLIST_STAGE) FLOW_BUILD=$(BUILD)/flow NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
 	  $(PNR) flow/netlist.tcl > $(BUILD)/flow/logs/netlist_$(NETLIST_STAGE).log 2>&1
@@ -72,17 +77,24 @@ bench:
 ci:
 	$(MAKE) model-test
 	$(PYTHON) model/gen_cases.py --check
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) synth
 	$(MAKE) layout
-	$(MAKE) layout-netlist NETLIST_STAGE=placed
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/flow/placed.v
 	signoff run $(SIGNOFF) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff_early
-	$(PYTHON) scripts/check_slack.py $(BUILD)/flow/logs/place.log place
+	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt
+	$(MAKE) final
+	grep -q '^route: router DRC violations 0$$' $(BUILD)/flow/logs/route.log || \
+	  (grep '^route:' $(BUILD)/flow/logs/route.log; echo "ci: router DRC violations"; exit 1)
+	$(PYTHON) scripts/check_slack.py $(BUILD)/flow/logs/final.log final \
+	  --groups clk_core,hclk,asynchronous,clk_core_hold,hclk_hold
+	$(MAKE) stage-slack
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/flow/final.v
 	@echo "ci: all steps passed"
 
-signoff: layout
+signoff: gds
 	signoff run $(SIGNOFF)
+	$(MAKE) stage-slack
+	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt
 
 clean:
 	rm -rf $(BUILD)/*

@@ -5,8 +5,8 @@
 """Counts the loads of every register output in a placed or routed DEF,
 following buffer and inverter trees to their leaves, and fails when a
 register of the front end, the lanes or the delay-lock unit drives more than
-the limit. Lists the front end's broadcast registers, one copy per lane
-group, with their loads."""
+the limit, unless signoff/pending lists the key register_fanout. Lists the
+front end's broadcast registers, one copy per lane group, with their loads."""
 
 import argparse
 import re
@@ -90,6 +90,7 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--limit", type=int, default=24)
     parser.add_argument("--report", type=Path)
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
     if not args.def_file.exists():
         print(f"check_fanout: FAIL, no DEF {args.def_file}")
@@ -142,7 +143,12 @@ def main():
     for instance, total in over:
         if total >= 0:
             lines.append(f"check_fanout: FAIL {instance} drives {total} loads (limit {args.limit})")
-    lines.append("check_fanout: FAIL" if over else "check_fanout: PASS")
+    listed = args.pending.exists() and any(
+        line.split()[:1] == ["register_fanout"] for line in args.pending.read_text().splitlines())
+    if over and listed:
+        lines.append("check_fanout: OPEN (register_fanout is listed in signoff/pending)")
+    else:
+        lines.append("check_fanout: FAIL" if over else "check_fanout: PASS")
     text = "\n".join(lines)
     print(text)
     if args.report:
@@ -150,7 +156,7 @@ def main():
         for group in sorted(broadcast):
             detail += [f"{instance}  {total}" for instance, total in sorted(broadcast[group])]
         args.report.write_text("\n".join(detail) + "\n")
-    return 1 if over else 0
+    return 1 if over and not listed else 0
 
 
 if __name__ == "__main__":

@@ -4,7 +4,8 @@
 # ---------------------------------------------------------------------------
 """Reads the worst slack of each group from a flow stage's log (lines such as
 'place: worst slack of clk_core -0.120 ns') and fails on a negative one
-unless signoff/pending lists the key STAGE_setup_slack."""
+unless signoff/pending lists the key STAGE_setup_slack (STAGE_hold_slack
+for hold groups, which end in _hold)."""
 
 import argparse
 import re
@@ -13,12 +14,18 @@ from pathlib import Path
 
 
 def read_slacks(log, stage):
-    pattern = re.compile(rf"^{re.escape(stage)}: worst slack of (\S+)\s+(-?\d+(?:\.\d+)?) ns$")
+    placed = re.compile(rf"^{re.escape(stage)}: worst slack of (\S+)\s+(-?\d+(?:\.\d+)?) ns$")
+    timed = re.compile(rf"^{re.escape(stage)}: (setup|hold)\s+(\S+)\s+worst\s+(-?\d+(?:\.\d+)?) ns")
     slacks = {}
     for line in log.read_text().splitlines():
-        match = pattern.match(line.strip())
+        match = placed.match(line.strip())
         if match:
             slacks[match.group(1)] = float(match.group(2))
+            continue
+        match = timed.match(line.strip())
+        if match:
+            name = match.group(2) if match.group(1) == "setup" else f"{match.group(2)}_hold"
+            slacks[name] = float(match.group(3))
     return slacks
 
 
@@ -49,17 +56,20 @@ def main():
         print(f"check_slack: FAIL, no slack for {', '.join(missing)} in {args.log}")
         return 2
 
-    key = f"{args.stage}_setup_slack"
-    listed = key in pending_keys(args.pending)
+    keys = pending_keys(args.pending)
     failed = False
+    opened = False
     for group, slack in sorted(slacks.items()):
+        key = f"{args.stage}_{'hold' if group.endswith('_hold') else 'setup'}_slack"
+        listed = key in keys
         verdict = "met" if slack >= 0 else ("pending" if listed else "FAIL")
         failed |= verdict == "FAIL"
-        print(f"check_slack: {args.stage} {group:14s} {slack:8.3f} ns  {verdict}")
+        opened |= verdict == "pending"
+        print(f"check_slack: {args.stage} {group:20s} {slack:8.3f} ns  {verdict}")
     if failed:
-        print(f"check_slack: FAIL, negative slack and no '{key}' row in {args.pending}")
+        print(f"check_slack: FAIL, negative slack that {args.pending} does not list")
         return 1
-    print("check_slack: PASS" if not listed else f"check_slack: OPEN ({key} is pending)")
+    print("check_slack: OPEN (listed in signoff/pending)" if opened else "check_slack: PASS")
     return 0
 
 

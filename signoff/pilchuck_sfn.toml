@@ -74,6 +74,15 @@ output_ns = [0.0, 4.0]
 # Scan
 # ---------------------------------------------------------------------------
 
+# Chain ports have a quarter of their clock's period in both modes.
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 25.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
