@@ -98,3 +98,17 @@ scheme = "synchroniser"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "the core reset is synchronized on both edges; the fabric captures its assertion in a flop that two flops then synchronize"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
+reason = "a register slave with single transfers needs no burst or protection attributes, and treats SEQ as NONSEQ and BUSY as IDLE"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "I and Q are 12-bit values in the low bits of each 16-bit half of the stream word; the upper four bits of each half carry no information"
