@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eqcheck.mk  Equivalence of the last netlist to the RTL
+# equivalence.mk  Equivalence of the last netlist to the RTL
 # ---------------------------------------------------------------------------
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
