@@ -16,7 +16,7 @@ RTL_FILES  := rtl/sfn_pkg.sv $(sort $(filter-out rtl/sfn_pkg.sv,$(wildcard rtl/*
 comma := ,
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
