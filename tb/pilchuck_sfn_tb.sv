@@ -29,7 +29,6 @@ module pilchuck_sfn_tb;
   localparam logic [7:0]  ID_VERSION    = 8'h01;
   localparam int          SITES         = 32;
   localparam int          FRAME_CYCLES  = 21;
-  localparam int          QUEUE_LIMIT   = 13;
   localparam longint      PHASE_PERIOD  = 64'd8191 * 64'd1024;
   localparam longint      PHASE_HALF    = PHASE_PERIOD / 2;
   localparam int          WRAP_STEP     = 512;
@@ -702,6 +701,19 @@ module pilchuck_sfn_tb;
   endtask
 
   // ID gives the lane count; every other check takes the site count from it.
+  // Backlog bound of the dump queue: one entry, plus one for every cycle in
+  // which a lane of pipe 1 dumps inside pipe 0's dump window (cycles 4 to 19).
+  function automatic int queue_limit(input int lane_count);
+    int offsets [8] = '{0, 1, 8, 9, 4, 5, 12, 13};
+    int limit;
+    limit = 1;
+    for (int lane = 4; lane < lane_count; lane++)
+      for (int site = 0; site < 4; site++)
+        if (offsets[lane] + 2 * site + 4 < 20)
+          limit++;
+    return limit;
+  endfunction
+
   task automatic identify();
     logic [31:0] data;
     reg_read(ADDR_ID, data);
@@ -1615,7 +1627,7 @@ module pilchuck_sfn_tb;
     if (test_name == "start_all") begin
       reg_read(ADDR_QUEUE_PEAK, data);
       $display("FIGURE queue_peak %0d", data[3:0]);
-      if (int'(data[3:0]) > QUEUE_LIMIT || data[3:0] == 4'h0 || data[31:4] != 28'h0)
+      if (int'(data[3:0]) > queue_limit(lanes) || data[3:0] == 4'h0 || data[31:4] != 28'h0)
         fail($sformatf("start_all: QUEUE_PEAK 0x%08h", data));
       reg_write(ADDR_QUEUE_PEAK, random32());
       check_read(ADDR_QUEUE_PEAK, 32'h0, "queue peak after its clear");
