@@ -29,6 +29,13 @@ Lines from the reports (SO1, then SO2):
    FAIL  structure    5 of 6 items passed
            fail unread_input: 16 unread inputs not listed
    FAIL  sdc          17 of 21 items passed  (scan ports without a budget entry)
+   FAIL  crossings    2 of 3 items passed
+           fail unlisted/func: 119 crossings with no [[crossing]] entry
+   FAIL  drc          3 of 4 items passed, 2799 s
+           fail rule/M1.e: 7 of '5.16. M1.e Min. space of Metal1 lines ...' at
+           (1744.20, 567.59), (1774.70, 567.59), (1788.48, 567.59) and 4 more
+   SIGNOFF FAIL pilchuck_sfn (not signed off): 22 passed; failed: structure,
+   crossings, drc, slack, clocks, electrical, sdc, record
 
    SO2, layout of R2:
    PASS  slack        42 of 42 items passed
@@ -45,8 +52,12 @@ sink slew of the tree. The unread inputs are the AHB burst and protection
 attributes, the low bit of the transfer type, and the four unused bits of
 each 16-bit half of the stream word; they are listed under ``[[allow]]`` with
 their reason. The scan ports got their quarter-period budgets in the
-configuration. The SRAM input slew is open (``signoff/pending``).
+configuration. The crossings are the bridge's request, acknowledge and
+interrupt synchronizers, the core reset's capture flop and the held payload
+and response; with their entries the crossings and structure checks pass on
+the layout of R2 (7 of 7 each). The record check needed a first
+``runs/signoff.csv``, written from the layout of R2. The SRAM input slew and
+the Metal1 spacing markers are open (``signoff/pending``).
 
-What was not finished in this session: SO1's DRC check on the GDS, and the
-whole run on the layout of R2. The power and IR figures of SO1 rest on the
+What was not run: a whole run on the layout of R2, so its DRC is not known. The power and IR figures of SO1 rest on the
 kit's SRAM Liberty views and a zero-delay workload simulation.

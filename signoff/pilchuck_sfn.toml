@@ -112,3 +112,24 @@ reason = "a register slave with single transfers needs no burst or protection at
 what = "unread_input"
 names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "I and Q are 12-bit values in the low bits of each 16-bit half of the stream word; the upper four bits of each half carry no information"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.ack", "u_bridge_fabric.req", "u_regs.irq_core"]
+reason = "the bridge's request and acknowledge and the registered interrupt level each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_bridge_fabric.core_reset_seen"]
+reason = "the core reset sets the fabric's capture flop asynchronously; two hclk flops follow it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fabric.req_write", "u_bridge_fabric.req_wdata", "u_bridge_fabric.req_addr"]
+reason = "the request payload is held while the request is up and is taken only after the core's synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.ack_error", "u_bridge_core.ack_rdata"]
+reason = "the response is held while the acknowledge is up and is used only after the fabric's synchronized acknowledge rises"
