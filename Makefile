@@ -17,6 +17,7 @@ comma := ,
 
 include tools/tools.mk
 include tools/equivalence.mk
+include tools/gatesim.mk
 
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
@@ -88,12 +89,14 @@ ci:
 	$(PYTHON) scripts/check_slack.py $(BUILD)/flow/logs/final.log final \
 	  --groups clk_core,hclk,asynchronous,clk_core_hold,hclk_hold
 	$(MAKE) stage-slack
+	$(MAKE) scan-shift reset-sim
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/flow/final.v
 	@echo "ci: all steps passed"
 
 signoff: gds
 	signoff run $(SIGNOFF)
 	$(MAKE) stage-slack
+	$(MAKE) scan-shift reset-sim
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt
 
 clean:
