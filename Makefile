@@ -88,16 +88,18 @@ ci:
 	  (grep '^route:' $(BUILD)/flow/logs/route.log; echo "ci: router DRC violations"; exit 1)
 	$(PYTHON) scripts/check_slack.py $(BUILD)/flow/logs/final.log final \
 	  --groups clk_core,hclk,asynchronous,clk_core_hold,hclk_hold
-	$(MAKE) stage-slack
+	$(MAKE) stage-slack check-routed
 	$(MAKE) scan-shift reset-sim
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/flow/final.v
 	@echo "ci: all steps passed"
 
+# The project's own checks run after the sign-off whatever its verdict, and
+# the target fails if either failed.
 signoff: gds
-	signoff run $(SIGNOFF)
-	$(MAKE) stage-slack
-	$(MAKE) scan-shift reset-sim
-	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt
+	status=0; signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) stage-slack check-routed scan-shift reset-sim || status=1; \
+	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

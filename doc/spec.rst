@@ -1073,6 +1073,26 @@ end, lanes or delay-lock unit drives more than 24 loads. Synthesis keeps
 every register, including equal and duplicated ones, because the duplicates
 and the fanout rule depend on them.
 
+9.4 Clock trees
+---------------
+
+The clock tree of each clock is bounded at its flip-flops by the figures
+below, read at the slow corner from the routed and extracted layout as the
+late, derated arrival of the rising edge. SRAM clock pins and clock gates are
+not counted, because the tree drives the SRAM clock pins three levels early
+so that read data reaches its capture flip-flops in time.
+
+==============  ========  ==================  ===================================================
+Clock           Skew      Largest insertion   Derivation of the insertion bound
+==============  ========  ==================  ===================================================
+``clk_core``    0.30 ns   2.45 ns             6.45 - 2.6 (output budget) - 0.2 - 1.2 ns
+``hclk``        0.30 ns   3.60 ns             10.0 - 5.0 (AHB output budget) - 0.2 - 1.2 ns
+==============  ========  ==================  ===================================================
+
+The 1.2 ns in each derivation covers the clock-to-output delay of the output
+register and the port buffer at the slow corner. The skew bound is the one
+that the tree builder is given, so that the slack of a full logic stage
+(section 9.3) does not lose more than 0.3 ns to the tree.
 
 10 Sizes and margins
 ====================

@@ -31,6 +31,7 @@ read_spef  $flow_dir/final.spef
 
 report_slack final
 report_area final
+report_clock_tree final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/final_limits.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/final_paths.rpt

@@ -99,3 +99,19 @@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py $< $@
 	test -s $@
+
+# ---------------------------------------------------------------------------
+# Routed checks
+# ---------------------------------------------------------------------------
+
+# Skew and largest insertion delay of each clock at its flip-flops, in ns,
+# as the specification derives them from the port budgets.
+CLOCK_TREE_LIMITS := --clock clk_core,0.30,2.45 --clock hclk,0.30,3.60
+
+.PHONY: check-routed
+
+check-routed: $(FLOW_BUILD)/pdn.def $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_BUILD)/pdn.def --placed $(FLOW_BUILD)/placed.def \
+	  --routed $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/check_clock_tree.py $(FLOW_LOGS)/final.log $(CLOCK_TREE_LIMITS)

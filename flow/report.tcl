@@ -48,3 +48,34 @@ proc report_area {stage} {
                        - ($::core_right - $::core_notch_x) * ($::core_top - $::core_notch_y)}]
   puts [format "%s: cells %d, area %.0f um2, utilization %.4f" $stage $count $area [expr {$area / $core_area}]]
 }
+
+# Arrival of the rising clock edge at every flip-flop of each clock, late
+# and derated, at the slow corner. SRAM clock pins and clock gates are left
+# out, because the tree runs the SRAM pins early on purpose.
+proc report_clock_tree {stage} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set earliest ""
+    set latest ""
+    set count 0
+    foreach cell [all_registers -clock $name -edge_triggered -cells] {
+      if {![string match sg13g2_*df* [get_property [get_property $cell liberty_cell] name]]} {
+        continue
+      }
+      set arrival [get_property [get_pins -of_objects $cell -filter is_register_clock] arrival_max_rise]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+      incr count
+    }
+    if {$count == 0} {
+      puts [format "%s: clock %-8s flops 0" $stage $name]
+      continue
+    }
+    puts [format "%s: clock %-8s flops %5d insertion %.3f to %.3f ns skew %.3f ns" \
+      $stage $name $count $earliest $latest [expr {$latest - $earliest}]]
+  }
+}

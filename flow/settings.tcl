@@ -39,6 +39,10 @@ set notch_width_share    0.25
 set notch_height_share   [expr {1.0 / 3}]
 set target_utilization   0.62
 
+# The clock tree, scan and repairs add 15 to 20% to the cell area, and
+# Metal1 to Metal5 stop routing cleanly above about 75%.
+set routed_utilization_max 0.75
+
 # 21 sites and 3 rows, so the core corners sit on the site grid
 set core_margin_x        10.08
 set core_margin_y        11.34

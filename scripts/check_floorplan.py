@@ -19,7 +19,7 @@ class CannotRun(Exception):
 # ---------------------------------------------------------------------------
 
 SETTINGS_NEEDED = (
-    "core_margin_x", "core_margin_y", "target_utilization", "macro_halo",
+    "core_margin_x", "core_margin_y", "target_utilization", "routed_utilization_max", "macro_halo",
     "macro_row_gap", "macro_pin_channel", "notch_clearance", "south_pair_gap",
     "scan_chain_count", "scan_fabric_clock", "scan_core_clock",
     "sync_first_register", "pin_layer_horizontal", "pin_layer_vertical",
@@ -300,6 +300,28 @@ def check_utilization(report, design, settings, macros):
     target = settings["target_utilization"]
     report.check(abs(utilization - target) <= 0.01, "utilization at floorplan",
                  f"{utilization:.4f} of the L-shaped core ({core:.0f} um2), target {target:.2f} +- 0.01")
+
+
+def check_routed_utilization(report, design, settings, macros):
+    dbu = design["dbu"]
+    box, (notch_x, notch_y) = outline(design["die"])
+    margin_x = settings["core_margin_x"] * dbu
+    margin_y = settings["core_margin_y"] * dbu
+    core = ((box[2] - box[0] - 2 * margin_x) * (box[3] - box[1] - 2 * margin_y)
+            - (box[2] - notch_x) * (box[3] - notch_y)) / dbu ** 2
+
+    cell_area = 0.0
+    for name, component in design["components"].items():
+        if component["master"].startswith("sg13g2_fill_"):
+            continue
+        master = macros.get(component["master"])
+        if master is None:
+            raise CannotRun(f"component {name}: master {component['master']} not in the LEF")
+        cell_area += master["width"] * master["height"]
+    utilization = cell_area / core
+    limit = settings["routed_utilization_max"]
+    report.check(utilization <= limit, "utilization after routing",
+                 f"{utilization:.4f} of the L-shaped core without fill, at most {limit:.2f}")
 
 
 def sram_components(design, macros):
@@ -633,6 +655,7 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid, before placement")
     parser.add_argument("--placed", required=True, help="placed DEF, scan chains stitched")
+    parser.add_argument("--routed", help="routed DEF, for the utilization after routing")
     parser.add_argument("--lef", action="append", help="cell and macro LEF (default: the kit's)")
     arguments = parser.parse_args()
 
@@ -649,6 +672,8 @@ def main():
         check_pins(report, placed, settings, macros)
         check_layers(report, placed)
         check_scan(report, placed, settings, macros)
+        if arguments.routed:
+            check_routed_utilization(report, read_def(arguments.routed), settings, macros)
     except (CannotRun, OSError, KeyError, ValueError, IndexError) as error:
         print(f"ERROR  cannot run the check: {error}")
         return 2
