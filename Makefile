@@ -52,6 +52,7 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)
 # ---------------------------------------------------------------------------
 
 -include flow/layout.mk
+-include flow/views.mk
 
 stage-slack:
 	FLOW_BUILD=$(BUILD)/flow NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
@@ -97,7 +98,7 @@ ci:
 # the target fails if either failed.
 signoff: gds
 	status=0; signoff run $(SIGNOFF) || status=1; \
-	$(MAKE) stage-slack check-routed scan-shift reset-sim || status=1; \
+	$(MAKE) stage-slack check-routed scan-shift reset-sim views || status=1; \
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt || status=1; \
 	exit $$status
 

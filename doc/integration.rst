@@ -18,24 +18,78 @@ the *Pilchuck-SFN Specification* and its ports and registers in the
 *Pilchuck-SFN Interface*.
 
 
-2 Views
-=======
+2 Hand-off views
+================
 
-The views below are delivered with each release.
+``make views`` builds the hand-off views from the routed layout into
+``build/views/``. The files are listed below.
 
-=================  ==============================================================
-View               Content
-=================  ==============================================================
-GDS                full layout, TopMetal2 empty
-LEF                abstract with pins, obstructions up to TopMetal1 and the notch
-Liberty            timing models at the slow (1.08 V, 125 C) and fast corners
-Verilog netlist    final routed netlist, with the scan chains stitched
-SDC                constraints for the ``func`` and ``shift`` modes
-SPEF               routed parasitics
-=================  ==============================================================
+==========================  ======================================================
+File                        Content
+==========================  ======================================================
+``pilchuck_sfn.gds``        full layout, TopMetal2 empty
+``pilchuck_sfn.lef``        abstract with pins, L-shaped outline and obstructions
+``pilchuck_sfn.v``          final routed netlist, scan chains stitched, no fill
+``pilchuck_sfn_slow.spef``  routed parasitics, maximum capacitance
+``pilchuck_sfn_fast.spef``  routed parasitics, minimum capacitance
+``pilchuck_sfn_slow.lib``   timing model at the slow corner (1.08 V, 125 C)
+``pilchuck_sfn_fast.lib``   timing model at the fast corner (1.32 V, -40 C)
+``pilchuck_sfn_func.sdc``   constraints of the ``func`` mode
+``pilchuck_sfn_shift.sdc``  constraints of the ``shift`` mode
+==========================  ======================================================
 
-The Liberty models rest on the SRAMs' slow and fast Liberty from the kit.
-Which views are signed off for a release is stated in the repository's
+The abstract has the block's full size and gives its L shape on the OVERLAP
+layer. Metal1 to Metal5 and TopMetal1 are obstructed over the L, and the
+notch and TopMetal2 are left free, so that the chip can route into the notch
+and over the block. The signal pins carry the antenna figures of the layout.
+
+The layout is extracted once, with the kit's nominal rules. The slow and
+fast parasitics are that extraction with every capacitance scaled by 1.12
+and 0.88, and resistance unscaled. On the layout of run R2 the kit's maximum
+and minimum rule sets gave 1.116 and 0.881 times the capacitance of its
+nominal set. Sign-off likewise times the slow corner with maximum and the
+fast corner with minimum RC.
+
+The constraints are those of sign-off, resolved into plain SDC commands.
+Each port budget counts from a named register clock pin near the mean clock
+arrival (``-reference_pin``), as the specification's budgets do. The files
+source nothing, and read in OpenSTA with the netlist and parasitics of the
+views without a warning.
+
+Each timing model is written with only its own corner loaded, from the
+``func`` constraints without the input drivers, and with that corner's
+parasitics. The models time the ``func`` mode, so ``scan_en`` and
+``test_mode`` have no arcs and must be 0. Setup and hold checks contain the
+block's 5% on-chip variation but not its clock uncertainty, so the chip adds
+its own uncertainty and no further derate on them. Every arc counts from the
+block's clock ports, and the block's own clock tree latency is given as
+``min_clock_tree_path`` and ``max_clock_tree_path``, which the chip's clock
+tree should balance. The worst figures of each interface in the models of
+run R2 are listed below, at a clock transition of 0 and a load of 10 fF.
+
+=======================  ======================  ==============  ==============
+Ports                    Figure                  Slow (ns)       Fast (ns)
+=======================  ======================  ==============  ==============
+``s_axis_*`` inputs      setup, hold             0.788, 1.257    0.293, 0.517
+``gnss_*``               setup, hold             0.634, 1.091    0.167, 0.473
+AHB inputs               setup, hold             1.488, -0.090   0.541, -0.021
+``s_axis_tready``        clock to output         3.221 to 3.402  1.245 to 1.318
+AHB outputs              clock to output         0.852 to 1.044  0.359 to 0.426
+``irq_offset``           clock to output         0.839 to 0.863  0.353 to 0.363
+``clk_core``             tree latency            1.166 to 1.947  0.482 to 0.800
+``hclk``                 tree latency            0.348 to 0.379  0.155 to 0.169
+=======================  ======================  ==============  ==============
+
+Note that the sample stream and timestamp inputs must be held for over 1 ns
+after the clock edge at ``clk_core`` at the slow corner, because the core
+clock tree reaches their capture registers late. A chip clock tree that
+balances the block's latency removes most of this.
+
+``make views`` reads the views back before it ends. The abstract is read
+against the routed layout (size, outline, obstructions, and every pin on its
+layers), and OpenSTA reads each timing model and compares its ports with the
+netlist. The Liberty models rest on the SRAMs' slow and fast Liberty from the
+kit. Which views are signed off for a release is stated in the repository's
 README.
 
 

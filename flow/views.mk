@@ -1,0 +1,87 @@
+# ---------------------------------------------------------------------------
+# views.mk  Hand-off views from the routed layout
+# ---------------------------------------------------------------------------
+
+FLOW_BUILD    ?= $(BUILD)/flow
+VIEWS_BUILD   := $(BUILD)/views
+VIEWS_WORK    := $(VIEWS_BUILD)/work
+VIEWS_LOGS    := $(VIEWS_BUILD)/logs
+VIEWS_THREADS := 4
+
+# OpenSTA, which reads the timing models back
+STA           ?= sta
+
+# Capacitance of the slow and fast parasitics against the nominal
+# extraction. Sign-off times its slow corner with maximum and its fast
+# corner with minimum RC, and on the layout of run R2 the kit's maximum and
+# minimum rule sets gave 1.116 and 0.881 times its nominal capacitance.
+RC_SCALE_slow := 1.12
+RC_SCALE_fast := 0.88
+
+VIEW_FILES := $(addprefix $(VIEWS_BUILD)/$(TOP), \
+  .gds .lef .v _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+
+VIEWS_ENV := VIEWS_BUILD=$(VIEWS_BUILD) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(SYNTH_DIR)/$(TOP).v \
+  SDC_FILE=$(SDC_FILE) FLOW_THREADS=$(VIEWS_THREADS)
+
+# One session of the view script; prints its wall time, or the end of
+# its log on failure.
+define run_view
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
+	@start=$$(date +%s); \
+	$(VIEWS_ENV) $(1) $(2) flow/views.tcl > $(VIEWS_LOGS)/$(3).log 2>&1 || \
+	  { tail -30 $(VIEWS_LOGS)/$(3).log; exit 1; }; \
+	grep -h '^views:' $(VIEWS_LOGS)/$(3).log || true; \
+	echo "views: $(3) wall time $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: views views-check
+
+views: views-check
+
+# ---------------------------------------------------------------------------
+# Layout, netlist and parasitics
+# ---------------------------------------------------------------------------
+
+$(VIEWS_BUILD)/$(TOP).gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(VIEWS_BUILD)
+	cp $< $@
+
+$(VIEWS_BUILD)/$(TOP).v: $(FLOW_BUILD)/final.v
+	@mkdir -p $(VIEWS_BUILD)
+	cp $< $@
+
+# The final step writes its SPEF beside the database.
+$(VIEWS_BUILD)/$(TOP)_%.spef: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(VIEWS_BUILD)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(RC_SCALE_$*) PF/' $(FLOW_BUILD)/final.spef > $@
+	grep -q '^\*C_UNIT $(RC_SCALE_$*) PF$$' $@ || { rm -f $@; echo "views: no capacitance unit in $(FLOW_BUILD)/final.spef"; exit 1; }
+
+$(VIEWS_BUILD)/$(TOP).lef: $(FLOW_BUILD)/final.odb flow/views.tcl flow/settings.tcl flow/outline.tcl
+	$(call run_view,VIEW_STEP=abstract,$(PNR),abstract)
+
+# ---------------------------------------------------------------------------
+# Constraints and timing models
+# ---------------------------------------------------------------------------
+
+$(VIEWS_BUILD)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(TOP)_slow.spef \
+    $(VIEWS_BUILD)/$(TOP)_fast.spef $(SDC_FILE) flow/views.tcl flow/settings.tcl flow/kit.tcl
+	$(call run_view,VIEW_STEP=constraints VIEW_MODE=$*,$(PNR),constraints_$*)
+
+$(VIEWS_WORK)/$(TOP)_model.sdc: $(VIEWS_BUILD)/$(TOP)_func.sdc
+	@mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(VIEWS_BUILD)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(TOP)_%.spef \
+    $(VIEWS_WORK)/$(TOP)_model.sdc flow/views.tcl flow/settings.tcl
+	$(call run_view,VIEW_STEP=model VIEW_CORNER=$* MODEL_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc,$(PNR),model_$*)
+
+# ---------------------------------------------------------------------------
+# Read-back
+# ---------------------------------------------------------------------------
+
+views-check: $(VIEW_FILES)
+	$(call run_view,VIEW_STEP=check_lef,$(PNR),check_lef)
+	$(call run_view,VIEW_STEP=check_lib,$(STA) -no_init -exit,check_lib)
+	@ls -l $(VIEW_FILES)
