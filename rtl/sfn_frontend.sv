@@ -28,7 +28,9 @@ module sfn_frontend
   output logic                      pps_seen
 );
 
-  localparam int USED_GROUPS = (LANES + 1) / 2;
+  localparam int USED_GROUPS     = (LANES + 1) / 2;
+  localparam int TIME_SLICE_BITS = 8;
+  localparam int TIME_SLICES     = TIME_BITS / TIME_SLICE_BITS;
 
   // c1 and c3 are 16m/6 rounded to nearest, ties away from zero. As 8m/3
   // never lies halfway, that is floor((8m + 1) / 3), formed here as
@@ -104,19 +106,17 @@ module sfn_frontend
   // Term pipeline
   // ===========================================================================
 
+  // The strobe of the third stage is kept only as copies in the lane groups.
   logic accepted;
   logic summed;
-  logic divided;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accepted <= 1'b0;
       summed   <= 1'b0;
-      divided  <= 1'b0;
     end else begin
       accepted <= transfer;
       summed   <= accepted;
-      divided  <= summed;
     end
   end
 
@@ -191,24 +191,44 @@ module sfn_frontend
       logic                          frame;
       logic                          flag;
       logic [TIME_BITS-1:0]          time_stamp;
+      logic [TIME_SLICES-1:0]        divided_copy;
       logic signed [SAMPLE_BITS-1:0] node_term   [2];
       logic signed [17:0]            linear_term [2];
       logic signed [13:0]            square_term [2];
       logic signed [16:0]            cubic_term  [2];
       logic [71:0]                   terms       [2];
 
+      // strobe copies, one per timestamp slice
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          frame      <= 1'b0;
-          flag       <= 1'b0;
-          time_stamp <= '0;
+          divided_copy <= '0;
         end else begin
-          frame <= divided;
-          if (divided) begin
-            flag       <= history_flag[2];
-            time_stamp <= history_time[2];
+          divided_copy <= {TIME_SLICES{summed}};
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          frame <= 1'b0;
+          flag  <= 1'b0;
+        end else begin
+          frame <= divided_copy[0];
+          if (divided_copy[0]) begin
+            flag <= history_flag[2];
           end
         end
+      end
+
+      for (genvar slice = 0; slice < TIME_SLICES; slice++) begin : g_time
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            time_stamp[slice*TIME_SLICE_BITS +: TIME_SLICE_BITS] <= '0;
+          end else if (divided_copy[slice]) begin
+            time_stamp[slice*TIME_SLICE_BITS +: TIME_SLICE_BITS] <= history_time[2][slice*TIME_SLICE_BITS +: TIME_SLICE_BITS];
+          end
+        end
+
       end
 
       for (genvar component = 0; component < 2; component++) begin : g_component

@@ -48,6 +48,16 @@ module sfn_lane
   localparam int         VALUES  = 2 * TAPS;
   localparam logic [2:0] LANE_ID = 3'(LANE);
 
+  // register copies, each for one slice of its loads
+  localparam int HOLD_BITS      = 2 + 1 + CHIP_BITS + 2 * LFSR_BITS + FINE_BITS + 2 * FINE_BITS - 2;
+  localparam int HOLD_SLICE     = 7;
+  localparam int HOLD_COPIES    = (HOLD_BITS + HOLD_SLICE - 1) / HOLD_SLICE;
+  localparam int SOURCE_BITS    = FINE_BITS + 2 * FINE_BITS - 2;
+  localparam int SOURCE_SLICE   = 7;
+  localparam int SOURCE_COPIES  = SOURCE_BITS / SOURCE_SLICE;
+  localparam int SELECT_SLICE   = ACC_BITS / 2;
+  localparam int NEGATE_SLICE   = 8;
+
   localparam logic signed [ACC_BITS:0] ACC_MAX = (ACC_BITS+1)'((1 <<< (ACC_BITS - 1)) - 1);
   localparam logic signed [ACC_BITS:0] ACC_MIN = -(ACC_BITS+1)'(1 <<< (ACC_BITS - 1));
 
@@ -143,12 +153,18 @@ module sfn_lane
   logic                      accumulate;
   logic [1:0]                accumulate_site;
   logic                      return_valid;
+  logic [SOURCE_COPIES-1:0]  return_valid_copy;
   logic                      return_accept;
 
   logic                      start_take;
   logic                      start_apply;
   logic                      site_busy;
   logic                      held_valid;
+  logic                      held_valid_next;
+  logic [HOLD_COPIES-1:0]    held_valid_copy;
+  logic [2*FINE_BITS-3:0]    start_square;
+  logic [HOLD_BITS-1:0]      hold_next;
+  logic [HOLD_BITS-1:0]      hold;
   logic [1:0]                held_site;
   logic                      held_enable;
   logic [CHIP_BITS-1:0]      held_k;
@@ -168,29 +184,39 @@ module sfn_lane
   assign start_take  = start_valid && start_ready;
   assign start_apply = held_valid && !accumulate && !return_valid;
 
+  assign held_valid_next = held_valid ? !start_apply : start_take;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid  <= 1'b0;
-      held_site   <= '0;
-      held_enable <= 1'b0;
-      held_k      <= '0;
-      held_a      <= '0;
-      held_b      <= '0;
-      held_fine   <= '0;
-      held_square <= '0;
-    end else if (!held_valid) begin
-      held_valid  <= start_take;
-      held_site   <= start_site[1:0];
-      held_enable <= start_enable;
-      held_k      <= start_k;
-      held_a      <= start_a;
-      held_b      <= start_b;
-      held_fine   <= start_d;
-      held_square <= start_d[8:0] * start_d[8:0];
-    end else if (start_apply) begin
-      held_valid  <= 1'b0;
+      held_valid      <= 1'b0;
+      held_valid_copy <= '0;
+    end else begin
+      held_valid      <= held_valid_next;
+      held_valid_copy <= {HOLD_COPIES{held_valid_next}};
     end
   end
+
+  // Every payload bit loads through a select on the valid bit, so one copy
+  // of it enables each slice of seven bits.
+  assign start_square = start_d[8:0] * start_d[8:0];
+  assign hold_next    = {start_site[1:0], start_enable, start_k, start_a, start_b, start_d, start_square};
+
+  for (genvar slice = 0; slice < HOLD_COPIES; slice++) begin : g_hold
+
+    localparam int LOW   = slice * HOLD_SLICE;
+    localparam int WIDTH = LOW + HOLD_SLICE > HOLD_BITS ? HOLD_BITS - LOW : HOLD_SLICE;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold[LOW +: WIDTH] <= '0;
+      end else if (!held_valid_copy[slice]) begin
+        hold[LOW +: WIDTH] <= hold_next[LOW +: WIDTH];
+      end
+    end
+
+  end
+
+  assign {held_site, held_enable, held_k, held_a, held_b, held_fine, held_square} = hold;
 
   // ===========================================================================
   // Evaluator
@@ -289,7 +315,6 @@ module sfn_lane
   logic [LFSR_BITS-1:0]      code_b;
   logic [2:0]                chips;
   logic                      late_half;
-  logic [VALUES-1:0]         negate;
   logic signed [ACC_BITS-1:0] tap_sum [VALUES];
 
   assign accumulate      = value_valid && value_point;
@@ -316,8 +341,12 @@ module sfn_lane
   // The accumulating site and its chip signs are registered while the sum
   // stage holds its second read, which takes the site decode off the
   // accumulation path. Neither changes while the site is in the evaluator.
-  logic [SITES_PER_LANE-1:0] tap_select;
+  // Both are kept as equal copies, one per half accumulator for the site
+  // select and one per operand slice for the sign.
+  logic [SITES_PER_LANE-1:0] tap_select_next;
   logic [VALUES-1:0]         negate_next;
+  logic [2*VALUES-1:0]       tap_select_copy [SITES_PER_LANE];
+  logic [1:0]                negate_copy     [VALUES];
 
   assign chips     = state_a[sum_site][2:0] ^ state_b[sum_site][2:0];
   assign late_half = fine[sum_site][9];
@@ -330,15 +359,25 @@ module sfn_lane
     assign negate_next[2*TAP_P1 + component] = chips[0];
   end
 
+  for (genvar site = 0; site < SITES_PER_LANE; site++) begin : g_select
+    assign tap_select_next[site] = sum_valid && sum_point && sum_site == 2'(site) && !fresh[site];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_select <= '0;
-      negate     <= '0;
+      for (int site = 0; site < SITES_PER_LANE; site++) begin
+        tap_select_copy[site] <= '0;
+      end
+      for (int index = 0; index < VALUES; index++) begin
+        negate_copy[index] <= '0;
+      end
     end else begin
       for (int site = 0; site < SITES_PER_LANE; site++) begin
-        tap_select[site] <= sum_valid && sum_point && sum_site == 2'(site) && !fresh[site];
+        tap_select_copy[site] <= {(2*VALUES){tap_select_next[site]}};
       end
-      negate <= negate_next;
+      for (int index = 0; index < VALUES; index++) begin
+        negate_copy[index] <= {2{negate_next[index]}};
+      end
     end
   end
 
@@ -350,6 +389,9 @@ module sfn_lane
     localparam bit  HALF_TAP = TAP == TAP_MH || TAP == TAP_PH;
 
     logic signed [POINT_BITS-1:0] value;
+    logic signed [ACC_BITS:0]     extended;
+    logic signed [ACC_BITS:0]     operand;
+    logic signed [ACC_BITS:0]     carry_in;
     logic signed [ACC_BITS-1:0]   previous;
     logic signed [ACC_BITS:0]     total;
 
@@ -357,11 +399,19 @@ module sfn_lane
     always_comb begin
       previous = '0;
       for (int site = 0; site < SITES_PER_LANE; site++) begin
-        previous |= tap_value[site][index] & {ACC_BITS{tap_select[site]}};
+        previous[0 +: SELECT_SLICE] |= tap_value[site][index][0 +: SELECT_SLICE]
+                                     & {SELECT_SLICE{tap_select_copy[site][2*index]}};
+        previous[ACC_BITS-1:SELECT_SLICE] |= tap_value[site][index][ACC_BITS-1:SELECT_SLICE]
+                                           & {(ACC_BITS-SELECT_SLICE){tap_select_copy[site][2*index+1]}};
       end
     end
 
-    assign total    = negate[index] ? previous - (ACC_BITS+1)'(value) : previous + (ACC_BITS+1)'(value);
+    // subtraction as the ones' complement plus one
+    assign extended = (ACC_BITS+1)'(value);
+    assign operand  = {extended[ACC_BITS:NEGATE_SLICE] ^ {(ACC_BITS+1-NEGATE_SLICE){negate_copy[index][1]}},
+                       extended[NEGATE_SLICE-1:0] ^ {NEGATE_SLICE{negate_copy[index][0]}}};
+    assign carry_in = (ACC_BITS+1)'(negate_copy[index][0]);
+    assign total    = previous + operand + carry_in;
 
     always_comb begin
       if (total > ACC_MAX) begin
@@ -395,25 +445,35 @@ module sfn_lane
   logic [WEIGHT_BITS-1:0]    weight_point_cube;
   logic [WEIGHT_BITS-1:0]    weight_half_square;
   logic [WEIGHT_BITS-1:0]    weight_half_cube;
+  logic                      return_here;
+  logic [SOURCE_BITS-1:0]    return_source;
+  logic [SOURCE_BITS-1:0]    held_source;
+  logic [SOURCE_BITS-1:0]    weight_source;
+  logic [FINE_BITS-1:0]      weight_fraction_next;
+  logic [2*FINE_BITS-3:0]    weight_square_next;
 
   // return register, with the square of the low nine bits of d
+  assign return_here = ret_valid && ret_site[4:2] == LANE_ID;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_valid  <= 1'b0;
-      return_site   <= '0;
-      return_tag    <= '0;
-      return_fine   <= '0;
-      return_square <= '0;
-      return_carry  <= CARRY_NONE;
-      return_update <= 1'b0;
+      return_valid      <= 1'b0;
+      return_valid_copy <= '0;
+      return_site       <= '0;
+      return_tag        <= '0;
+      return_fine       <= '0;
+      return_square     <= '0;
+      return_carry      <= CARRY_NONE;
+      return_update     <= 1'b0;
     end else begin
-      return_valid  <= ret_valid && ret_site[4:2] == LANE_ID;
-      return_site   <= ret_site[1:0];
-      return_tag    <= ret_tag;
-      return_fine   <= ret_d;
-      return_square <= ret_d[8:0] * ret_d[8:0];
-      return_carry  <= ret_carry;
-      return_update <= ret_update;
+      return_valid      <= return_here;
+      return_valid_copy <= {SOURCE_COPIES{return_here}};
+      return_site       <= ret_site[1:0];
+      return_tag        <= ret_tag;
+      return_fine       <= ret_d;
+      return_square     <= ret_d[8:0] * ret_d[8:0];
+      return_carry      <= ret_carry;
+      return_update     <= ret_update;
     end
   end
 
@@ -437,11 +497,23 @@ module sfn_lane
     end
   end
 
+  // weight source, a return or a start, with one valid copy per slice
+  assign return_source = {return_fine, return_square};
+  assign held_source   = {held_fine, held_square};
+
+  for (genvar slice = 0; slice < SOURCE_COPIES; slice++) begin : g_source
+    assign weight_source[slice*SOURCE_SLICE +: SOURCE_SLICE] = return_valid_copy[slice]
+                                                            ? return_source[slice*SOURCE_SLICE +: SOURCE_SLICE]
+                                                            : held_source[slice*SOURCE_SLICE +: SOURCE_SLICE];
+  end
+
+  assign {weight_fraction_next, weight_square_next} = weight_source;
+
   sfn_lane_weights u_weights (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .fraction_next         (return_valid ? return_fine : held_fine),
-    .remainder_square_next (return_valid ? return_square : held_square),
+    .fraction_next         (weight_fraction_next),
+    .remainder_square_next (weight_square_next),
     .fraction              (weight_fine),
     .point_square          (weight_point_square),
     .point_cube            (weight_point_cube),

@@ -23,22 +23,28 @@ module sfn_lane_weights
   logic [2*FINE_BITS-3:0] remainder_square;
   logic [3*FINE_BITS-4:0] remainder_cube;
   logic [FINE_BITS-2:0]   remainder;
-  logic                   upper;
+
+  // The top bit of the fraction selects every weight bit, so it has one copy
+  // for each slice of each weight.
+  localparam int SLICE_BITS = (WEIGHT_BITS + 1) / 2;
+
+  logic [7:0] upper_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fraction         <= '0;
+      upper_copy       <= '0;
       remainder_square <= '0;
       remainder_cube   <= '0;
     end else begin
       fraction         <= fraction_next;
+      upper_copy       <= {8{fraction_next[FINE_BITS-1]}};
       remainder_square <= remainder_square_next;
       remainder_cube   <= remainder_square_next * fraction_next[FINE_BITS-2:0];
     end
   end
 
   assign remainder = fraction[FINE_BITS-2:0];
-  assign upper     = fraction[FINE_BITS-1];
 
   // e^2 / 128 and e^3 / 131072, rounded to nearest with ties up
   logic [WEIGHT_BITS-1:0] lower_square;
@@ -53,9 +59,16 @@ module sfn_lane_weights
                              + 31'(remainder) * 31'd786432 + 31'd134283264) >> 17);
 
   // the fine-delay point has t = d[9], the half-sample point the other
-  assign point_square = upper ? upper_square : lower_square;
-  assign point_cube   = upper ? upper_cube : lower_cube;
-  assign half_square  = upper ? lower_square : upper_square;
-  assign half_cube    = upper ? lower_cube : upper_cube;
+  for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+
+    localparam int LOW   = slice * SLICE_BITS;
+    localparam int WIDTH = slice == 0 ? SLICE_BITS : WEIGHT_BITS - SLICE_BITS;
+
+    assign point_square[LOW +: WIDTH] = upper_copy[4*slice]     ? upper_square[LOW +: WIDTH] : lower_square[LOW +: WIDTH];
+    assign point_cube[LOW +: WIDTH]   = upper_copy[4*slice + 1] ? upper_cube[LOW +: WIDTH]   : lower_cube[LOW +: WIDTH];
+    assign half_square[LOW +: WIDTH]  = upper_copy[4*slice + 2] ? lower_square[LOW +: WIDTH] : upper_square[LOW +: WIDTH];
+    assign half_cube[LOW +: WIDTH]    = upper_copy[4*slice + 3] ? lower_cube[LOW +: WIDTH]   : upper_cube[LOW +: WIDTH];
+
+  end
 
 endmodule
