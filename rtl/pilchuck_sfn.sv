@@ -140,15 +140,26 @@ module pilchuck_sfn #(
   logic [3:0]         ret_carry;
   logic [1:0]         ret_update;
 
-  logic [LANES-1:0]     dump_valid;
-  logic [LANES*5-1:0]   dump_site;
-  logic [LANES*2-1:0]   dump_tag;
-  logic [LANES*280-1:0] dump_taps;
-  logic [LANES*48-1:0]  dump_time;
-  logic [LANES*13-1:0]  dump_k;
-  logic [LANES*10-1:0]  dump_d;
-  logic [SITES-1:0]     lane_site_active;
-  logic [31:0]          site_active;
+  // dump_valid copies of a lane, one per 16 select bits of a record
+  localparam int DUMP_SLICE     = 16;
+  localparam int RECORD_BITS    = 5 + 2 + 48 + 13 + 10 + 5 * 48;
+  localparam int PICK_BITS      = 4 + 2 + 4 * 28;
+  localparam int HISTORY_COPIES = (RECORD_BITS + DUMP_SLICE - 1) / DUMP_SLICE;
+  localparam int PIPE_COPIES    = (PICK_BITS + DUMP_SLICE - 1) / DUMP_SLICE;
+  localparam int DUMP_COPIES    = HISTORY_COPIES + PIPE_COPIES;
+
+  logic [LANES-1:0]                dump_valid;
+  logic [LANES*DUMP_COPIES-1:0]    dump_valid_copy;
+  logic [LANES*HISTORY_COPIES-1:0] history_dump_valid;
+  logic [LANES*PIPE_COPIES-1:0]    pipe_dump_valid;
+  logic [LANES*5-1:0]              dump_site;
+  logic [LANES*2-1:0]              dump_tag;
+  logic [LANES*280-1:0]            dump_taps;
+  logic [LANES*48-1:0]             dump_time;
+  logic [LANES*13-1:0]             dump_k;
+  logic [LANES*10-1:0]             dump_d;
+  logic [SITES-1:0]                lane_site_active;
+  logic [31:0]                     site_active;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
 
@@ -156,39 +167,44 @@ module pilchuck_sfn #(
     localparam int PIPE  = lane / 4;
 
     sfn_lane #(
-      .LANE (lane)
+      .LANE   (lane),
+      .COPIES (DUMP_COPIES)
     ) u_lane (
-      .clk          (clk_core),
-      .rst_n        (core_rst_n),
-      .scan_en      (scan_en),
-      .frame        (bc_frame[GROUP]),
-      .flag         (bc_flag[GROUP]),
-      .time_stamp   (bc_time[GROUP*48 +: 48]),
-      .terms_i      (bc_terms_i[GROUP*72 +: 72]),
-      .terms_q      (bc_terms_q[GROUP*72 +: 72]),
-      .start_valid  (start_valid),
-      .start_site   (start_site),
-      .start_enable (start_enable),
-      .start_k      (start_k),
-      .start_a      (start_a),
-      .start_b      (start_b),
-      .start_d      (start_d),
-      .start_ready  (lane_start_ready[lane]),
-      .ret_valid    (ret_valid[PIPE]),
-      .ret_site     (ret_site[PIPE*5 +: 5]),
-      .ret_tag      (ret_tag[PIPE*2 +: 2]),
-      .ret_d        (ret_d[PIPE*10 +: 10]),
-      .ret_carry    (ret_carry[PIPE*2 +: 2]),
-      .ret_update   (ret_update[PIPE]),
-      .dump_valid   (dump_valid[lane]),
-      .dump_site    (dump_site[lane*5 +: 5]),
-      .dump_tag     (dump_tag[lane*2 +: 2]),
-      .dump_taps    (dump_taps[lane*280 +: 280]),
-      .dump_time    (dump_time[lane*48 +: 48]),
-      .dump_k       (dump_k[lane*13 +: 13]),
-      .dump_d       (dump_d[lane*10 +: 10]),
-      .site_active  (lane_site_active[lane*4 +: 4])
+      .clk             (clk_core),
+      .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
+      .frame           (bc_frame[GROUP]),
+      .flag            (bc_flag[GROUP]),
+      .time_stamp      (bc_time[GROUP*48 +: 48]),
+      .terms_i         (bc_terms_i[GROUP*72 +: 72]),
+      .terms_q         (bc_terms_q[GROUP*72 +: 72]),
+      .start_valid     (start_valid),
+      .start_site      (start_site),
+      .start_enable    (start_enable),
+      .start_k         (start_k),
+      .start_a         (start_a),
+      .start_b         (start_b),
+      .start_d         (start_d),
+      .start_ready     (lane_start_ready[lane]),
+      .ret_valid       (ret_valid[PIPE]),
+      .ret_site        (ret_site[PIPE*5 +: 5]),
+      .ret_tag         (ret_tag[PIPE*2 +: 2]),
+      .ret_d           (ret_d[PIPE*10 +: 10]),
+      .ret_carry       (ret_carry[PIPE*2 +: 2]),
+      .ret_update      (ret_update[PIPE]),
+      .dump_valid      (dump_valid[lane]),
+      .dump_valid_copy (dump_valid_copy[lane*DUMP_COPIES +: DUMP_COPIES]),
+      .dump_site       (dump_site[lane*5 +: 5]),
+      .dump_tag        (dump_tag[lane*2 +: 2]),
+      .dump_taps       (dump_taps[lane*280 +: 280]),
+      .dump_time       (dump_time[lane*48 +: 48]),
+      .dump_k          (dump_k[lane*13 +: 13]),
+      .dump_d          (dump_d[lane*10 +: 10]),
+      .site_active     (lane_site_active[lane*4 +: 4])
     );
+
+    assign history_dump_valid[lane*HISTORY_COPIES +: HISTORY_COPIES] = dump_valid_copy[lane*DUMP_COPIES +: HISTORY_COPIES];
+    assign pipe_dump_valid[lane*PIPE_COPIES +: PIPE_COPIES]          = dump_valid_copy[lane*DUMP_COPIES + HISTORY_COPIES +: PIPE_COPIES];
 
   end
 
@@ -201,25 +217,27 @@ module pilchuck_sfn #(
   logic [31:0] loop_gain;
 
   sfn_dll #(
-    .LANES (LANES)
+    .LANES  (LANES),
+    .COPIES (PIPE_COPIES)
   ) u_dll (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .loop_gain  (loop_gain),
-    .dump_valid (dump_valid),
-    .dump_site  (dump_site),
-    .dump_tag   (dump_tag),
-    .dump_taps  (dump_taps),
-    .start_take (start_take),
-    .start_site (start_site),
-    .start_d    (start_d),
-    .ret_valid  (ret_valid),
-    .ret_site   (ret_site),
-    .ret_tag    (ret_tag),
-    .ret_d      (ret_d),
-    .ret_carry  (ret_carry),
-    .ret_update (ret_update)
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .loop_gain       (loop_gain),
+    .dump_valid      (dump_valid),
+    .dump_valid_copy (pipe_dump_valid),
+    .dump_site       (dump_site),
+    .dump_tag        (dump_tag),
+    .dump_taps       (dump_taps),
+    .start_take      (start_take),
+    .start_site      (start_site),
+    .start_d         (start_d),
+    .ret_valid       (ret_valid),
+    .ret_site        (ret_site),
+    .ret_tag         (ret_tag),
+    .ret_d           (ret_d),
+    .ret_carry       (ret_carry),
+    .ret_update      (ret_update)
   );
 
   // ---------------------------------------------------------------------------
@@ -241,31 +259,33 @@ module pilchuck_sfn #(
   logic [3:0]   queue_peak;
 
   sfn_history #(
-    .LANES (LANES)
+    .LANES  (LANES),
+    .COPIES (HISTORY_COPIES)
   ) u_history (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .dump_valid     (dump_valid),
-    .dump_site      (dump_site),
-    .dump_tag       (dump_tag),
-    .dump_taps      (dump_taps),
-    .dump_time      (dump_time),
-    .dump_k         (dump_k),
-    .dump_d         (dump_d),
-    .seq_clear      (seq_clear),
-    .seq_clear_site (seq_clear_site),
-    .peak_clear     (peak_clear),
-    .queue_peak     (queue_peak),
-    .hist_write     (hist_write),
-    .hist_addr      (hist_addr),
-    .hist_wdata     (hist_wdata),
-    .rec_valid      (rec_valid),
-    .rec_site       (rec_site),
-    .rec_seq        (rec_seq),
-    .rec_time       (rec_time),
-    .rec_k          (rec_k),
-    .rec_d          (rec_d)
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .dump_valid      (dump_valid),
+    .dump_valid_copy (history_dump_valid),
+    .dump_site       (dump_site),
+    .dump_tag        (dump_tag),
+    .dump_taps       (dump_taps),
+    .dump_time       (dump_time),
+    .dump_k          (dump_k),
+    .dump_d          (dump_d),
+    .seq_clear       (seq_clear),
+    .seq_clear_site  (seq_clear_site),
+    .peak_clear      (peak_clear),
+    .queue_peak      (queue_peak),
+    .hist_write      (hist_write),
+    .hist_addr       (hist_addr),
+    .hist_wdata      (hist_wdata),
+    .rec_valid       (rec_valid),
+    .rec_site        (rec_site),
+    .rec_seq         (rec_seq),
+    .rec_time        (rec_time),
+    .rec_k           (rec_k),
+    .rec_d           (rec_d)
   );
 
   // ---------------------------------------------------------------------------

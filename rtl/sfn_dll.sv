@@ -5,13 +5,15 @@
 module sfn_dll
   import sfn_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES  = 8,
+  parameter int COPIES = 8
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic [31:0]                loop_gain,
   input  logic [LANES-1:0]           dump_valid,
+  input  logic [LANES*COPIES-1:0]    dump_valid_copy,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANES*5-1:0]         dump_site,
   input  logic [LANES*2-1:0]         dump_tag,
@@ -49,57 +51,61 @@ module sfn_dll
 
   // pipe 0, lanes 0 to 3
   sfn_dll_pipe #(
-    .PIPE  (0),
-    .LANES (LOW_LANES)
+    .PIPE   (0),
+    .LANES  (LOW_LANES),
+    .COPIES (COPIES)
   ) u_pipe0 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .loop_gain    (loop_gain),
-    .dump_valid   (dump_valid[0 +: LOW_LANES]),
-    .dump_site    (local_site[0 +: LOW_LANES*4]),
-    .dump_tag     (dump_tag[0 +: LOW_LANES*2]),
-    .dump_early_i (early_i[0 +: LOW_LANES*ACC_BITS]),
-    .dump_early_q (early_q[0 +: LOW_LANES*ACC_BITS]),
-    .dump_late_i  (late_i[0 +: LOW_LANES*ACC_BITS]),
-    .dump_late_q  (late_q[0 +: LOW_LANES*ACC_BITS]),
-    .start_take   (start_take),
-    .start_site   (start_site),
-    .start_d      (start_d),
-    .ret_valid    (ret_valid[0]),
-    .ret_site     (ret_site[0 +: 5]),
-    .ret_tag      (ret_tag[0 +: 2]),
-    .ret_d        (ret_d[0 +: 10]),
-    .ret_carry    (ret_carry[0 +: 2]),
-    .ret_update   (ret_update[0])
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .loop_gain       (loop_gain),
+    .dump_valid      (dump_valid[0 +: LOW_LANES]),
+    .dump_valid_copy (dump_valid_copy[0 +: LOW_LANES*COPIES]),
+    .dump_site       (local_site[0 +: LOW_LANES*4]),
+    .dump_tag        (dump_tag[0 +: LOW_LANES*2]),
+    .dump_early_i    (early_i[0 +: LOW_LANES*ACC_BITS]),
+    .dump_early_q    (early_q[0 +: LOW_LANES*ACC_BITS]),
+    .dump_late_i     (late_i[0 +: LOW_LANES*ACC_BITS]),
+    .dump_late_q     (late_q[0 +: LOW_LANES*ACC_BITS]),
+    .start_take      (start_take),
+    .start_site      (start_site),
+    .start_d         (start_d),
+    .ret_valid       (ret_valid[0]),
+    .ret_site        (ret_site[0 +: 5]),
+    .ret_tag         (ret_tag[0 +: 2]),
+    .ret_d           (ret_d[0 +: 10]),
+    .ret_carry       (ret_carry[0 +: 2]),
+    .ret_update      (ret_update[0])
   );
 
   // pipe 1, lanes 4 to 7
   if (HIGH_LANES > 0) begin : g_pipe1
     sfn_dll_pipe #(
-      .PIPE  (1),
-      .LANES (HIGH_LANES)
+      .PIPE   (1),
+      .LANES  (HIGH_LANES),
+      .COPIES (COPIES)
     ) u_pipe1 (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .loop_gain    (loop_gain),
-      .dump_valid   (dump_valid[LOW_LANES +: HIGH_LANES]),
-      .dump_site    (local_site[LOW_LANES*4 +: HIGH_LANES*4]),
-      .dump_tag     (dump_tag[LOW_LANES*2 +: HIGH_LANES*2]),
-      .dump_early_i (early_i[LOW_LANES*ACC_BITS +: HIGH_LANES*ACC_BITS]),
-      .dump_early_q (early_q[LOW_LANES*ACC_BITS +: HIGH_LANES*ACC_BITS]),
-      .dump_late_i  (late_i[LOW_LANES*ACC_BITS +: HIGH_LANES*ACC_BITS]),
-      .dump_late_q  (late_q[LOW_LANES*ACC_BITS +: HIGH_LANES*ACC_BITS]),
-      .start_take   (start_take),
-      .start_site   (start_site),
-      .start_d      (start_d),
-      .ret_valid    (ret_valid[1]),
-      .ret_site     (ret_site[5 +: 5]),
-      .ret_tag      (ret_tag[2 +: 2]),
-      .ret_d        (ret_d[10 +: 10]),
-      .ret_carry    (ret_carry[2 +: 2]),
-      .ret_update   (ret_update[1])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .loop_gain       (loop_gain),
+      .dump_valid      (dump_valid[LOW_LANES +: HIGH_LANES]),
+      .dump_valid_copy (dump_valid_copy[LOW_LANES*COPIES +: HIGH_LANES*COPIES]),
+      .dump_site       (local_site[LOW_LANES*4 +: HIGH_LANES*4]),
+      .dump_tag        (dump_tag[LOW_LANES*2 +: HIGH_LANES*2]),
+      .dump_early_i    (early_i[LOW_LANES*ACC_BITS +: HIGH_LANES*ACC_BITS]),
+      .dump_early_q    (early_q[LOW_LANES*ACC_BITS +: HIGH_LANES*ACC_BITS]),
+      .dump_late_i     (late_i[LOW_LANES*ACC_BITS +: HIGH_LANES*ACC_BITS]),
+      .dump_late_q     (late_q[LOW_LANES*ACC_BITS +: HIGH_LANES*ACC_BITS]),
+      .start_take      (start_take),
+      .start_site      (start_site),
+      .start_d         (start_d),
+      .ret_valid       (ret_valid[1]),
+      .ret_site        (ret_site[5 +: 5]),
+      .ret_tag         (ret_tag[2 +: 2]),
+      .ret_d           (ret_d[10 +: 10]),
+      .ret_carry       (ret_carry[2 +: 2]),
+      .ret_update      (ret_update[1])
     );
   end else begin : g_no_pipe1
     assign ret_valid[1]      = 1'b0;

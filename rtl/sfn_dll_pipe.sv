@@ -5,14 +5,16 @@
 module sfn_dll_pipe
   import sfn_pkg::*;
 #(
-  parameter int PIPE  = 0,
-  parameter int LANES = 4
+  parameter int PIPE   = 0,
+  parameter int LANES  = 4,
+  parameter int COPIES = 8
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
   input  logic [2*GAIN_BITS-1:0]      loop_gain,
   input  logic [LANES-1:0]            dump_valid,
+  input  logic [LANES*COPIES-1:0]     dump_valid_copy,
   input  logic [LANES*4-1:0]          dump_site,
   input  logic [LANES*TAG_BITS-1:0]   dump_tag,
   input  logic [LANES*ACC_BITS-1:0]   dump_early_i,
@@ -133,24 +135,34 @@ module sfn_dll_pipe
   logic [ACC_BITS-1:0] pick_late_i;
   logic [ACC_BITS-1:0] pick_late_q;
 
-  // at most one lane of a pipe dumps in a cycle
-  always_comb begin
-    pick_valid   = |dump_valid;
-    pick_site    = '0;
-    pick_tag     = '0;
-    pick_early_i = '0;
-    pick_early_q = '0;
-    pick_late_i  = '0;
-    pick_late_q  = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      pick_site    = pick_site    | ({4{dump_valid[lane]}}        & dump_site[lane*4 +: 4]);
-      pick_tag     = pick_tag     | ({TAG_BITS{dump_valid[lane]}} & dump_tag[lane*TAG_BITS +: TAG_BITS]);
-      pick_early_i = pick_early_i | ({ACC_BITS{dump_valid[lane]}} & dump_early_i[lane*ACC_BITS +: ACC_BITS]);
-      pick_early_q = pick_early_q | ({ACC_BITS{dump_valid[lane]}} & dump_early_q[lane*ACC_BITS +: ACC_BITS]);
-      pick_late_i  = pick_late_i  | ({ACC_BITS{dump_valid[lane]}} & dump_late_i[lane*ACC_BITS +: ACC_BITS]);
-      pick_late_q  = pick_late_q  | ({ACC_BITS{dump_valid[lane]}} & dump_late_q[lane*ACC_BITS +: ACC_BITS]);
+  // At most one lane of a pipe dumps in a cycle. Each slice of the picked
+  // bits is enabled by its own copy of the lane's dump_valid.
+  localparam int PICK_BITS  = 4 + TAG_BITS + 4 * ACC_BITS;
+  localparam int PICK_SLICE = (PICK_BITS + COPIES - 1) / COPIES;
+
+  logic [PICK_BITS-1:0] pick_enable [LANES];
+  logic [PICK_BITS-1:0] pick_word;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pick
+    for (genvar bit_index = 0; bit_index < PICK_BITS; bit_index++) begin : g_bit
+      assign pick_enable[lane][bit_index] = dump_valid_copy[lane*COPIES + bit_index / PICK_SLICE];
     end
   end
+
+  always_comb begin
+    pick_valid = |dump_valid;
+    pick_word  = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pick_word = pick_word | (pick_enable[lane] & {dump_site[lane*4 +: 4],
+                                                    dump_tag[lane*TAG_BITS +: TAG_BITS],
+                                                    dump_early_i[lane*ACC_BITS +: ACC_BITS],
+                                                    dump_early_q[lane*ACC_BITS +: ACC_BITS],
+                                                    dump_late_i[lane*ACC_BITS +: ACC_BITS],
+                                                    dump_late_q[lane*ACC_BITS +: ACC_BITS]});
+    end
+  end
+
+  assign {pick_site, pick_tag, pick_early_i, pick_early_q, pick_late_i, pick_late_q} = pick_word;
 
   logic                  input_valid;
   logic                  input_clk;

@@ -5,36 +5,38 @@
 module sfn_history
   import sfn_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES  = 8,
+  parameter int COPIES = 20
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
-  input  logic [LANES-1:0]      dump_valid,
-  input  logic [LANES*5-1:0]    dump_site,
-  input  logic [LANES*2-1:0]    dump_tag,
-  input  logic [LANES*280-1:0]  dump_taps,
-  input  logic [LANES*48-1:0]   dump_time,
-  input  logic [LANES*13-1:0]   dump_k,
-  input  logic [LANES*10-1:0]   dump_d,
+  input  logic [LANES-1:0]        dump_valid,
+  input  logic [LANES*COPIES-1:0] dump_valid_copy,
+  input  logic [LANES*5-1:0]      dump_site,
+  input  logic [LANES*2-1:0]      dump_tag,
+  input  logic [LANES*280-1:0]    dump_taps,
+  input  logic [LANES*48-1:0]     dump_time,
+  input  logic [LANES*13-1:0]     dump_k,
+  input  logic [LANES*10-1:0]     dump_d,
 
-  output logic                  hist_write,
-  output logic [7:0]            hist_addr,
-  output logic [239:0]          hist_wdata,
+  output logic                    hist_write,
+  output logic [7:0]              hist_addr,
+  output logic [239:0]            hist_wdata,
 
-  output logic                  rec_valid,
-  output logic [4:0]            rec_site,
-  output logic [15:0]           rec_seq,
-  output logic [47:0]           rec_time,
-  output logic [12:0]           rec_k,
-  output logic [9:0]            rec_d,
+  output logic                    rec_valid,
+  output logic [4:0]              rec_site,
+  output logic [15:0]             rec_seq,
+  output logic [47:0]             rec_time,
+  output logic [12:0]             rec_k,
+  output logic [9:0]              rec_d,
 
-  input  logic                  seq_clear,
-  input  logic [4:0]            seq_clear_site,
+  input  logic                    seq_clear,
+  input  logic [4:0]              seq_clear_site,
 
-  input  logic                  peak_clear,
-  output logic [3:0]            queue_peak
+  input  logic                    peak_clear,
+  output logic [3:0]              queue_peak
 );
 
   localparam int SITES          = LANES * SITES_PER_LANE;
@@ -85,9 +87,20 @@ module sfn_history
 
   // Port 0 takes lanes 0-3 and port 1 lanes 4-7. The schedule gives each
   // port at most one valid lane per cycle, and the select is an OR of the
-  // valid lanes so that a second one cannot produce an unknown mix.
+  // valid lanes so that a second one cannot produce an unknown mix. Each
+  // slice of a record is enabled by its own copy of the lane's dump_valid.
+  localparam int RECORD_BITS = $bits(record_t);
+  localparam int COPY_SLICE  = (RECORD_BITS + COPIES - 1) / COPIES;
+
   logic    port_valid  [PORTS];
   record_t port_select [PORTS];
+  record_t lane_enable [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_enable
+    for (genvar bit_index = 0; bit_index < RECORD_BITS; bit_index++) begin : g_bit
+      assign lane_enable[lane][bit_index] = dump_valid_copy[lane*COPIES + bit_index / COPY_SLICE];
+    end
+  end
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
@@ -95,10 +108,8 @@ module sfn_history
       port_select[port] = '0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (dump_valid[lane]) begin
-        port_valid[lane / LANES_PER_PORT]  = 1'b1;
-        port_select[lane / LANES_PER_PORT] = port_select[lane / LANES_PER_PORT] | lane_record[lane];
-      end
+      port_valid[lane / LANES_PER_PORT]  = port_valid[lane / LANES_PER_PORT] | dump_valid[lane];
+      port_select[lane / LANES_PER_PORT] = port_select[lane / LANES_PER_PORT] | (lane_record[lane] & lane_enable[lane]);
     end
   end
 

@@ -5,7 +5,8 @@
 module sfn_lane
   import sfn_pkg::*;
 #(
-  parameter int LANE = 0
+  parameter int LANE   = 0,
+  parameter int COPIES = 28
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -34,6 +35,7 @@ module sfn_lane
   input  logic                       ret_update,
 
   output logic                       dump_valid,
+  output logic [COPIES-1:0]          dump_valid_copy,
   output logic [4:0]                 dump_site,
   output logic [TAG_BITS-1:0]        dump_tag,
   output logic [2*TAPS*ACC_BITS-1:0] dump_taps,
@@ -657,11 +659,15 @@ module sfn_lane
     .gclk        (dump_clk)
   );
 
+  // Each copy enables one slice of the record selects in the history and
+  // the delay-lock pipe, so dump_valid keeps only the control loads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_valid <= 1'b0;
+      dump_valid      <= 1'b0;
+      dump_valid_copy <= '0;
     end else begin
-      dump_valid <= dump_now;
+      dump_valid      <= dump_now;
+      dump_valid_copy <= {COPIES{dump_now}};
     end
   end
 
