@@ -14,7 +14,7 @@ PNR_THREADS  = $(THREADS)
 
 # The tree builder's own skew and sink-slew bounds; without them the
 # clk_core tree came out with 943 ps of skew.
-export CTS_ARGS = -max_skew 0.30 -max_sink_slew 0.25
+export CTS_ARGS = -max_skew 0.20 -max_sink_slew 0.25
 
 # simulation
 SIMULATOR    = poppy sim
