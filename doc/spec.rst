@@ -1090,9 +1090,11 @@ Clock           Skew      Largest insertion   Derivation of the insertion bound
 ==============  ========  ==================  ===================================================
 
 The 1.2 ns in each derivation covers the clock-to-output delay of the output
-register and the port buffer at the slow corner. The skew bound is the one
-that the tree builder is given, so that the slack of a full logic stage
-(section 9.3) does not lose more than 0.3 ns to the tree.
+register and the port buffer at the slow corner. The skew bound keeps the
+loss of a full logic stage (section 9.3) to the tree under 0.3 ns. The tree
+builder's own estimate read about 0.6 of the skew at the slow corner, so it
+is given 0.20 ns, and each tree buffer whose output slew exceeds 0.12 ns
+after the build is sized up.
 
 10 Sizes and margins
 ====================

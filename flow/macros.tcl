@@ -167,4 +167,16 @@ dict for {wrapper sram} $sram_of {
 # feed both supplies of such a short piece.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
+# The router kept Metal1 wires 0.18 um from an SRAM's Metal1 cover, whose
+# width calls for 0.22 um (rule M1.e), so Metal1 is obstructed in a ring
+# round each SRAM.
+set metal1_ring [expr {round($sram_metal1_ring * $dbu)}]
+set metal1      [[ord::get_db_tech] findLayer Metal1]
+dict for {wrapper sram} $sram_of {
+  set box [$sram getBBox]
+  odb::dbObstruction_create $block $metal1 \
+    [expr {[$box xMin] - $metal1_ring}] [expr {[$box yMin] - $metal1_ring}] \
+    [expr {[$box xMax] + $metal1_ring}] [expr {[$box yMax] + $metal1_ring}]
+}
+
 write_db $flow_dir/macros.odb

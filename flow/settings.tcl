@@ -90,6 +90,7 @@ set notch_clearance      80.0
 set south_pair_gap       40.0
 set min_row_width        40.0
 set capture_band         25.0
+set sram_metal1_ring     0.5
 
 # ---------------------------------------------------------------------------
 # Pins

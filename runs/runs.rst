@@ -101,6 +101,96 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      -  
      -  
      - signoff_1.rst
+   * - R3
+     - detailed route, SRAM input buffers
+     - a97faf0
+     - +0.005
+     - 0.000
+     - +0.106
+     - 30
+     - 0
+     -  
+     - clock_tree.rst
+   * - SO3
+     - sign-off slack and electrical, layout of R3
+     - a97faf0
+     - +0.193
+     - 0.000
+     - +0.107
+     -  
+     -  
+     -  
+     - clock_tree.rst
+   * - SO4
+     - sign-off DRC, layout of R2
+     - 0e3f0f5
+     -  
+     -  
+     -  
+     -  
+     - 6 M1.e
+     -  
+     - clock_tree.rst
+   * - C1
+     - detailed route, lane copies, Metal1 ring
+     - trial
+     - +0.215
+     - 0.000
+     - +0.101
+     - 36
+     - 0
+     - 2.39
+     - clock_tree.rst
+   * - C2
+     - detailed route, SRAM clock pin buffers
+     - trial
+     - +0.198
+     - 0.000
+     - +0.099
+     - 39
+     - 1
+     - 2.38
+     - clock_tree.rst
+   * - C3
+     - detailed route, tree bound 0.20 ns
+     - trial
+     - +0.097
+     - 0.000
+     - +0.101
+     - 70
+     - 0
+     - 2.38
+     - clock_tree.rst
+   * - C4
+     - detailed route, tree buffers sized up
+     - trial
+     - +0.096
+     - 0.000
+     - +0.097
+     - 67
+     - 0
+     - 2.38
+     - clock_tree.rst
+   * - C5
+     - detailed route, slew bound 0.12 ns
+     - trial
+     - +0.052
+     - 0.000
+     - +0.102
+     - 58
+     - 0
+     - 2.38
+     - clock_tree.rst
+   * - C6
+     - detailed route, C5 with tree bound 0.30 ns
+     - trial
+     - +0.108
+     - 0.000
+     - +0.103
+     - 55
+     - 0
+     - 2.39
+     - clock_tree.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
