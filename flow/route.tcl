@@ -93,13 +93,16 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Hold at the SRAM inputs reads 0.1 to 0.2 ns worse on extracted wires
 # than on global routes, so it is repaired once more on the routed design
-# and the changed nets are routed again.
+# and the changed nets are routed again. Setup comes first, because long
+# scan_en nets that the router detoured lost up to 0.45 ns against their
+# global routes.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/routed.spef
 read_spef  $flow_dir/routed.spef
 report_slack routed
 
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
