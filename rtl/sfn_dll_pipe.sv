@@ -109,9 +109,8 @@ module sfn_dll_pipe
   // ===========================================================================
 
   // Only the squares are used, so the magnitude of round_away(tap / 2^12) is
-  // kept, as a truncated part and a round bit that the power stage adds. A
-  // negative tap clamps to -32768, so its magnitude may reach 32768, while a
-  // positive one clamps to 32767 by dropping the round bit.
+  // kept. A negative tap clamps to -32768, so its magnitude may reach 32768,
+  // while a positive one clamps to 32767 by dropping the round bit.
   function automatic logic [15:0] tap_magnitude(input logic [ACC_BITS-1:0] tap);
     logic                negative;
     logic [ACC_BITS-2:0] folded;
@@ -122,7 +121,7 @@ module sfn_dll_pipe
     if (!negative && (&folded[26:12])) begin
       round_up = 1'b0;
     end
-    return {round_up, folded[26:12]};
+    return {1'b0, folded[26:12]} + {15'd0, round_up};
   endfunction
 
   logic                pick_valid;
@@ -152,11 +151,19 @@ module sfn_dll_pipe
     end
   end
 
+  logic [3:0][15:0]      pick_magnitude;
+
+  assign pick_magnitude[0] = tap_magnitude(pick_early_i);
+  assign pick_magnitude[1] = tap_magnitude(pick_early_q);
+  assign pick_magnitude[2] = tap_magnitude(pick_late_i);
+  assign pick_magnitude[3] = tap_magnitude(pick_late_q);
+
   logic                  input_valid;
   logic                  input_clk;
   logic [3:0]            input_site;
   logic [TAG_BITS-1:0]   input_tag;
   logic [3:0][15:0]      input_magnitude;
+  logic [3:0][15:0]      input_magnitude_copy;
 
   clock_gate u_gate_input (
     .clk         (clk),
@@ -175,16 +182,15 @@ module sfn_dll_pipe
 
   always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_site      <= '0;
-      input_tag       <= '0;
-      input_magnitude <= '0;
+      input_site           <= '0;
+      input_tag            <= '0;
+      input_magnitude      <= '0;
+      input_magnitude_copy <= '0;
     end else begin
-      input_site         <= pick_site;
-      input_tag          <= pick_tag;
-      input_magnitude[0] <= tap_magnitude(pick_early_i);
-      input_magnitude[1] <= tap_magnitude(pick_early_q);
-      input_magnitude[2] <= tap_magnitude(pick_late_i);
-      input_magnitude[3] <= tap_magnitude(pick_late_q);
+      input_site           <= pick_site;
+      input_tag            <= pick_tag;
+      input_magnitude      <= pick_magnitude;
+      input_magnitude_copy <= pick_magnitude;
     end
   end
 
@@ -199,12 +205,20 @@ module sfn_dll_pipe
   logic                  power_zero;
   logic [31:0]           power_early;
   logic [31:0]           power_late;
-  logic [3:0][31:0]      power_round;
 
-  // (t + 1)^2 = t^2 + 2t + 1 for a magnitude t rounded up
+  // Each magnitude is held twice, because the partial products of its square
+  // would load one register with more than 24 inputs. The square is taken
+  // as 2^16 h^2 + 2^9 h l + l^2 from the high and low bytes of t, with both
+  // squares and the zero test on the original and the cross product, split
+  // at l[4], on the copy.
+  logic [3:0][31:0] power_square;
+
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      power_round[n] = {32{input_magnitude[n][15]}} & {16'd0, input_magnitude[n][14:0], 1'b1};
+      power_square[n] = ((input_magnitude[n][15:8] * input_magnitude[n][15:8]) << 16)
+                      + ((input_magnitude_copy[n][15:8] * input_magnitude_copy[n][7:4]) << 13)
+                      + ((input_magnitude_copy[n][15:8] * input_magnitude_copy[n][3:0]) << 9)
+                      + input_magnitude[n][7:0] * input_magnitude[n][7:0];
     end
   end
 
@@ -234,14 +248,8 @@ module sfn_dll_pipe
       power_site  <= input_site;
       power_tag   <= input_tag;
       power_zero  <= ~|input_magnitude;
-      power_early <= input_magnitude[0][14:0] * input_magnitude[0][14:0]
-                   + input_magnitude[1][14:0] * input_magnitude[1][14:0]
-                   + power_round[0]
-                   + power_round[1];
-      power_late  <= input_magnitude[2][14:0] * input_magnitude[2][14:0]
-                   + input_magnitude[3][14:0] * input_magnitude[3][14:0]
-                   + power_round[2]
-                   + power_round[3];
+      power_early <= power_square[0] + power_square[1];
+      power_late  <= power_square[2] + power_square[3];
     end
   end
 
@@ -323,16 +331,17 @@ module sfn_dll_pipe
   );
 
   // ===========================================================================
-  // Stage 10: gain products and integrator read
+  // Stage 10: gain products
   // ===========================================================================
 
   logic [GAIN_BITS-1:0]     gain_k1;
   logic [GAIN_BITS-1:0]     gain_k2;
   logic [10:0]              quotient_clamped;
-  logic [PHASE_BITS-1:0]    integrator_read;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [26:0]              product_a_full;
-  logic [26:0]              product_b_full;
+  logic [20:0]              product_a_high_full;
+  logic [21:0]              product_a_low_full;
+  logic [20:0]              product_b_high_full;
+  logic [21:0]              product_b_low_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -347,15 +356,15 @@ module sfn_dll_pipe
 
   // 2048 only when one power is zero
   assign quotient_clamped = quotient[10:0] | {11{quotient[11]}};
-  assign product_a_full   = gain_k1 * quotient_clamped;
-  assign product_b_full   = gain_k2 * quotient_clamped;
 
-  always_comb begin
-    integrator_read = '0;
-    for (int site = 0; site < SITES; site++) begin
-      integrator_read = integrator_read | ({PHASE_BITS{quotient_site == 4'(site)}} & integrator[site]);
-    end
-  end
+  // Each gain product is kept as two partial products, split at quotient
+  // bit 6, and their sum is taken in the stage that uses it. The whole
+  // products made this the slowest stage of the pipe, and stages 11 and 12
+  // the fastest.
+  assign product_a_high_full = gain_k1 * quotient_clamped[10:6];
+  assign product_a_low_full  = gain_k1 * quotient_clamped[5:0];
+  assign product_b_high_full = gain_k2 * quotient_clamped[10:6];
+  assign product_b_low_full  = gain_k2 * quotient_clamped[5:0];
 
   logic                  product_valid;
   logic                  product_clk;
@@ -363,10 +372,12 @@ module sfn_dll_pipe
   logic [TAG_BITS-1:0]   product_tag;
   logic                  product_zero;
   logic                  product_negative;
+  logic [1:0]            product_negative_copy;
   logic                  product_stale;
-  logic [26:3]           product_a;
-  logic [26:7]           product_b;
-  logic [PHASE_BITS-1:0] product_integrator;
+  logic [20:0]           product_a_high;
+  logic [21:3]           product_a_low;
+  logic [20:0]           product_b_high;
+  logic [21:6]           product_b_low;
 
   clock_gate u_gate_product (
     .clk         (clk),
@@ -385,23 +396,27 @@ module sfn_dll_pipe
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_site       <= '0;
-      product_tag        <= '0;
-      product_zero       <= 1'b0;
-      product_negative   <= 1'b0;
-      product_stale      <= 1'b0;
-      product_a          <= '0;
-      product_b          <= '0;
-      product_integrator <= '0;
+      product_site          <= '0;
+      product_tag           <= '0;
+      product_zero          <= 1'b0;
+      product_negative      <= 1'b0;
+      product_negative_copy <= '0;
+      product_stale         <= 1'b0;
+      product_a_high        <= '0;
+      product_a_low         <= '0;
+      product_b_high        <= '0;
+      product_b_low         <= '0;
     end else begin
-      product_site       <= quotient_site;
-      product_tag        <= quotient_tag;
-      product_zero       <= quotient_zero;
-      product_negative   <= quotient_negative;
-      product_stale      <= start_pending && start_pending_site == quotient_site;
-      product_a          <= product_a_full[26:3];
-      product_b          <= product_b_full[26:7];
-      product_integrator <= integrator_read;
+      product_site          <= quotient_site;
+      product_tag           <= quotient_tag;
+      product_zero          <= quotient_zero;
+      product_negative      <= quotient_negative;
+      product_negative_copy <= {2{quotient_negative}};
+      product_stale         <= start_pending && start_pending_site == quotient_site;
+      product_a_high        <= product_a_high_full;
+      product_a_low         <= product_a_low_full[21:3];
+      product_b_high        <= product_b_high_full;
+      product_b_low         <= product_b_low_full[21:6];
     end
   end
 
@@ -409,27 +424,40 @@ module sfn_dll_pipe
   // Stage 11: integrator
   // ===========================================================================
 
-  // The sign of q is applied from here on. Because round_away is symmetric,
-  // the rounded negative product is the one's complement of the rounded
-  // magnitude plus the inverted round bit, which enters as a carry.
-  logic [24:0]           step_b;
-  logic                  step_b_carry;
+  // The sign of q is applied from here on. With b = 64 b_high + b_low,
+  // round_away(|b| / 2^8) is b_high[20:2] + b_low[21:8] + k, where the
+  // rounding carry k (0 to 2) is the carry of b_high[1:0] + b_low[7:6] + 2.
+  // The lower bits of b_low cannot carry. A negative step adds both parts
+  // inverted and 2^25 - 2^19 - 2^14 + 2, which makes up the two complements.
+  // Here k is only formed, and stage 12 adds or subtracts it ahead of the
+  // saturation, so that the two stages carry about the same depth of logic.
+  // The sign register has two copies, each inverting one part, because one
+  // register would drive more than 24 loads.
+  logic [1:0]            carry_b;
+  logic [24:0]           step_b_high;
+  logic [24:0]           step_b_low;
+  logic [24:0]           step_b_fixed;
+  logic [PHASE_BITS-1:0] integrator_read;
   logic [24:0]           integrator_sum;
-  logic [PHASE_BITS-1:0] integrator_saturated;
 
-  assign step_b         = {6'd0, product_b[26:8]} ^ {25{product_negative}};
-  assign step_b_carry   = product_b[7] ^ product_negative;
-  assign integrator_sum = {product_integrator[PHASE_BITS-1], product_integrator} + step_b + {24'd0, step_b_carry};
+  assign carry_b      = 2'(({2'd0, product_b_high[1:0]} + {2'd0, product_b_low[7:6]} + 4'd2) >> 2);
+  assign step_b_high  = {6'd0, product_b_high[20:2] ^ {19{product_negative_copy[0]}}};
+  assign step_b_low   = {11'd0, product_b_low[21:8] ^ {14{product_negative_copy[1]}}};
+  assign step_b_fixed = {{5{product_negative}}, 1'b0, {5{product_negative}}, 12'd0, product_negative, 1'b0};
 
+  // The integrator is read here and written back in stage 13. A site dumps
+  // once in a code period, so no two dumps of one site meet in the pipe.
   always_comb begin
-    if (!integrator_sum[24] && integrator_sum[23]) begin
-      integrator_saturated = INTEGRATOR_MAX;
-    end else if (integrator_sum[24] && !integrator_sum[23]) begin
-      integrator_saturated = INTEGRATOR_MIN;
-    end else begin
-      integrator_saturated = integrator_sum[23:0];
+    integrator_read = '0;
+    for (int site = 0; site < SITES; site++) begin
+      integrator_read = integrator_read | ({PHASE_BITS{product_site == 4'(site)}} & integrator[site]);
     end
   end
+
+  assign integrator_sum = {integrator_read[PHASE_BITS-1], integrator_read}
+                        + step_b_high
+                        + step_b_low
+                        + step_b_fixed;
 
   logic                  integrator_valid;
   logic                  integrator_clk;
@@ -437,9 +465,12 @@ module sfn_dll_pipe
   logic [TAG_BITS-1:0]   integrator_tag;
   logic                  integrator_zero;
   logic                  integrator_negative;
+  logic [2:0]            integrator_negative_copy;
   logic                  integrator_stale;
-  logic [26:3]           integrator_a;
-  logic [PHASE_BITS-1:0] integrator_value;
+  logic [20:0]           integrator_a_high;
+  logic [21:3]           integrator_a_low;
+  logic [24:0]           integrator_partial;
+  logic [1:0]            integrator_round;
 
   clock_gate u_gate_integrator (
     .clk         (clk),
@@ -458,36 +489,71 @@ module sfn_dll_pipe
 
   always_ff @(posedge integrator_clk or negedge rst_n) begin
     if (!rst_n) begin
-      integrator_site     <= '0;
-      integrator_tag      <= '0;
-      integrator_zero     <= 1'b0;
-      integrator_negative <= 1'b0;
-      integrator_stale    <= 1'b0;
-      integrator_a        <= '0;
-      integrator_value    <= '0;
+      integrator_site          <= '0;
+      integrator_tag           <= '0;
+      integrator_zero          <= 1'b0;
+      integrator_negative      <= 1'b0;
+      integrator_negative_copy <= '0;
+      integrator_stale         <= 1'b0;
+      integrator_a_high        <= '0;
+      integrator_a_low         <= '0;
+      integrator_partial       <= '0;
+      integrator_round         <= '0;
     end else begin
-      integrator_site     <= product_site;
-      integrator_tag      <= product_tag;
-      integrator_zero     <= product_zero;
-      integrator_negative <= product_negative;
-      integrator_stale    <= product_stale || (start_pending && start_pending_site == product_site);
-      integrator_a        <= product_a;
-      integrator_value    <= integrator_saturated;
+      integrator_site          <= product_site;
+      integrator_tag           <= product_tag;
+      integrator_zero          <= product_zero;
+      integrator_negative      <= product_negative;
+      integrator_negative_copy <= {3{product_negative}};
+      integrator_stale         <= product_stale || (start_pending && start_pending_site == product_site);
+      integrator_a_high        <= product_a_high;
+      integrator_a_low         <= product_a_low;
+      integrator_partial       <= integrator_sum;
+      integrator_round         <= carry_b;
     end
   end
 
   // ===========================================================================
-  // Stage 12: phase step
+  // Stage 12: integrator saturation and phase step
   // ===========================================================================
 
-  logic [24:0]           step_a;
-  logic                  step_a_carry;
+  // With a = 64 a_high + a_low, round_away(|a| / 2^4) is 4 a_high +
+  // a_low[21:4] + a_low[3]. A negative step adds both parts inverted and
+  // 2^25 - 2^23 - 2^18 + 5 - a_low[3]. The sign register has three copies
+  // for the same reason as in stage 11.
+  logic [24:0]           integrator_total;
+  logic [PHASE_BITS-1:0] integrator_saturated;
+  logic [24:0]           step_a_high;
+  logic [24:0]           step_a_low;
+  logic [24:0]           step_a_fixed;
   logic [24:0]           delta_sum;
   logic [PHASE_BITS-1:0] delta_clamped;
 
-  assign step_a       = {2'd0, integrator_a[26:4]} ^ {25{integrator_negative}};
-  assign step_a_carry = integrator_a[3] ^ integrator_negative;
-  assign delta_sum    = {integrator_value[PHASE_BITS-1], integrator_value} + step_a + {24'd0, step_a_carry};
+  assign integrator_total = integrator_negative ? integrator_partial - {23'd0, integrator_round}
+                                                : integrator_partial + {23'd0, integrator_round};
+
+  always_comb begin
+    if (!integrator_total[24] && integrator_total[23]) begin
+      integrator_saturated = INTEGRATOR_MAX;
+    end else if (integrator_total[24] && !integrator_total[23]) begin
+      integrator_saturated = INTEGRATOR_MIN;
+    end else begin
+      integrator_saturated = integrator_total[23:0];
+    end
+  end
+
+  assign step_a_high  = {2'd0,
+                         integrator_a_high[20:10] ^ {11{integrator_negative_copy[0]}},
+                         integrator_a_high[9:0] ^ {10{integrator_negative_copy[1]}},
+                         2'd0};
+  assign step_a_low   = {7'd0, integrator_a_low[21:4] ^ {18{integrator_negative_copy[2]}}};
+  assign step_a_fixed = {integrator_negative, 1'b0, {5{integrator_negative}}, 15'd0,
+                         integrator_negative, 1'b0, integrator_negative ^ integrator_a_low[3]};
+
+  assign delta_sum = {integrator_saturated[PHASE_BITS-1], integrator_saturated}
+                   + step_a_high
+                   + step_a_low
+                   + step_a_fixed;
 
   always_comb begin
     if (!delta_sum[24] && delta_sum[23]) begin
@@ -503,7 +569,9 @@ module sfn_dll_pipe
   logic                  delta_clk;
   logic [3:0]            delta_site;
   logic [TAG_BITS-1:0]   delta_tag;
+  // no-update flag, with one copy for each half of ret_d
   logic                  delta_zero;
+  logic [1:0]            delta_zero_copy;
   logic                  delta_stale;
   logic [PHASE_BITS-1:0] delta_integrator;
   logic [PHASE_BITS-1:0] delta_value;
@@ -528,6 +596,7 @@ module sfn_dll_pipe
       delta_site       <= '0;
       delta_tag        <= '0;
       delta_zero       <= 1'b0;
+      delta_zero_copy  <= '0;
       delta_stale      <= 1'b0;
       delta_integrator <= '0;
       delta_value      <= '0;
@@ -535,8 +604,9 @@ module sfn_dll_pipe
       delta_site       <= integrator_site;
       delta_tag        <= integrator_tag;
       delta_zero       <= integrator_zero;
+      delta_zero_copy  <= {2{integrator_zero}};
       delta_stale      <= integrator_stale || (start_pending && start_pending_site == integrator_site);
-      delta_integrator <= integrator_value;
+      delta_integrator <= integrator_saturated;
       delta_value      <= delta_clamped;
     end
   end
@@ -574,8 +644,8 @@ module sfn_dll_pipe
   end
 
   // A return is dropped, and never reaches the lanes, when its site was
-  // started after the dump left the lane (the tag differs) or after the
-  // integrator read at stage 10.
+  // started after the dump left the lane (the tag differs) or while the
+  // dump was in stages 10 to 13.
   assign keep = delta_valid
              && delta_tag == tag_read
              && !delta_stale
@@ -620,13 +690,9 @@ module sfn_dll_pipe
       return_site <= delta_site;
       ret_tag     <= delta_tag;
       ret_update  <= !delta_zero;
-      if (delta_zero) begin
-        ret_d     <= phase_read[PHASE_BITS-1 -: FINE_BITS];
-        ret_carry <= CARRY_NONE;
-      end else begin
-        ret_d     <= phase_step[PHASE_BITS-1 -: FINE_BITS];
-        ret_carry <= carry;
-      end
+      ret_carry   <= delta_zero ? CARRY_NONE : carry;
+      ret_d[9:5]  <= delta_zero_copy[0] ? phase_read[PHASE_BITS-1 -: 5] : phase_step[PHASE_BITS-1 -: 5];
+      ret_d[4:0]  <= delta_zero_copy[1] ? phase_read[PHASE_BITS-6 -: 5] : phase_step[PHASE_BITS-6 -: 5];
     end
   end
 
