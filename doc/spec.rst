@@ -315,7 +315,7 @@ timing is (recorded at RTL freeze).
 Edge     Owner       Registers
 =======  ==========  ====================================================================
 t        lane        dump register
-t + 1    pipe        input register: lane select, the four tap values rounded to 16 bits
+t + 1    pipe        input register: lane select, the four tap magnitudes rounded to 16 bits
 t + 2    pipe        early and late powers E and L, both in one stage
 t + 3    pipe        sum S = E + L, magnitude of E - L and its sign, zero flag
 t + 4    pipe        divider, quotient bits 11 and 10
@@ -324,9 +324,9 @@ t + 6    pipe        divider, quotient bits 7 and 6
 t + 7    pipe        divider, quotient bits 5 and 4
 t + 8    pipe        divider, quotient bits 3 and 2
 t + 9    pipe        divider, quotient bits 1 and 0, ``LOOP_GAIN`` register
-t + 10   pipe        clamp of q, products K1 x q and K2 x q, integrator read
-t + 11   pipe        rounding, new integrator v'
-t + 12   pipe        correction delta
+t + 10   pipe        clamp of q, K1 x q and K2 x q each as two partial products split at q bit 6
+t + 11   pipe        integrator read, K2 x q summed, partial integrator sum, rounding carry
+t + 12   pipe        rounding carry added, integrator v' saturated, K1 x q summed, delta
 t + 13   pipe        phase, carry, tag check, write-back, return register
 t + 14   lane        return register, square of d[8:0]
 t + 15   lane        cube of d[8:0]
@@ -335,7 +335,9 @@ t + 16   lane        new fine delay and weights loaded
 
 A dump with no update travels down the same stages to the lane's return
 register and is dropped there, so the site keeps its fine delay and weights.
-The latency is L for every dump.
+The latency is L for every dump. The integrator is read at t + 11 and written
+at t + 13, which is correct because a site dumps once per code period, so no
+two dumps of one site are in the pipe together.
 
 3.4 Sample interval
 -------------------
