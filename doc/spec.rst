@@ -914,8 +914,22 @@ so the core's corners lie on the site and row grid, and the core and the
 notch are rounded to whole sites and rows. The first placement run at
 LANES = 4 gave an outline of about 2350 um by 1678 um with a notch of about
 588 um by 559 um. The core's north arm is then about 1743 um wide and its
-east edge below the notch about 1096 um high. The frozen outline and the
-synthesized cell area are (recorded at RTL freeze).
+east edge below the notch about 1096 um high.
+
+The outline was frozen at RTL freeze (section 12) from the netlist that
+synthesis gave for the frozen RTL, 83,419 cells (16,237 registers) with a
+standard-cell area of 1.673 mm^2 at the scan twins' size. At 62% it is listed
+below, and the flow now takes the die size from its settings.
+
+==========================  ================================
+Quantity                    Frozen value
+==========================  ================================
+Die width x height          2367.84 um x 1689.66 um
+Notch (northeast)           591.84 um x 563.22 um
+Die area (L-shaped)         3,667,508 um^2
+L-shaped core area          3,580,200 um^2
+Starting utilization        62.05%
+==========================  ================================
 
 8.2 SRAM placement
 ------------------
@@ -1180,3 +1194,13 @@ for the block as built with LANES = 4. The self-checking testbench drives the
 block only through its ports and has the eleven runs listed in *Testbench*,
 section 3. The workload run measures the sample interval of section 3.4 and
 gives the activity for power.
+
+
+12 RTL freeze
+=============
+
+The RTL was frozen at commit 2877367, once the register copies of the
+front end, lanes and delay-lock unit and the rebalanced delay-lock stages
+were in. From then on an RTL change needs a reason from a report, a review
+or a failing test, stated in its commit. The outline of section 8.1 is fixed
+with it.

@@ -47,10 +47,10 @@ set routed_utilization_max 0.75
 set core_margin_x        10.08
 set core_margin_y        11.34
 
-# Die size in microns once the outline is frozen. While these are empty,
-# the floorplan sizes the outline from the netlist.
-set frozen_die_width     ""
-set frozen_die_height    ""
+# Die size in microns, frozen at RTL freeze from the outline that 62%
+# starting utilization gave for the frozen netlist.
+set frozen_die_width     2367.84
+set frozen_die_height    1689.66
 
 # routing tracks of the signal layers
 set signal_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
