@@ -191,6 +191,56 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      - 2.39
      - clock_tree.rst
+   * - M1
+     - detailed route, lane and dump-valid copies
+     - 31c718d
+     - -0.247
+     - -0.609
+     - +0.108
+     - 76
+     - 0
+     - 2.39
+     - rtl_freeze.rst
+   * - M2
+     - detailed route, setup repair on extracted routes
+     - a34bcab
+     - +0.169
+     - 0.000
+     - +0.108
+     - 76
+     - 0
+     - 2.39
+     - rtl_freeze.rst
+   * - D1
+     - detailed route, delay-lock rebalance alone
+     - trial
+     - +0.270
+     - 0.000
+     - +0.105
+     - 76
+     - 0
+     -  
+     - rtl_freeze.rst
+   * - E1
+     - detailed route, evaluator weight copies
+     - trial
+     - +0.143
+     - 0.000
+     - +0.102
+     - 95
+     - 0
+     - 2.43
+     - rtl_freeze.rst
+   * - R4
+     - detailed route, GDS, frozen RTL and outline
+     - 5270d16
+     - +0.051
+     - 0.000
+     - +0.101
+     - 106
+     - 0
+     - 2.42
+     - rtl_freeze.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
