@@ -241,6 +241,26 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      - 2.42
      - rtl_freeze.rst
+   * - SO5
+     - whole sign-off, layout of R4
+     - 5270d16
+     - +0.207
+     - 0.000
+     - +0.079
+     -  
+     - 0
+     -  
+     - signoff_2.rst
+   * - SO6
+     - sign-off figures recorded, layout of R4
+     - 5270d16
+     - +0.207
+     - 0.000
+     - +0.079
+     -  
+     -  
+     -  
+     - signoff_2.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.

@@ -1,7 +1,16 @@
 name,figure,value
-pilchuck_sfn,cell_area_um2,1.80625e+06
-pilchuck_sfn,core_area_um2,3.85274e+06
-pilchuck_sfn,die_area_um2,3.93935e+06
-pilchuck_sfn,hold_slack_ns,0.096563
+pilchuck_sfn,bench_queue_peak,1
+pilchuck_sfn,bench_sample_interval_cycles,21
+pilchuck_sfn,cell_area_um2,1.87221e+06
+pilchuck_sfn,core_area_um2,3.91354e+06
+pilchuck_sfn,die_area_um2,4.00084e+06
+pilchuck_sfn,excepted_endpoints,32530
+pilchuck_sfn,exceptions,10
+pilchuck_sfn,hold_slack_ns,0.079385
+pilchuck_sfn,max_delays_ns,26
 pilchuck_sfn,period_ns,6.45
-pilchuck_sfn,setup_slack_ns,0.181007
+pilchuck_sfn,power_mw,62.5593
+pilchuck_sfn,setup_slack_ns,0.207005
+pilchuck_sfn,synth_cells,83411
+pilchuck_sfn,timed_endpoints,98481
+pilchuck_sfn,wire_length_um,6.03483e+06
