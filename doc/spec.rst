@@ -194,7 +194,8 @@ Full scan uses 16 chains. Chain 0 holds the ``hclk`` flip-flops, and chains 1
 to 15 hold the ``clk_core`` flip-flops in chains of equal length. The chains
 are stitched by location after the first global placement, so no chain
 crosses a clock domain. No chain ends on the first stage of a synchronizer.
-Chain lengths are (recorded at RTL freeze).
+In the layout of the frozen RTL (run R4) chain 0 holds 112 flip-flops and
+chains 1 to 15 hold 1074 or 1075 each, 16,237 in all.
 
 Clock gates (``clock_gate``, on ``sg13g2_slgcp_1``) are placed where
 registers load rarely. Each is enabled only in the cycles in which its
@@ -308,8 +309,10 @@ edge t, is a delay-lock stage. The worst setup slack of each stage, taken
 from routed timing, must be positive, and all 16 must lie within 15% of the
 core period (0.97 ns) of each other. The stages therefore share one logic
 budget, light steps are merged and the transport stages carry logic. The
-built split is listed below. Each stage's worst slack from placed and routed
-timing is (recorded at RTL freeze).
+built split is listed below. The routed worst slack of every stage in the
+layout of the frozen RTL is given in the *Run record: RTL freeze* (run R4):
+all are positive, the worst is 0.136 ns at t + 10, and the spread is
+0.977 ns, which misses the bound by 9 ps and stands as an open item.
 
 =======  ==========  ====================================================================
 Edge     Owner       Registers
@@ -998,8 +1001,9 @@ TopMetal1 straps, and the block's supply pins (VDD, VSS) are its TopMetal1
 straps. The SRAMs' supply pins are Metal4 bands, which a core-wide strap
 pitch can miss on a 64.36 um tall macro. Each SRAM therefore gets a macro
 grid of Metal5 straps laid over its VDD!, VDDARRAY! and VSS! bands, placed
-from the instance's position and orientation. Strap widths and pitches are
-(recorded at RTL freeze). Static IR drop must stay within 3% of the supply on
+from the instance's position and orientation. The core's Metal5 straps are
+2.0 um wide at a pitch of 75.6 um, its TopMetal1 straps 2.2 um wide at
+75.6 um from an offset of 13.6 um, and the SRAM straps 2.5 um wide. Static IR drop must stay within 3% of the supply on
 each rail, counted from the block's supply pins.
 
 
@@ -1084,7 +1088,11 @@ AHB and interrupt                   registered outputs, inputs captured before d
 ==================================  ==============================================================
 
 Broadcast registers are duplicated from placed timing, and the duplicates are
-listed with their loads (recorded at RTL freeze). No register in the front
+listed with their loads by ``scripts/check_fanout.py``. In the frozen RTL the
+front end keeps 178 copies for each lane group (most loads 20), and the
+lanes and the delay-lock unit copy their dump valid, tap select, held start,
+return valid, negation, weight fraction, tap magnitude and sign registers,
+each copy serving one fixed slice of the loads. No register in the front
 end, lanes or delay-lock unit drives more than 24 loads. Synthesis keeps
 every register, including equal and duplicated ones, because the duplicates
 and the fanout rule depend on them.
@@ -1178,9 +1186,9 @@ Fine-delay loop, E + L                  at most 20 cycles                20 cycl
 Dump queue at LANES = 4                 1 record peak                    2 entries
 Delay-lock stage slack spread           15% of 6.45 ns                   0.97 ns
 SRAM read capture                       6.45 ns period                   about 5.3 ns access
-Register fanout                         24 loads                         (recorded at RTL freeze)
+Register fanout                         24 loads                         22, but 36 on one class (R4)
 Starting utilization                    62%                              62%
-Static IR drop per rail                 3%                               (recorded at RTL freeze)
+Static IR drop per rail                 3%                               0.11% (SO5)
 ======================================  ===============================  ========================
 
 
