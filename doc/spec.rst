@@ -1117,8 +1117,10 @@ The 1.2 ns in each derivation covers the clock-to-output delay of the output
 register and the port buffer at the slow corner. The skew bound keeps the
 loss of a full logic stage (section 9.3) to the tree under 0.3 ns. The tree
 builder's own estimate read about 0.6 of the skew at the slow corner, so it
-is given 0.20 ns, and each tree buffer whose output slew exceeds 0.12 ns
-after the build is sized up.
+is given 0.20 ns. Each SRAM clock pin, or the clock gate in front of it, is
+driven by a buffer of its own that stands at the nearest pin of the tree net
+three levels up, so that the long wire to the macro does not load the shared
+tree buffer. The tree buffers keep the sizes that the tree builder chose.
 
 10 Sizes and margins
 ====================

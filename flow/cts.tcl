@@ -58,7 +58,7 @@ proc load_count {net} {
 # the clock gate in front of it) is moved up the register tree by a few
 # levels. A net that is full takes the pin one level further up. A leaf
 # buffer left without loads is removed.
-set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer sg13g2_buf_16
 
 dict for {wrapper sram} $sram_of {
   set sink [$sram findITerm A_CLK]
@@ -80,17 +80,31 @@ dict for {wrapper sram} $sram_of {
   $sink disconnect
   $sink connect $target
 
-  # The pin gets a buffer of its own on the new net. Hung straight on it,
-  # the macro's clock pin slowed the tree buffer there and made the rest
-  # of that branch 0.35 ns late.
+  # The pin gets a buffer of its own, placed at the pin of the new net
+  # that lies nearest the SRAM. Hung on the net at the SRAM itself, the
+  # long wire slowed the shared tree buffer, and every register behind it
+  # arrived up to 0.09 ns late.
   set pin_box [$sink getBBox]
-  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
-                     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+  set sink_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set sink_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set tap ""
+  foreach iterm [$target getITerms] {
+    if {$iterm eq $sink} continue
+    set box [$iterm getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sink_x) + abs(([$box yMin] + [$box yMax]) / 2 - $sink_y)}]
+    if {$tap eq "" || $distance < $tap_distance} {
+      set tap $iterm
+      set tap_distance $distance
+    }
+  }
+  set tap_box [$tap getBBox]
+  set location [list [expr {([$tap_box xMin] + [$tap_box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$tap_box yMin] + [$tap_box yMax]) / 2.0 / $dbu}]]
   insert_buffer -buffer_cell $sram_clock_buffer -location $location \
     -load_pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] \
     -buffer_name sram_clock -net_name sram_clock
-  puts [format "cts: %-13s clock pin %s moved up %d levels to %s" \
-    $wrapper [[$sink getInst] getName] $levels [$target getName]]
+  puts [format "cts: %-13s clock pin %s moved up %d levels to %s, %.0f um away" \
+    $wrapper [[$sink getInst] getName] $levels [$target getName] [expr {$tap_distance / double($dbu)}]]
 
   if {[load_count $old_net] == 0} {
     foreach iterm [$old_net getITerms] {
@@ -107,25 +121,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Weak clock buffers
+# Tree after the SRAM moves
 # ---------------------------------------------------------------------------
 
-# The tree builder leaves small buffers on long wires into the SRAM
-# channels, and their branches reached the flops up to 0.3 ns after the
-# median at the slow corner. Each tree buffer whose output slew is over
-# the bound is sized up to the strongest buffer.
-set clock_slew_bound 0.12
-set resized_clock_buffers 0
-foreach cell [get_cells clkbuf_*] {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set master [get_property [get_property $cell liberty_cell] name]
-  if {[get_property $output slew_max] > $clock_slew_bound && $master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-    replace_cell $cell sg13g2_buf_8
-    incr resized_clock_buffers
-  }
-}
-puts "cts: clock buffers sized up $resized_clock_buffers"
-estimate_parasitics -placement
 report_slack cts_tree
 
 # ---------------------------------------------------------------------------
@@ -158,6 +156,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_slack cts
 
+report_clock_tree cts
 report_clock_skew -setup
 report_clock_skew -hold
 
