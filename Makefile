@@ -22,7 +22,7 @@ include tools/gatesim.mk
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth layout views signoff ci model-test vectors bench clean layout-netlist stage-slack
+.PHONY: all synth layout views signoff ci model-test vectors bench clean layout-netlist stage-slack broadcast-table
 
 all: layout
 
@@ -58,6 +58,10 @@ stage-slack:
 	FLOW_BUILD=$(BUILD)/flow NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
 	  $(PNR) flow/stage_slack.tcl > $(BUILD)/flow/logs/stage_slack.log 2>&1
 	$(PYTHON) scripts/check_stage_slack.py $(BUILD)/flow/logs/stage_slack.log
+
+# table of the duplicated registers for the integration notes
+broadcast-table:
+	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --table doc/broadcast_loads.rst --run "$(RUN)"
 
 layout-netlist:
 	NETLIST_STAGE=$(NETLIST_STAGE) FLOW_BUILD=$(BUILD)/flow NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
