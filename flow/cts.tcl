@@ -58,7 +58,7 @@ proc load_count {net} {
 # the clock gate in front of it) is moved up the register tree by a few
 # levels. A net that is full takes the pin one level further up. A leaf
 # buffer left without loads is removed.
-set sram_clock_buffer sg13g2_buf_16
+set sram_clock_buffer sg13g2_buf_8
 
 dict for {wrapper sram} $sram_of {
   set sink [$sram findITerm A_CLK]
@@ -103,6 +103,10 @@ dict for {wrapper sram} $sram_of {
   insert_buffer -buffer_cell $sram_clock_buffer -location $location \
     -load_pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] \
     -buffer_name sram_clock -net_name sram_clock
+
+  # The new net leads into the SRAM channels, where the doubled width and
+  # spacing of the tree's rule crowded the channel mouths.
+  [$sink getNet] setNonDefaultRule NULL
   puts [format "cts: %-13s clock pin %s moved up %d levels to %s, %.0f um away" \
     $wrapper [[$sink getInst] getName] $levels [$target getName] [expr {$tap_distance / double($dbu)}]]
 
