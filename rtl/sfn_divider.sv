@@ -3,7 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module sfn_divider #(
-  parameter int SIDE_BITS = 8
+  parameter int SIDE_BITS = 8,
+  parameter int COPIES    = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -14,7 +15,7 @@ module sfn_divider #(
   input  logic [32:0]          in_divisor,
   output logic                 out_valid,
   output logic [SIDE_BITS-1:0] out_side,
-  output logic [11:0]          out_quotient
+  output logic [COPIES*11-1:0] out_quotient
 );
 
   localparam int STEPS = 6;
@@ -23,7 +24,8 @@ module sfn_divider #(
   // larger than the divisor, one bit per compare-subtract and most
   // significant first. The first compare takes the dividend itself, so bit
   // 11 is set only when the two are equal. The remainder stays below the
-  // divisor, which is at most 2^32, so 32 bits hold it.
+  // divisor, which is at most 2^32, so 32 bits hold it. The last stage
+  // limits the quotient to 2047 and registers one copy of it for each user.
 
   for (genvar step = 1; step <= STEPS; step++) begin : g_step
 
@@ -95,12 +97,24 @@ module sfn_divider #(
           quotient <= {first_bit, second_bit};
         end
       end
-    end else begin : g_next_bits
+    end else if (step < STEPS) begin : g_next_bits
       always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
           quotient <= '0;
         end else begin
           quotient <= {g_step[step-1].quotient, first_bit, second_bit};
+        end
+      end
+    end else begin : g_limit
+      logic [COPIES*11-1:0] limited;
+
+      assign quotient = {g_step[step-1].quotient, first_bit, second_bit};
+
+      always_ff @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          limited <= '0;
+        end else begin
+          limited <= {COPIES{quotient[10:0] | {11{quotient[11]}}}};
         end
       end
     end
@@ -124,6 +138,6 @@ module sfn_divider #(
 
   assign out_valid    = g_step[STEPS].valid;
   assign out_side     = g_step[STEPS].side;
-  assign out_quotient = g_step[STEPS].quotient;
+  assign out_quotient = g_step[STEPS].g_limit.limited;
 
 endmodule

@@ -107,13 +107,14 @@ module sfn_dll_pipe
   end
 
   // ===========================================================================
-  // Stage 1: lane select and rounding of the early and late taps
+  // Stage 1: lane select, tap rounding and cross products of the squares
   // ===========================================================================
 
-  // Only the squares are used, so the magnitude of round_away(tap / 2^12) is
-  // kept. A negative tap clamps to -32768, so its magnitude may reach 32768,
-  // while a positive one clamps to 32767 by dropping the round bit.
-  function automatic logic [15:0] tap_magnitude(input logic [ACC_BITS-1:0] tap);
+  // Only the squares are used, so the magnitude m of round_away(tap / 2^12)
+  // is kept, as the truncated magnitude f and the round bit u (m = f + u).
+  // A negative tap clamps to -32768, so m may reach 32768, while a positive
+  // one clamps to 32767 by dropping the round bit.
+  function automatic logic [15:0] tap_fold(input logic [ACC_BITS-1:0] tap);
     logic                negative;
     logic [ACC_BITS-2:0] folded;
     logic                round_up;
@@ -123,7 +124,7 @@ module sfn_dll_pipe
     if (!negative && (&folded[26:12])) begin
       round_up = 1'b0;
     end
-    return {1'b0, folded[26:12]} + {15'd0, round_up};
+    return {round_up, folded[26:12]};
   endfunction
 
   logic                pick_valid;
@@ -163,19 +164,33 @@ module sfn_dll_pipe
 
   assign {pick_site, pick_tag, pick_early_i, pick_early_q, pick_late_i, pick_late_q} = pick_word;
 
-  logic [3:0][15:0]      pick_magnitude;
+  // With f = 256 h + l, the square is m^2 = 2^16 h^2 + l^2 + 2^9 h l
+  // + u (2f + 1). The cross product h l is formed here and the rest in
+  // stage 2. There the round bit gates a row of 16 bits, so it is held
+  // twice, one copy for each half of the row.
+  logic [3:0][14:0]      pick_fold;
+  logic [3:0]            pick_round;
+  logic [3:0][14:0]      pick_product;
 
-  assign pick_magnitude[0] = tap_magnitude(pick_early_i);
-  assign pick_magnitude[1] = tap_magnitude(pick_early_q);
-  assign pick_magnitude[2] = tap_magnitude(pick_late_i);
-  assign pick_magnitude[3] = tap_magnitude(pick_late_q);
+  assign {pick_round[0], pick_fold[0]} = tap_fold(pick_early_i);
+  assign {pick_round[1], pick_fold[1]} = tap_fold(pick_early_q);
+  assign {pick_round[2], pick_fold[2]} = tap_fold(pick_late_i);
+  assign {pick_round[3], pick_fold[3]} = tap_fold(pick_late_q);
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      pick_product[n] = pick_fold[n][14:8] * pick_fold[n][7:0];
+    end
+  end
 
   logic                  input_valid;
   logic                  input_clk;
   logic [3:0]            input_site;
   logic [TAG_BITS-1:0]   input_tag;
-  logic [3:0][15:0]      input_magnitude;
-  logic [3:0][15:0]      input_magnitude_copy;
+  logic                  input_zero;
+  logic [1:0][3:0]       input_round;
+  logic [3:0][14:0]      input_fold;
+  logic [3:0][14:0]      input_product;
 
   clock_gate u_gate_input (
     .clk         (clk),
@@ -194,15 +209,19 @@ module sfn_dll_pipe
 
   always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_site           <= '0;
-      input_tag            <= '0;
-      input_magnitude      <= '0;
-      input_magnitude_copy <= '0;
+      input_site    <= '0;
+      input_tag     <= '0;
+      input_zero    <= 1'b0;
+      input_round   <= '0;
+      input_fold    <= '0;
+      input_product <= '0;
     end else begin
-      input_site           <= pick_site;
-      input_tag            <= pick_tag;
-      input_magnitude      <= pick_magnitude;
-      input_magnitude_copy <= pick_magnitude;
+      input_site    <= pick_site;
+      input_tag     <= pick_tag;
+      input_zero    <= ~|{pick_round, pick_fold};
+      input_round   <= {2{pick_round}};
+      input_fold    <= pick_fold;
+      input_product <= pick_product;
     end
   end
 
@@ -217,20 +236,15 @@ module sfn_dll_pipe
   logic                  power_zero;
   logic [31:0]           power_early;
   logic [31:0]           power_late;
-
-  // Each magnitude is held twice, because the partial products of its square
-  // would load one register with more than 24 inputs. The square is taken
-  // as 2^16 h^2 + 2^9 h l + l^2 from the high and low bytes of t, with both
-  // squares and the zero test on the original and the cross product, split
-  // at l[4], on the copy.
-  logic [3:0][31:0] power_square;
+  logic [3:0][31:0]      power_square;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      power_square[n] = ((input_magnitude[n][15:8] * input_magnitude[n][15:8]) << 16)
-                      + ((input_magnitude_copy[n][15:8] * input_magnitude_copy[n][7:4]) << 13)
-                      + ((input_magnitude_copy[n][15:8] * input_magnitude_copy[n][3:0]) << 9)
-                      + input_magnitude[n][7:0] * input_magnitude[n][7:0];
+      power_square[n] = ((input_fold[n][14:8] * input_fold[n][14:8]) << 16)
+                      + {8'd0, input_product[n], 9'd0}
+                      + input_fold[n][7:0] * input_fold[n][7:0]
+                      + {16'd0, {8{input_round[1][n]}} & input_fold[n][14:7],
+                               {8{input_round[0][n]}} & {input_fold[n][6:0], 1'b1}};
     end
   end
 
@@ -259,7 +273,7 @@ module sfn_dll_pipe
     end else begin
       power_site  <= input_site;
       power_tag   <= input_tag;
-      power_zero  <= ~|input_magnitude;
+      power_zero  <= input_zero;
       power_early <= power_square[0] + power_square[1];
       power_late  <= power_square[2] + power_square[3];
     end
@@ -320,15 +334,17 @@ module sfn_dll_pipe
   // Stages 4 to 9: quotient magnitude
   // ===========================================================================
 
-  logic                     quotient_valid;
-  logic [3:0]               quotient_site;
-  logic [TAG_BITS-1:0]      quotient_tag;
-  logic                     quotient_zero;
-  logic                     quotient_negative;
-  logic [QUOTIENT_BITS-1:0] quotient;
+  logic                          quotient_valid;
+  logic [3:0]                    quotient_site;
+  logic [TAG_BITS-1:0]           quotient_tag;
+  logic                          quotient_zero;
+  logic                          quotient_negative;
+  logic [1:0][QUOTIENT_BITS-2:0] quotient;
 
+  // The quotient arrives limited to 2047, with one copy for each gain.
   sfn_divider #(
-    .SIDE_BITS (8)
+    .SIDE_BITS (8),
+    .COPIES    (2)
   ) u_divider (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -346,37 +362,35 @@ module sfn_dll_pipe
   // Stage 10: gain products
   // ===========================================================================
 
-  logic [GAIN_BITS-1:0]     gain_k1;
-  logic [GAIN_BITS-1:0]     gain_k2;
-  logic [10:0]              quotient_clamped;
+  logic [1:0][GAIN_BITS-1:0] gain_k1;
+  logic [1:0][GAIN_BITS-1:0] gain_k2;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [20:0]              product_a_high_full;
-  logic [21:0]              product_a_low_full;
-  logic [20:0]              product_b_high_full;
-  logic [21:0]              product_b_low_full;
+  logic [20:0]               product_a_high_full;
+  logic [21:0]               product_a_low_full;
+  logic [20:0]               product_b_high_full;
+  logic [21:0]               product_b_low_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Each gain register has one copy for each partial product, so that each
+  // copy can be placed beside its own loads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_k1 <= '0;
       gain_k2 <= '0;
     end else begin
-      gain_k1 <= loop_gain[GAIN_BITS-1:0];
-      gain_k2 <= loop_gain[2*GAIN_BITS-1:GAIN_BITS];
+      gain_k1 <= {2{loop_gain[GAIN_BITS-1:0]}};
+      gain_k2 <= {2{loop_gain[2*GAIN_BITS-1:GAIN_BITS]}};
     end
   end
-
-  // 2048 only when one power is zero
-  assign quotient_clamped = quotient[10:0] | {11{quotient[11]}};
 
   // Each gain product is kept as two partial products, split at quotient
   // bit 6, and their sum is taken in the stage that uses it. The whole
   // products made this the slowest stage of the pipe, and stages 11 and 12
   // the fastest.
-  assign product_a_high_full = gain_k1 * quotient_clamped[10:6];
-  assign product_a_low_full  = gain_k1 * quotient_clamped[5:0];
-  assign product_b_high_full = gain_k2 * quotient_clamped[10:6];
-  assign product_b_low_full  = gain_k2 * quotient_clamped[5:0];
+  assign product_a_high_full = gain_k1[1] * quotient[0][10:6];
+  assign product_a_low_full  = gain_k1[0] * quotient[0][5:0];
+  assign product_b_high_full = gain_k2[1] * quotient[1][10:6];
+  assign product_b_low_full  = gain_k2[0] * quotient[1][5:0];
 
   logic                  product_valid;
   logic                  product_clk;

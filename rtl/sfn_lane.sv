@@ -55,8 +55,6 @@ module sfn_lane
   localparam int HOLD_SLICE     = 7;
   localparam int HOLD_COPIES    = (HOLD_BITS + HOLD_SLICE - 1) / HOLD_SLICE;
   localparam int SOURCE_BITS    = FINE_BITS + 2 * FINE_BITS - 2;
-  localparam int SOURCE_SLICE   = 7;
-  localparam int SOURCE_COPIES  = SOURCE_BITS / SOURCE_SLICE;
   localparam int SELECT_SLICE   = ACC_BITS / 2;
   localparam int NEGATE_SLICE   = 8;
 
@@ -155,7 +153,6 @@ module sfn_lane
   logic                      accumulate;
   logic [1:0]                accumulate_site;
   logic                      return_valid;
-  logic [SOURCE_COPIES-1:0]  return_valid_copy;
   logic                      return_accept;
 
   logic                      start_take;
@@ -166,14 +163,13 @@ module sfn_lane
   logic [HOLD_COPIES-1:0]    held_valid_copy;
   logic [2*FINE_BITS-3:0]    start_square;
   logic [HOLD_BITS-1:0]      hold_next;
+  logic [HOLD_BITS-1:0]      hold_load;
   logic [HOLD_BITS-1:0]      hold;
   logic [1:0]                held_site;
   logic                      held_enable;
   logic [CHIP_BITS-1:0]      held_k;
   logic [LFSR_BITS-1:0]      held_a;
   logic [LFSR_BITS-1:0]      held_b;
-  logic [FINE_BITS-1:0]      held_fine;
-  logic [2*FINE_BITS-3:0]    held_square;
 
   // A start is refused while its site is read or in the evaluator, so no
   // dump of the old run follows it. It waits in a holding register, with the
@@ -208,17 +204,20 @@ module sfn_lane
     localparam int LOW   = slice * HOLD_SLICE;
     localparam int WIDTH = LOW + HOLD_SLICE > HOLD_BITS ? HOLD_BITS - LOW : HOLD_SLICE;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        hold[LOW +: WIDTH] <= '0;
-      end else if (!held_valid_copy[slice]) begin
-        hold[LOW +: WIDTH] <= hold_next[LOW +: WIDTH];
-      end
-    end
+    assign hold_load[LOW +: WIDTH] = held_valid_copy[slice] ? hold[LOW +: WIDTH] : hold_next[LOW +: WIDTH];
 
   end
 
-  assign {held_site, held_enable, held_k, held_a, held_b, held_fine, held_square} = hold;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= '0;
+    end else begin
+      hold <= hold_load;
+    end
+  end
+
+  // The held fine delay and square leave through the return register.
+  assign {held_site, held_enable, held_k, held_a, held_b} = hold[HOLD_BITS-1:SOURCE_BITS];
 
   // ===========================================================================
   // Evaluator
@@ -433,8 +432,8 @@ module sfn_lane
 
   logic [1:0]                return_site;
   logic [TAG_BITS-1:0]       return_tag;
-  logic [FINE_BITS-1:0]      return_fine;
-  logic [2*FINE_BITS-3:0]    return_square;
+  logic [SOURCE_BITS-1:0]    return_source;
+  logic [FINE_BITS-2:0]      return_remainder;
   logic [1:0]                return_carry;
   logic                      return_update;
   logic                      power_valid;
@@ -448,34 +447,37 @@ module sfn_lane
   logic [WEIGHT_BITS-1:0]    weight_half_square;
   logic [WEIGHT_BITS-1:0]    weight_half_cube;
   logic                      return_here;
-  logic [SOURCE_BITS-1:0]    return_source;
-  logic [SOURCE_BITS-1:0]    held_source;
-  logic [SOURCE_BITS-1:0]    weight_source;
+  logic [2*FINE_BITS-3:0]    ret_square;
+  logic [SOURCE_BITS-1:0]    source_next;
   logic [FINE_BITS-1:0]      weight_fraction_next;
   logic [2*FINE_BITS-3:0]    weight_square_next;
 
-  // return register, with the square of the low nine bits of d
+  // The return register also holds the weight source, the returned d with
+  // the square of its low nine bits, or else the held start as the holding
+  // register loads it. The weights stage then starts from a register. The
+  // low nine bits of d are held twice, because the cube would load one
+  // register with more than 24 inputs.
   assign return_here = ret_valid && ret_site[4:2] == LANE_ID;
+  assign ret_square  = ret_d[8:0] * ret_d[8:0];
+  assign source_next = return_here ? {ret_d, ret_square} : hold_load[SOURCE_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_valid      <= 1'b0;
-      return_valid_copy <= '0;
-      return_site       <= '0;
-      return_tag        <= '0;
-      return_fine       <= '0;
-      return_square     <= '0;
-      return_carry      <= CARRY_NONE;
-      return_update     <= 1'b0;
+      return_valid     <= 1'b0;
+      return_site      <= '0;
+      return_tag       <= '0;
+      return_source    <= '0;
+      return_remainder <= '0;
+      return_carry     <= CARRY_NONE;
+      return_update    <= 1'b0;
     end else begin
-      return_valid      <= return_here;
-      return_valid_copy <= {SOURCE_COPIES{return_here}};
-      return_site       <= ret_site[1:0];
-      return_tag        <= ret_tag;
-      return_fine       <= ret_d;
-      return_square     <= ret_d[8:0] * ret_d[8:0];
-      return_carry      <= ret_carry;
-      return_update     <= ret_update;
+      return_valid     <= return_here;
+      return_site      <= ret_site[1:0];
+      return_tag       <= ret_tag;
+      return_source    <= source_next;
+      return_remainder <= source_next[SOURCE_BITS-2 -: FINE_BITS-1];
+      return_carry     <= ret_carry;
+      return_update    <= ret_update;
     end
   end
 
@@ -499,22 +501,13 @@ module sfn_lane
     end
   end
 
-  // weight source, a return or a start, with one valid copy per slice
-  assign return_source = {return_fine, return_square};
-  assign held_source   = {held_fine, held_square};
-
-  for (genvar slice = 0; slice < SOURCE_COPIES; slice++) begin : g_source
-    assign weight_source[slice*SOURCE_SLICE +: SOURCE_SLICE] = return_valid_copy[slice]
-                                                            ? return_source[slice*SOURCE_SLICE +: SOURCE_SLICE]
-                                                            : held_source[slice*SOURCE_SLICE +: SOURCE_SLICE];
-  end
-
-  assign {weight_fraction_next, weight_square_next} = weight_source;
+  assign {weight_fraction_next, weight_square_next} = return_source;
 
   sfn_lane_weights u_weights (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .fraction_next         (weight_fraction_next),
+    .remainder_copy_next   (return_remainder),
     .remainder_square_next (weight_square_next),
     .fraction              (weight_fine),
     .point_square          (weight_point_square),

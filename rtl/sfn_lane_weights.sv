@@ -8,6 +8,7 @@ module sfn_lane_weights
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic [FINE_BITS-1:0]     fraction_next,
+  input  logic [FINE_BITS-2:0]     remainder_copy_next,
   input  logic [2*FINE_BITS-3:0]   remainder_square_next,
   output logic [FINE_BITS-1:0]     fraction,
   output logic [WEIGHT_BITS-1:0]   point_square,
@@ -19,7 +20,8 @@ module sfn_lane_weights
   // A fraction e = 512 t + r has e^2 = r^2 + t (1024 r + 2^18) and
   // e^3 = r^3 + t (1536 r^2 + 786432 r + 2^27). The fine-delay point and the
   // half-sample point share r and differ in t, so one square and one cube
-  // serve both.
+  // serve both. The cube is taken as 512 r^2[17:9] r + r^2[8:0] r, with
+  // each half on its own copy of r.
   logic [2*FINE_BITS-3:0] remainder_square;
   logic [3*FINE_BITS-4:0] remainder_cube;
   logic [FINE_BITS-2:0]   remainder;
@@ -40,7 +42,8 @@ module sfn_lane_weights
       fraction         <= fraction_next;
       upper_copy       <= {8{fraction_next[FINE_BITS-1]}};
       remainder_square <= remainder_square_next;
-      remainder_cube   <= remainder_square_next * fraction_next[FINE_BITS-2:0];
+      remainder_cube   <= ((remainder_square_next[17:9] * remainder_copy_next) << 9)
+                        + remainder_square_next[8:0] * fraction_next[FINE_BITS-2:0];
     end
   end
 
