@@ -309,32 +309,41 @@ edge t, is a delay-lock stage. The worst setup slack of each stage, taken
 from routed timing, must be positive, and all 16 must lie within 15% of the
 core period (0.97 ns) of each other. The stages therefore share one logic
 budget, light steps are merged and the transport stages carry logic. The
-built split is listed below. The routed worst slack of every stage in the
-layout of the frozen RTL is given in the *Run record: RTL freeze* (run R4):
-all are positive, the worst is 0.136 ns at t + 10, and the spread is
-0.977 ns, which misses the bound by 9 ps and stands as an open item.
+built split is listed below. In the layout of the frozen RTL (run R4 of the
+*Run record: RTL freeze*) every stage was positive, but the spread was
+0.977 ns, with 0.136 ns at t + 10 against 1.113 ns at t + 1 and 1.081 ns at
+t + 14. The split below therefore forms the cross product of each square in
+t + 1, limits q in t + 9 and chooses between a return and a start in t + 14,
+so that t + 2, t + 10 and t + 15 carry less.
 
 =======  ==========  ====================================================================
 Edge     Owner       Registers
 =======  ==========  ====================================================================
 t        lane        dump register
-t + 1    pipe        input register: lane select, the four tap magnitudes rounded to 16 bits
+t + 1    pipe        input register: lane select, each tap magnitude as f + u, cross product h x l, zero flag
 t + 2    pipe        early and late powers E and L, both in one stage
-t + 3    pipe        sum S = E + L, magnitude of E - L and its sign, zero flag
+t + 3    pipe        sum S = E + L, magnitude of E - L and its sign
 t + 4    pipe        divider, quotient bits 11 and 10
 t + 5    pipe        divider, quotient bits 9 and 8
 t + 6    pipe        divider, quotient bits 7 and 6
 t + 7    pipe        divider, quotient bits 5 and 4
 t + 8    pipe        divider, quotient bits 3 and 2
-t + 9    pipe        divider, quotient bits 1 and 0, ``LOOP_GAIN`` register
-t + 10   pipe        clamp of q, K1 x q and K2 x q each as two partial products split at q bit 6
+t + 9    pipe        divider, quotient bits 1 and 0, q limited to 2047, ``LOOP_GAIN`` register
+t + 10   pipe        K1 x q and K2 x q each as two partial products split at q bit 6
 t + 11   pipe        integrator read, K2 x q summed, partial integrator sum, rounding carry
 t + 12   pipe        rounding carry added, integrator v' saturated, K1 x q summed, delta
 t + 13   pipe        phase, carry, tag check, write-back, return register
-t + 14   lane        return register, square of d[8:0]
+t + 14   lane        return register, square of d[8:0], choice of the returned d or the held start
 t + 15   lane        cube of d[8:0]
 t + 16   lane        new fine delay and weights loaded
 =======  ==========  ====================================================================
+
+In t + 1 the magnitude m of each rounded tap e of section 4.8 is kept as its
+truncated part f and its round bit u, with m = f + u. With f = 256 h + l,
+the square m^2 = 2^16 h^2 + 2^9 h l + l^2 + u (2f + 1) takes the cross
+product h l from t + 1 and the rest in t + 2. The lane's return register
+loads the returned d when a return arrives and otherwise the start that its
+holding register loads, so the weights stage starts from a register.
 
 A dump with no update travels down the same stages to the lane's return
 register and is dropped there, so the site keeps its fine delay and weights.
@@ -593,7 +602,7 @@ computes the following, with q truncated toward zero.
 
 The divider is a restoring divider with two compare-subtract steps in each
 of its six stages. It forms floor(2048 abs(E - L) / (E + L)), whose bit 11
-is set only when one power is zero, and the clamp then limits it to 2047.
+is set only when one power is zero, and its last stage limits it to 2047.
 The sign of q is applied in the rounding of the products. Because the
 magnitude of delta is below 2^23, one dump carries at most one sample. With
 no update the pipe keeps phi and v, sends no carry and returns the present
@@ -1087,15 +1096,15 @@ Delay-lock stages                   one logic budget for the 16 stages of sectio
 AHB and interrupt                   registered outputs, inputs captured before decode
 ==================================  ==============================================================
 
-Broadcast registers are duplicated from placed timing, and the duplicates are
-listed with their loads by ``scripts/check_fanout.py``. In the frozen RTL the
-front end keeps 178 copies for each lane group (most loads 20), and the
+Broadcast registers are duplicated from placed timing, and the duplicates
+are listed with their loads by ``scripts/check_fanout.py``. In the frozen
+RTL the front end keeps 178 copies for each lane group (most loads 20). The
 lanes and the delay-lock unit copy their dump valid, tap select, held start,
-return valid, negation, weight fraction, tap magnitude and sign registers,
-each copy serving one fixed slice of the loads. No register in the front
-end, lanes or delay-lock unit drives more than 24 loads. Synthesis keeps
-every register, including equal and duplicated ones, because the duplicates
-and the fanout rule depend on them.
+negation, weight fraction, returned fine delay, round bit, quotient, gain
+and sign registers, each copy serving one fixed slice of the loads. No
+register in the front end, lanes or delay-lock unit drives more than 24
+loads. Synthesis keeps every register, including equal and duplicated ones,
+because the duplicates and the fanout rule depend on them.
 
 9.4 Clock trees
 ---------------
