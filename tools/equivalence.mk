@@ -35,6 +35,7 @@ equivalence: $(EQ_NETLIST) $(RTL_FILES)
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['in/st']" \
+	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQ_WALL)" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eq.log 2>&1; status=$$?; tail -2 eq.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status) for $(EQ_NETLIST)"; exit 1; fi; \
