@@ -125,6 +125,48 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Tree buffers in the SRAM pin channels
+# ---------------------------------------------------------------------------
+
+# The rows beside an SRAM's pin edge are full of capture flops and input
+# buffers, so the tree buffers there are legalized away from their loads
+# and their routed wires run far longer than the tree builder's estimate.
+# The branches in the east column's channels came up to 0.23 ns after the
+# median, so each smaller buffer within the reach of a pin edge is sized
+# up to sg13g2_buf_8.
+set channel_reach  [expr {round(60.0 * $dbu)}]
+set channel_buffer sg13g2_buf_8
+set channel_count  0
+
+proc in_pin_channel {inst} {
+  lassign [$inst getLocation] x y
+  dict for {wrapper sram} $::sram_of {
+    set box [$sram getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    if {[$sram getOrient] eq "R0"} {
+      set depth [expr {[$box yMin] - $y}]
+    } else {
+      set depth [expr {$y - [$box yMax]}]
+    }
+    if {$depth > 0 && $depth < $::channel_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
+  if {[in_pin_channel $inst]} {
+    replace_cell [get_cells [$inst getName]] $channel_buffer
+    incr channel_count
+  }
+}
+puts "cts: tree buffers in SRAM pin channels sized up $channel_count"
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Tree after the SRAM moves
 # ---------------------------------------------------------------------------
 
