@@ -125,45 +125,46 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Tree buffers in the SRAM pin channels
+# Tree buffers in the SRAM channels
 # ---------------------------------------------------------------------------
 
-# The rows beside an SRAM's pin edge are full of capture flops and input
+# The channels between two SRAMs are full of capture flops and input
 # buffers, so the tree buffers there are legalized away from their loads
 # and their routed wires run far longer than the tree builder's estimate.
-# The branches in the east column's channels came up to 0.23 ns after the
-# median, so each smaller buffer within the reach of a pin edge is sized
-# up to sg13g2_buf_8.
-set channel_reach  [expr {round(60.0 * $dbu)}]
+# Their branches came up to 0.23 ns after the median, so each smaller
+# tree buffer in a channel at most 100 um high is sized up to
+# sg13g2_buf_8. The open pin edges of the north SRAMs are not channels:
+# sized up there, their branches came first.
+set channel_width  [expr {round(100.0 * $dbu)}]
 set channel_buffer sg13g2_buf_8
 set channel_count  0
 
-proc in_pin_channel {inst} {
+proc in_sram_channel {inst} {
   lassign [$inst getLocation] x y
+  set above ""
+  set below ""
   dict for {wrapper sram} $::sram_of {
     set box [$sram getBBox]
     if {$x < [$box xMin] || $x > [$box xMax]} continue
-    if {[$sram getOrient] eq "R0"} {
-      set depth [expr {[$box yMin] - $y}]
-    } else {
-      set depth [expr {$y - [$box yMax]}]
+    if {[$box yMin] >= $y && ($above eq "" || [$box yMin] < $above)} {
+      set above [$box yMin]
     }
-    if {$depth > 0 && $depth < $::channel_reach} {
-      return 1
+    if {[$box yMax] <= $y && ($below eq "" || [$box yMax] > $below)} {
+      set below [$box yMax]
     }
   }
-  return 0
+  return [expr {$above ne "" && $below ne "" && $above - $below <= $::channel_width}]
 }
 
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock* [$inst getName]]} continue
   if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
-  if {[in_pin_channel $inst]} {
+  if {[in_sram_channel $inst]} {
     replace_cell [get_cells [$inst getName]] $channel_buffer
     incr channel_count
   }
 }
-puts "cts: tree buffers in SRAM pin channels sized up $channel_count"
+puts "cts: tree buffers in SRAM channels sized up $channel_count"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
