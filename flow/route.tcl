@@ -20,6 +20,19 @@ set_routing_layers -signal $route_layer_range
 # Global route
 # ---------------------------------------------------------------------------
 
+# The router treats the die as its bounding box and has run wires along
+# the notch's inner edges, outside the L-shaped outline. Every signal layer
+# is obstructed over the notch while routing. The obstruction stands off
+# the edges by less than a wire and its spacing, so that the pins on the
+# notch's edges keep their clearance.
+set notch_obstruction_gap 0.3
+set notch_obstructions {}
+foreach layer_name $signal_layers {
+  lappend notch_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+    [expr {round(($notch_x + $notch_obstruction_gap) * $dbu)}] [expr {round(($notch_y + $notch_obstruction_gap) * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+}
+
 dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -128,6 +141,10 @@ global_connect
 
 set antenna_count [check_antennas -report_file $flow_dir/antenna.rpt]
 puts "route: antenna violations $antenna_count"
+
+foreach obstruction $notch_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 write_db  $flow_dir/routed.odb
 write_def $flow_dir/routed.def
