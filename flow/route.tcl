@@ -114,7 +114,11 @@ write_spef $flow_dir/routed.spef
 read_spef  $flow_dir/routed.spef
 report_slack routed
 
+# A read-data gate fenced into the channel below u_hist_ph drove a wire
+# detoured round the SRAM (0.23 pF) at a slew of 2.94 ns, over the
+# Liberty limit of 2.51 ns, so design rules are repaired here too.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
