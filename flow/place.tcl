@@ -22,7 +22,9 @@ set_routing_layers -signal $signal_layer_range
 # in front of the pin, fixed before global placement, and the short net
 # from it is kept from later repairs. Without them, hold buffers that the
 # legalizer put in full rows up to 570 um away drove SRAM data pins past
-# the macro's 0.595 ns slew limit.
+# the macro's 0.595 ns slew limit. Each constant input gets its own tie
+# cell there in the same way: left to the repair, the ties of a full
+# channel went across the SRAM, and their nets round it broke the limit.
 set sram_input_buffer sg13g2_buf_2
 set sram_input_reach  6.0
 
@@ -58,6 +60,7 @@ set core_y0 [[$block getCoreArea] yMin]
 
 set next_free [dict create]
 set buffered_inputs 0
+set tied_inputs 0
 
 dict for {wrapper inst} $sram_of {
   set box [$inst getBBox]
@@ -73,7 +76,7 @@ dict for {wrapper inst} $sram_of {
     if {[string match *_CLK [[$iterm getMTerm] getName]]} {
       continue
     }
-    if {[driver_master $net] in {"" sg13g2_tiehi sg13g2_tielo}} {
+    if {[driver_master $net] eq ""} {
       continue
     }
     set pin_box [$iterm getBBox]
@@ -92,7 +95,14 @@ dict for {wrapper inst} $sram_of {
 
   foreach entry [lsort -integer -index 0 $inputs] {
     lassign $entry pin_x iterm
-    set want [expr {(($pin_x - $buffer_width / 2) / $site_width) * $site_width}]
+    set tie_master [driver_master [$iterm getNet]]
+    if {$tie_master in {sg13g2_tiehi sg13g2_tielo}} {
+      set cell_width [[[ord::get_db] findMaster $tie_master] getWidth]
+    } else {
+      set tie_master ""
+      set cell_width $buffer_width
+    }
+    set want [expr {(($pin_x - $cell_width / 2) / $site_width) * $site_width}]
     set placed 0
     for {set row 0} {$row < 8 && !$placed} {incr row} {
       set y [expr {$first_row + $row * $step}]
@@ -105,7 +115,7 @@ dict for {wrapper inst} $sram_of {
         if {[dict exists $next_free $y]} {
           set x [expr {max($x, [dict get $next_free $y])}]
         }
-        if {$x + $buffer_width <= $x1 && abs($x - $want) <= $sram_input_reach * $dbu} {
+        if {$x + $cell_width <= $x1 && abs($x - $want) <= $sram_input_reach * $dbu} {
           set placed 1
           break
         }
@@ -114,8 +124,24 @@ dict for {wrapper inst} $sram_of {
     if {!$placed} {
       error "no free site in front of [$inst getName]/[[$iterm getMTerm] getName]"
     }
-    dict set next_free $y [expr {$x + $buffer_width}]
+    dict set next_free $y [expr {$x + $cell_width}]
 
+    if {$tie_master ne ""} {
+      set tie_inst [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] sram_tie_$tied_inputs]
+      set tie_net  [odb::dbNet_create $block sram_tie_$tied_inputs]
+      $iterm disconnect
+      $iterm connect $tie_net
+      foreach tie_pin [$tie_inst getITerms] {
+        if {[$tie_pin getSigType] eq "SIGNAL" && [$tie_pin isOutputSignal]} {
+          $tie_pin connect $tie_net
+        }
+      }
+      $tie_inst setOrient $orient
+      $tie_inst setLocation $x $y
+      $tie_inst setPlacementStatus FIRM
+      incr tied_inputs
+      continue
+    }
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
     set buffer [insert_buffer -buffer_cell $sram_input_buffer -load_pins [get_pins $pin_name] \
       -buffer_name sram_input -net_name sram_input]
@@ -128,7 +154,7 @@ dict for {wrapper inst} $sram_of {
     incr buffered_inputs
   }
 }
-puts "place: SRAM input buffers $buffered_inputs"
+puts "place: SRAM input buffers $buffered_inputs, ties $tied_inputs"
 
 # ---------------------------------------------------------------------------
 # Global placement
