@@ -116,11 +116,14 @@ report_slack routed
 
 # A read-data gate fenced into the channel below u_hist_ph drove a wire
 # detoured round the SRAM (0.23 pF) at a slew of 2.94 ns, over the
-# Liberty limit of 2.51 ns, so design rules are repaired here too.
+# Liberty limit of 2.51 ns, so design rules are repaired here too, and
+# again after hold repair, whose buffers on nets round the SRAMs sign-off
+# read up to 13% over their capacitance limit.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $routed_drv_margin -cap_margin $routed_drv_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $routed_drv_margin -cap_margin $routed_drv_margin
 detailed_placement
 global_route -end_incremental
 

@@ -144,6 +144,11 @@ set sram_clock_advance_levels 3
 set setup_margin         0.05
 set hold_margin          0.10
 
+# Share of the slew and capacitance limits, in percent, kept in hand by
+# the repair on extracted routes: sign-off's extraction read long nets
+# round the SRAMs up to 30% heavier than the flow's.
+set routed_drv_margin    35
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
