@@ -121,6 +121,28 @@ dict for {wrapper sram} $sram_of {
   }
 }
 
+# A history SRAM is clocked through its clock gate, the weakest gate cell,
+# which placement can leave at the channel mouth: from 313 um away it
+# drove u_hist_ph's clock pin at 0.61 ns, over the macro's 0.595 ns. Such
+# a pin gets a buffer of its own beside it.
+set gate_reach [expr {round(100.0 * $dbu)}]
+dict for {wrapper sram} $sram_of {
+  set pin [$sram findITerm A_CLK]
+  set driver [[[$pin getNet] getFirstOutput] getInst]
+  if {[$driver findITerm GCLK] eq "NULL"} continue
+  set pin_box [$pin getBBox]
+  lassign [$driver getLocation] gate_x gate_y
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {abs($pin_x - $gate_x) + abs($pin_y - $gate_y) < $gate_reach} continue
+  insert_buffer -buffer_cell $sram_clock_buffer \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -load_pins [get_pins "[$sram getName]/A_CLK"] -buffer_name sram_pin_clock -net_name sram_pin_clock
+  [$pin getNet] setNonDefaultRule NULL
+  puts [format "cts: %-13s clock pin buffered, %.0f um from its gate" $wrapper \
+    [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($dbu)}]]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
