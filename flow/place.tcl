@@ -128,7 +128,7 @@ dict for {wrapper inst} $sram_of {
 
     if {$tie_master ne ""} {
       set tie_inst [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] sram_tie_$tied_inputs]
-      set tie_net  [odb::dbNet_create $block sram_tie_$tied_inputs]
+      set tie_net  [odb::dbNet_create $block sram_tie_net_$tied_inputs]
       $iterm disconnect
       $iterm connect $tie_net
       foreach tie_pin [$tie_inst getITerms] {
