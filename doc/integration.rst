@@ -175,3 +175,17 @@ a 10 fF load. The chip must meet the complement of each budget on its side.
 The AHB ports, ``hresetn`` and ``irq_offset`` time against ``hclk``, and the
 sample stream and timestamp ports against ``clk_core``. ``rst_core_n`` is
 asynchronous.
+
+
+9 Broadcast and duplicated registers
+====================================
+
+The front end keeps one copy of its broadcast registers for each lane group,
+and the lanes and the delay-lock unit copy their widely read control
+registers, each copy serving one fixed slice of the loads. The chip
+integrator needs no action for them, but an equivalence or formal tool that
+pairs registers by name will find every copy in the netlist, because
+synthesis keeps equal registers. The table is written from the placed layout
+by ``scripts/check_fanout.py --table``.
+
+.. include:: broadcast_loads.rst

@@ -293,7 +293,7 @@ edge r. Each stage holds the registers that load at its edge.
 =======  ==================================================================
 Edge     Registers
 =======  ==================================================================
-r        H operands (information bits of the terms, H fraction and weights)
+r        H operands (term information bits, radix-4 digits of the weights)
 r + 1    H sum, P operands
 r + 2    H point rounded to 16 bits, P sum
 r + 3    P point rounded, chip signs and tap select of the site
@@ -303,6 +303,14 @@ r + 4    five taps accumulated, dump register loaded on a code wrap
 The sum of the three products and c0 is one adder tree with a single carry
 network and no carry-save form. Synthesis at the slow corner rated the single
 tree fastest, and registering the products apart was no faster and larger.
+Each product is written as rows, one per radix-4 digit of its weight (six
+for the H fraction, seven for the 13-bit weights). The digits are decoded
+before the operand register, which holds for each digit a select-one, a
+select-two and a negate bit, so that each of these bits drives one row and
+a term bit two select gates in each row. A row holds its sign bit inverted,
+and one constant takes off the unit that this adds to every row. Built as
+whole products, synthesis took the weight as multiplicand in one evaluator,
+and a weight bit drove 36 loads.
 
 Every one of the 16 register stages in L, counted from the dump register at
 edge t, is a delay-lock stage. The worst setup slack of each stage, taken
@@ -1101,9 +1109,11 @@ are listed with their loads by ``scripts/check_fanout.py``. In the frozen
 RTL the front end keeps 178 copies for each lane group (most loads 20). The
 lanes and the delay-lock unit copy their dump valid, tap select, held start,
 negation, weight fraction, returned fine delay, round bit, quotient, gain
-and sign registers, each copy serving one fixed slice of the loads. No
+and sign registers, each copy serving one fixed slice of the loads. The
+evaluator registers its weights as radix-4 digits (section 3.3). No
 register in the front end, lanes or delay-lock unit drives more than 24
-loads. Synthesis keeps every register, including equal and duplicated ones,
+loads; on the placement of run R7 the most is 22, and the integration notes
+list the duplicated registers with their loads. Synthesis keeps every register, including equal and duplicated ones,
 because the duplicates and the fanout rule depend on them.
 
 9.4 Clock trees
@@ -1129,7 +1139,11 @@ builder's own estimate read about 0.6 of the skew at the slow corner, so it
 is given 0.20 ns. Each SRAM clock pin, or the clock gate in front of it, is
 driven by a buffer of its own that stands at the nearest pin of the tree net
 three levels up, so that the long wire to the macro does not load the shared
-tree buffer. The tree buffers keep the sizes that the tree builder chose.
+tree buffer, and that net takes no non-default rule. The tree buffers keep
+the sizes that the tree builder chose, except in the channels between two
+SRAMs (at most 100 um high), where the rows are full and routed clock wires
+run longer than the builder's estimate: each smaller buffer there is sized
+up to ``sg13g2_buf_8``.
 
 10 Sizes and margins
 ====================
@@ -1195,10 +1209,10 @@ Sample interval                         22.4 cycles (6.912 Msps)         21 cycl
 Dump to new fine delay                  at most 18 cycles                16 cycles
 Fine-delay loop, E + L                  at most 20 cycles                20 cycles
 Dump queue at LANES = 4                 1 record peak                    2 entries
-Delay-lock stage slack spread           15% of 6.45 ns                   0.97 ns
+Delay-lock stage slack spread           15% of 6.45 ns (0.97 ns)         0.514 ns (R7)
 SRAM read capture                       6.45 ns period                   about 5.3 ns access
-Register fanout                         24 loads                         22, but 36 on one class (R4)
-Starting utilization                    62%                              62%
+Register fanout                         24 loads                         22 (R7)
+Starting utilization                    62%                              62.05% (frozen RTL), 62.57% (R7)
 Static IR drop per rail                 3%                               0.11% (SO5)
 ======================================  ===============================  ========================
 
@@ -1223,3 +1237,10 @@ front end, lanes and delay-lock unit and the rebalanced delay-lock stages
 were in. From then on an RTL change needs a reason from a report, a review
 or a failing test, stated in its commit. The outline of section 8.1 is fixed
 with it.
+
+Two changes followed, each quoting its report line: the evaluator's
+products were written in radix 4 with registered digits, for the register
+fanout, and the delay-lock stages were rebalanced, for the stage spread
+(*Run record: fanout, stage spread and skew closure*). With the frozen
+outline, the netlist of run R7 fills 62.57% of the core at the floorplan,
+against 62.05% for the frozen RTL.
