@@ -261,6 +261,126 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      -  
      -  
      - signoff_2.rst
+   * - C7
+     - routed, tree taps at the nearest pin, frozen RTL
+     - 1841c13
+     - +0.189
+     - 0.000
+     - +0.099
+     - 32
+     - 0
+     -  
+     - closure.rst
+   * - C10
+     - routed, C7 with extraction rules for estimates (trial)
+     - 1841c13
+     - +0.061
+     - 0.000
+     - +0.106
+     - 83
+     - 0
+     -  
+     - closure.rst
+   * - C11
+     - routed, C10 with the tree evened out (trial)
+     - 1841c13
+     - +0.142
+     - 0.000
+     - +0.109
+     - 80
+     - 0
+     -  
+     - closure.rst
+   * - F1
+     - routed, evaluator rows, frozen tree script
+     - e11a3e6
+     - +0.053
+     - 0.000
+     - +0.085
+     - 50
+     - 0
+     -  
+     - closure.rst
+   * - R5a
+     - global route failed, rows and C7
+     - e11a3e6
+     - -1.184
+     - -30.675
+     - -0.040
+     - 207
+     -  
+     -  
+     - closure.rst
+   * - T1
+     - routed, R5a without tree rule on SRAM clock nets (trial)
+     - e11a3e6
+     - +0.046
+     - 0.000
+     - +0.100
+     - 59
+     - 0
+     -  
+     - closure.rst
+   * - T2
+     - routed, T1 with sg13g2_buf_8
+     - 7de78a5
+     - +0.139
+     - 0.000
+     - +0.102
+     - 45
+     - 0
+     -  
+     - closure.rst
+   * - D2
+     - routed, rebalanced stages, frozen tree script
+     - 652505c
+     - +0.053
+     - 0.000
+     - +0.103
+     - 59
+     - 0
+     -  
+     - closure.rst
+   * - R5
+     - routed, rows, stages and T2's tree
+     - 8a19b40
+     - +0.265
+     - 0.000
+     - +0.108
+     - 57
+     - 0
+     -  
+     - closure.rst
+   * - R5b
+     - routed, R5 with sizing at SRAM pin edges
+     - a5f609a
+     - +0.046
+     - 0.000
+     - +0.089
+     - 56
+     - 0
+     -  
+     - closure.rst
+   * - R6
+     - routed, radix-4 digits, sizing in SRAM channels
+     - ad90932
+     - +0.075
+     - 0.000
+     - +0.098
+     - 136
+     - 0
+     -  
+     - closure.rst
+   * - R7
+     - routed, R6 with SRAM ties in front of pins, repair on routes
+     - 8c1014f
+     - +0.277
+     - 0.000
+     - +0.102
+     - 0
+     - 0
+     - 2.44
+     - closure.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
