@@ -1213,7 +1213,7 @@ Delay-lock stage slack spread           15% of 6.45 ns (0.97 ns)         0.514 n
 SRAM read capture                       6.45 ns period                   about 5.3 ns access
 Register fanout                         24 loads                         22 (R7)
 Starting utilization                    62%                              62.05% (frozen RTL), 62.57% (R7)
-Static IR drop per rail                 3%                               0.11% (SO5)
+Static IR drop per rail                 3%                               0.17% (SO7)
 ======================================  ===============================  ========================
 
 

@@ -204,3 +204,22 @@ and electrical groups on R7 (``--only slack,electrical``)::
 On R7 the project's checks pass: stage spread 0.514 ns with t+10 worst at
 0.389 ns, most loads 22, floorplan and routed utilization (0.6257 and
 0.6827), and the clock tree (``clk_core`` 1.712 to 1.946 ns).
+
+Whole sign-off from a clean checkout
+====================================
+
+SO7 cloned commit 5f193d7 into an empty folder and ran ``make signoff`` at
+8 threads (2,980 s): synthesis, the flow to GDS, the whole sign-off run and
+the project's checks. The layout came out the same as R7::
+
+    PASS  drc          3 of 3 items passed, 2776 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=64.49 period_ns=6.45 setup_slack_ns=0.15823 hold_slack_ns=0.060465 ...
+    SIGNOFF PASS pilchuck_sfn: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check read N/A there, because the clone had no copy of the locked
+limits beside it; it passed in the record run of R7 from the working
+checkout. The project's checks after it passed: stage slack, floorplan and
+routed utilization, clock tree, scan shift, reset simulation, the hand-off
+views and the register loads. IR drop was 0.17%, coverage 98.2% of lines
+and 97.0% of branches, and mutants 29 of 30 and 18 of 20.

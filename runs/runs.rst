@@ -381,6 +381,16 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      - 2.44
      - closure.rst
+   * - SO7
+     - whole sign-off from a clean checkout, layout of R7: SIGNOFF PASS
+     - 5f193d7
+     - +0.158
+     - 0.000
+     - +0.060
+     -  
+     - 0
+     - 1.90
+     - closure.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
