@@ -22,7 +22,7 @@ include tools/gatesim.mk
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth layout views signoff ci model-test vectors bench clean layout-netlist stage-slack broadcast-table
+.PHONY: all synth layout views signoff ci model-test vectors bench clean layout-netlist stage-slack broadcast-table port-table
 
 all: layout
 
@@ -62,6 +62,10 @@ stage-slack:
 # table of the duplicated registers for the integration notes
 broadcast-table:
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --table doc/broadcast_loads.rst --run "$(RUN)"
+
+# port table for the integration notes, from the routed layout and its views
+port-table: $(BUILD)/views/$(TOP)_func.sdc
+	$(PYTHON) scripts/port_table.py $(BUILD)/flow/final.def $< --out doc/port_table.rst --run "$(RUN)"
 
 layout-netlist:
 	NETLIST_STAGE=$(NETLIST_STAGE) FLOW_BUILD=$(BUILD)/flow NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
