@@ -69,6 +69,23 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.py
 	$(PYTHON) flow/picture.py $< $@
 	test -s $@
 
+# doc/floorplan_units.png and doc/floorplan_units_small.png are generated
+# by flow/unit_picture.py from the routed DEF, and committed. The target
+# reads final.def as it stands and never rebuilds it. RUN names the layout
+# in the picture's title (make unit-picture RUN=R7).
+UNIT_PICTURE       := doc/floorplan_units.png
+UNIT_PICTURE_SMALL := doc/floorplan_units_small.png
+
+.PHONY: unit-picture
+
+unit-picture:
+	@mkdir -p $(FLOW_LOGS)
+	test -s $(FLOW_BUILD)/final.def
+	$(PYTHON) flow/unit_picture.py $(FLOW_BUILD)/final.def $(UNIT_PICTURE) \
+	  --small $(UNIT_PICTURE_SMALL) --run "$(RUN)" > $(FLOW_LOGS)/unit_picture.log \
+	  || (cat $(FLOW_LOGS)/unit_picture.log; exit 1)
+	cat $(FLOW_LOGS)/unit_picture.log
+
 check-floorplan: $(FLOW_BUILD)/pdn.def $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(FLOW_BUILD)/pdn.def --placed $(FLOW_BUILD)/placed.def
