@@ -1023,6 +1023,94 @@ from the instance's position and orientation. The core's Metal5 straps are
 75.6 um from an offset of 13.6 um, and the SRAM straps 2.5 um wide. Static IR drop must stay within 3% of the supply on
 each rail, counted from the block's supply pins.
 
+8.6 Unit placement in layout R7
+-------------------------------
+
+The figure below shows the routed layout of run R7 with its standard cells
+coloured by unit. It is drawn from the layout's DEF by ``make unit-picture``
+(``flow/unit_picture.py``). Synthesis keeps the instance path only in
+register names and numbers the other cells, so each numbered cell is given
+the unit of the nearest named cells that it feeds, or else of those that
+feed it. Filler, tie and clock-tree cells and the buffers added by the
+repair steps are grey. The clock gate and read-data flip-flops of an SRAM
+wrapper are counted with the unit that owns the SRAM: history for
+``u_hist_*``, the offset unit for ``u_result`` and configuration for
+``u_cfg_*``.
+
+.. figure:: floorplan_units.png
+   :width: 100%
+
+   Routed layout R7, standard cells by unit, SRAMs outlined.
+
+The SRAMs stand in R7 where section 8.2 places them. The north pair covers
+x = 10 to 1243 um at y = 1560 to 1678 um. The east column covers x = 1761 to
+2358 um from y = 210 to 686 um, 440 um below the notch, with ``u_result``
+under it in the southeast corner. The configuration pair covers x = 749 to
+1533 um and y = 11 to 220 um.
+
+The units of R7 are listed below. Of its 103,318 standard cells other than
+fill, 79,073 belong to a unit, and the share is counted over these. The rest
+are repair buffers (19,231), clock-tree cells (3,611), ties (1,396) and
+antenna diodes (7). The x and y ranges hold the middle 90% of the unit's
+cells. The tiles divide the outline into four columns of 592 um (W, CW, CE,
+E from the west) and three rows of 563 um (S, M, N from the south), so the
+notch fills tile NE. Every tile that holds more than 10% of the unit is
+given.
+
+===========================  ======  =====  ============  ============  ======================================
+Unit                         Cells   Share  x (um)        y (um)        Tiles (share of the unit)
+===========================  ======  =====  ============  ============  ======================================
+Front end                    4,880   6.2%   39 to 1303    418 to 1506   MW 41%, NW 40%
+Lane 0                       13,003  16.4%  431 to 1712   395 to 1412   MW 21%, NW 19%, MCW 16%, MCE 13%, NCE 10%
+Lane 1                       12,696  16.1%  494 to 1691   501 to 1393   MCW 35%, NCW 26%, MCE 14%
+Lane 2                       12,721  16.1%  246 to 1631   437 to 1484   MW 28%, NW 18%, SW 11%, MCE 11%, NCE 10%
+Lane 3                       12,800  16.2%  45 to 1625    350 to 1593   MW 22%, NW 21%, SW 15%, NCE 10%
+Delay-lock unit              12,932  16.4%  123 to 2300   81 to 1094    ME 55%, SW 33%
+Dump queue and history       5,843   7.4%   776 to 1977   270 to 1518   SCE 36%, NCE 16%, MCE 13%
+Offset unit, ``u_result``    1,823   2.3%   1165 to 1743  168 to 501    SCE 87%
+Configuration and registers  1,535   1.9%   758 to 1495   115 to 350    SCW 82%, SCE 15%
+AHB slave and bridge         840     1.1%   446 to 1741   17 to 539     SCW 69%, SW 18%
+===========================  ======  =====  ============  ============  ======================================
+
+The placement follows the data flow, although no unit has a region
+(section 8.3). The samples enter on the west edge at y = 817 to 874 um, and
+the front end lies along that edge. Its two broadcast copies of the Farrow
+terms sit at x = 170 to 440 um, beside the lanes' evaluators, which fill the
+west half of the lane area (x = 30 to 990 um, y = 730 to 1380 um). Each lane
+then runs east to its accumulators and dump registers at x = 820 to
+1740 um, so the four lanes lie side by side in interleaved blocks rather
+than in four separate areas.
+
+The timestamp pins are on the notch's west inner edge (x = 1776 um, y = 1299
+to 1378 um) and ``gnss_pps`` on its south inner edge (x = 2072 um). Their
+capture registers are not placed at the notch. The timestamp stages, their
+broadcast copies and the PPS capture sit in the south of the centre
+(x = 1060 to 1410 um, y = 360 to 730 um), beside the lanes' dump timestamp
+registers and the register unit that read them. They are 1.2 to 1.6 mm
+from their pins, counted along x and y.
+
+The dump gather runs east. The datapath of the delay-lock unit's first
+three stages (lane select, powers, difference and sum) and of the first
+five divider steps sits below the notch in tile ME (x = 1910 to 2320 um,
+y = 690 to 1100 um), about 500 um east of the lanes' dump registers. The
+sixth divider step is placed about 1.7 mm away (median x = 710 um,
+y = 321 um), and the gain products, the integrator and the per-site loop
+state lie in the southwest corner (x = 60 to 600 um, y = 40 to 300 um), with the return
+registers at its north side (y = 268 to 302 um). The fine delay returns
+north from there to each lane's return and weight registers, which sit
+directly above the corner at x = 40 to 770 um, y = 320 to 720 um.
+
+The history writer's queue sits between the lanes' dump registers and the
+SRAMs (median x = 1313 um, y = 888 um). Its write-data registers for
+``u_hist_m1`` and ``u_hist_mh`` lie at the east ends of the north pair
+(x = 520 to 1340 um, y = 1140 to 1580 um), and those for the east column
+west of and above it (x = 1070 to 2130 um, y = 390 to 1120 um). The records
+leave the writer in the south centre, where the offset unit lies between
+them and ``u_result``. The register unit and configuration sit west of the
+offset unit, above the configuration SRAMs, and the AHB slave lies on the
+south edge at its pins (x = 310 to 710 um), with the bridge between it and
+the register unit.
+
 
 9 Timing plan
 =============
