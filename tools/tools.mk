@@ -16,6 +16,9 @@ PNR_THREADS  = $(THREADS)
 # clk_core tree came out with 943 ps of skew.
 export CTS_ARGS = -max_skew 0.20 -max_sink_slew 0.25
 
+# timer that reads the hand-off views back
+STA          = sta
+
 # simulation
 SIMULATOR    = poppy sim
 
@@ -23,7 +26,7 @@ SIMULATOR    = poppy sim
 EQUIVALENCE  = eqcheck
 
 # every tool the build calls must be installed
-TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad verilator klayout
+TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad sta verilator klayout
 
 .PHONY: tools-check
 tools-check:
