@@ -8,15 +8,17 @@ VIEWS_WORK    := $(VIEWS_BUILD)/work
 VIEWS_LOGS    := $(VIEWS_BUILD)/logs
 VIEWS_THREADS := 4
 
-# OpenSTA, which reads the timing models back
-STA           ?= sta
-
 # Capacitance of the slow and fast parasitics against the nominal
 # extraction. Sign-off times its slow corner with maximum and its fast
-# corner with minimum RC, and on the layout of run R2 the kit's maximum and
-# minimum rule sets gave 1.116 and 0.881 times its nominal capacitance.
+# corner with minimum RC. The kit's maximum and minimum rule sets give
+# 1.116 and 0.881 times the capacitance of its nominal set of the same
+# kind (views-rc), but all three hold about 2.5 times the capacitance of
+# the nominal rules that the flow extracts with, and on layout R7 the
+# maximum set timed the slow corner 6.8 ns short. Each corner therefore
+# scales the nominal extraction by that spread.
 RC_SCALE_slow := 1.12
 RC_SCALE_fast := 0.88
+RC_RULE_SETS  := max nom min
 
 VIEW_FILES := $(addprefix $(VIEWS_BUILD)/$(TOP), \
   .gds .lef .v _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc)
@@ -35,7 +37,7 @@ define run_view
 	echo "views: $(3) wall time $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: views views-check
+.PHONY: views views-check views-rc
 
 views: views-check
 
@@ -59,6 +61,15 @@ $(VIEWS_BUILD)/$(TOP)_%.spef: $(FLOW_BUILD)/final.odb
 
 $(VIEWS_BUILD)/$(TOP).lef: $(FLOW_BUILD)/final.odb flow/views.tcl flow/settings.tcl flow/outline.tcl
 	$(call run_view,VIEW_STEP=abstract,$(PNR),abstract)
+
+# The kit's own rule sets, each extracted in a session of its own, and
+# their capacitance against the flow's nominal extraction
+$(VIEWS_WORK)/rc_%.spef: $(FLOW_BUILD)/final.odb flow/views.tcl
+	$(call run_view,VIEW_STEP=extract VIEW_RULES=$*,$(PNR),extract_$*)
+
+views-rc: $(foreach set,$(RC_RULE_SETS),$(VIEWS_WORK)/rc_$(set).spef)
+	$(PYTHON) scripts/spef_capacitance.py $(FLOW_BUILD)/final.spef --base nom \
+	  $(foreach set,$(RC_RULE_SETS),$(set)=$(VIEWS_WORK)/rc_$(set).spef)
 
 # ---------------------------------------------------------------------------
 # Constraints and timing models
@@ -84,4 +95,6 @@ $(VIEWS_BUILD)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(TOP)_%.spe
 views-check: $(VIEW_FILES)
 	$(call run_view,VIEW_STEP=check_lef,$(PNR),check_lef)
 	$(call run_view,VIEW_STEP=check_lib,$(STA) -no_init -exit,check_lib)
+	$(PYTHON) scripts/spef_capacitance.py $(FLOW_BUILD)/final.spef \
+	  slow=$(VIEWS_BUILD)/$(TOP)_slow.spef fast=$(VIEWS_BUILD)/$(TOP)_fast.spef
 	@ls -l $(VIEW_FILES)

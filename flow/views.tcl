@@ -7,8 +7,31 @@ source flow/settings.tcl
 set views_dir $::env(VIEWS_BUILD)
 set view_step $::env(VIEW_STEP)
 
-if {$view_step ni {constraints model abstract check_lef check_lib}} {
-  error "VIEW_STEP must be constraints, model, abstract, check_lef or check_lib, not '$view_step'"
+if {$view_step ni {extract constraints model abstract check_lef check_lib}} {
+  error "VIEW_STEP must be extract, constraints, model, abstract, check_lef or check_lib, not '$view_step'"
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics from one of the kit's rule sets
+# ---------------------------------------------------------------------------
+
+# The maximum, nominal and minimum sets are read from the kit in place.
+# Their spread sets the capacitance scale of the slow and fast parasitics.
+if {$view_step eq "extract"} {
+  set rule_set $::env(VIEW_RULES)
+  if {$rule_set ni {max nom min}} {
+    error "VIEW_RULES must be max, nom or min, not '$rule_set'"
+  }
+  set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$rule_set.magic.rules
+  if {![file isfile $rcx_rules]} {
+    error "no extraction rules $rcx_rules"
+  }
+
+  set_thread_count $flow_threads
+  read_db $flow_dir/final.odb
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $views_dir/work/rc_$rule_set.spef
+  puts "views: $rule_set parasitics from [file tail $rcx_rules]"
 }
 
 # ---------------------------------------------------------------------------
