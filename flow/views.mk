@@ -26,12 +26,12 @@ VIEW_FILES := $(addprefix $(VIEWS_BUILD)/$(TOP), \
 VIEWS_ENV := VIEWS_BUILD=$(VIEWS_BUILD) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(SYNTH_DIR)/$(TOP).v \
   SDC_FILE=$(SDC_FILE) FLOW_THREADS=$(VIEWS_THREADS)
 
-# One session of the view script; prints its wall time, or the end of
-# its log on failure.
+# One session of the view script, or of the script given as the fourth
+# argument; prints its wall time, or the end of its log on failure.
 define run_view
 	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
 	@start=$$(date +%s); \
-	$(VIEWS_ENV) $(1) $(2) flow/views.tcl > $(VIEWS_LOGS)/$(3).log 2>&1 || \
+	$(VIEWS_ENV) $(1) $(2) $(or $(4),flow/views.tcl) > $(VIEWS_LOGS)/$(3).log 2>&1 || \
 	  { tail -30 $(VIEWS_LOGS)/$(3).log; exit 1; }; \
 	grep -h '^views:' $(VIEWS_LOGS)/$(3).log || true; \
 	echo "views: $(3) wall time $$(( $$(date +%s) - start )) s"
@@ -89,12 +89,36 @@ $(VIEWS_BUILD)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(TOP)_%.spe
 	$(call run_view,VIEW_STEP=model VIEW_CORNER=$* MODEL_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc,$(PNR),model_$*)
 
 # ---------------------------------------------------------------------------
+# Boundary timing of each model against the flat block
+# ---------------------------------------------------------------------------
+
+# The func constraints without their reference pins, which lie inside the
+# block, and with the driver found in whichever corner is loaded
+$(VIEWS_WORK)/$(TOP)_readback.sdc: $(VIEWS_BUILD)/$(TOP)_func.sdc
+	@mkdir -p $(VIEWS_WORK)
+	sed -e '/^current_design /d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' \
+	  -e 's/ -library [^ ]*//' $< > $@
+	! grep -q -e '-reference_pin' -e '-library' $@
+
+TIMING_INPUTS := $(VIEWS_BUILD)/$(TOP).v $(VIEWS_WORK)/$(TOP)_readback.sdc flow/views_timing.tcl flow/settings.tcl
+
+$(VIEWS_WORK)/timing_%_model.txt: $(VIEWS_BUILD)/$(TOP)_%.lib $(TIMING_INPUTS)
+	$(call run_view,VIEW_SIDE=model VIEW_CORNER=$*,$(STA) -no_init -exit,timing_$*_model,flow/views_timing.tcl)
+
+$(VIEWS_WORK)/timing_%_flat.txt: $(VIEWS_BUILD)/$(TOP)_%.spef $(TIMING_INPUTS)
+	$(call run_view,VIEW_SIDE=flat VIEW_CORNER=$*,$(STA) -no_init -exit,timing_$*_flat,flow/views_timing.tcl)
+
+TIMING_FILES := $(foreach corner,slow fast,$(foreach side,model flat,$(VIEWS_WORK)/timing_$(corner)_$(side).txt))
+
+# ---------------------------------------------------------------------------
 # Read-back
 # ---------------------------------------------------------------------------
 
-views-check: $(VIEW_FILES)
+views-check: $(VIEW_FILES) $(TIMING_FILES)
 	$(call run_view,VIEW_STEP=check_lef,$(PNR),check_lef)
 	$(call run_view,VIEW_STEP=check_lib,$(STA) -no_init -exit,check_lib)
 	$(PYTHON) scripts/spef_capacitance.py $(FLOW_BUILD)/final.spef \
 	  slow=$(VIEWS_BUILD)/$(TOP)_slow.spef fast=$(VIEWS_BUILD)/$(TOP)_fast.spef
+	$(PYTHON) scripts/compare_timing.py slow $(VIEWS_WORK)/timing_slow_model.txt $(VIEWS_WORK)/timing_slow_flat.txt
+	$(PYTHON) scripts/compare_timing.py fast $(VIEWS_WORK)/timing_fast_model.txt $(VIEWS_WORK)/timing_fast_flat.txt
 	@ls -l $(VIEW_FILES)
