@@ -37,7 +37,7 @@ define run_view
 	echo "views: $(3) wall time $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: views views-check views-rc
+.PHONY: views views-check views-rc views-damaged
 
 views: views-check
 
@@ -122,3 +122,39 @@ views-check: $(VIEW_FILES) $(TIMING_FILES)
 	$(PYTHON) scripts/compare_timing.py slow $(VIEWS_WORK)/timing_slow_model.txt $(VIEWS_WORK)/timing_slow_flat.txt
 	$(PYTHON) scripts/compare_timing.py fast $(VIEWS_WORK)/timing_fast_model.txt $(VIEWS_WORK)/timing_fast_flat.txt
 	@ls -l $(VIEW_FILES)
+
+# ---------------------------------------------------------------------------
+# Read-back of damaged copies
+# ---------------------------------------------------------------------------
+
+# Each damaged view must be refused: the slow model with its s_axis_tvalid
+# setup scaled by 1.2, the slow model without gnss_pps, and the abstract
+# without gnss_pps. The copies lie in build/views/damaged.
+DAMAGED     := $(VIEWS_BUILD)/damaged
+DAMAGED_ENV  = VIEWS_BUILD=$(DAMAGED)/$(1) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(SYNTH_DIR)/$(TOP).v \
+  SDC_FILE=$(SDC_FILE) FLOW_THREADS=$(VIEWS_THREADS)
+
+views-damaged: $(VIEW_FILES) $(VIEWS_WORK)/timing_slow_flat.txt $(VIEWS_WORK)/$(TOP)_readback.sdc
+	rm -rf $(DAMAGED)
+	for case in scaled dropped abstract; do \
+	  mkdir -p $(DAMAGED)/$$case/work; \
+	  ln -s $(abspath $(VIEWS_BUILD))/$(TOP).v $(DAMAGED)/$$case/$(TOP).v; \
+	  cp $(VIEWS_WORK)/$(TOP)_readback.sdc $(DAMAGED)/$$case/work/; \
+	done
+	$(PYTHON) scripts/damage_view.py scale-arc $(VIEWS_BUILD)/$(TOP)_slow.lib $(DAMAGED)/scaled/$(TOP)_slow.lib \
+	  --pin s_axis_tvalid --timing-type setup_rising --factor 1.2
+	$(PYTHON) scripts/damage_view.py drop-pin $(VIEWS_BUILD)/$(TOP)_slow.lib $(DAMAGED)/dropped/$(TOP)_slow.lib \
+	  --pin gnss_pps
+	$(PYTHON) scripts/damage_view.py drop-lef-pin $(VIEWS_BUILD)/$(TOP).lef $(DAMAGED)/abstract/$(TOP).lef \
+	  --pin gnss_pps
+	$(call DAMAGED_ENV,scaled) VIEW_SIDE=model VIEW_CORNER=slow $(STA) -no_init -exit flow/views_timing.tcl \
+	  > $(DAMAGED)/scaled.log 2>&1
+	! $(PYTHON) scripts/compare_timing.py slow $(DAMAGED)/scaled/work/timing_slow_model.txt \
+	  $(VIEWS_WORK)/timing_slow_flat.txt > $(DAMAGED)/scaled_compare.log
+	grep OUTSIDE $(DAMAGED)/scaled_compare.log
+	! $(call DAMAGED_ENV,dropped) VIEW_SIDE=model VIEW_CORNER=slow $(STA) -no_init -exit flow/views_timing.tcl \
+	  > $(DAMAGED)/dropped.log 2>&1
+	grep '^Error' $(DAMAGED)/dropped.log
+	! $(call DAMAGED_ENV,abstract) VIEW_STEP=check_lef $(PNR) flow/views.tcl > $(DAMAGED)/abstract.log 2>&1
+	grep '^Error' $(DAMAGED)/abstract.log
+	@echo "views: every damaged view was refused"
