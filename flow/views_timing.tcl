@@ -316,6 +316,6 @@ foreach clock $clock_ports {
 
 set channel [open $figure_file w]
 foreach item $figures {
-  puts $channel [join $item " "]
+  puts $channel [format "%s %.6f" {*}$item]
 }
 close $channel
