@@ -22,16 +22,22 @@ the *Pilchuck-SFN Specification* and its ports and registers in the
 ================
 
 ``make views`` builds the hand-off views from the routed layout into
-``build/views/``. The files are listed below.
+``build/views/`` and reads them back before it ends. The figures below are
+those of run V1, on layout R7.
+
+2.1 Views
+---------
+
+The views and the way each is made are listed below.
 
 ==========================  ======================================================
-File                        Content
+File                        Content and origin
 ==========================  ======================================================
-``pilchuck_sfn.gds``        full layout, TopMetal2 empty
+``pilchuck_sfn.gds``        full layout, TopMetal2 empty, copied from the flow
 ``pilchuck_sfn.lef``        abstract with pins, L-shaped outline and obstructions
 ``pilchuck_sfn.v``          final routed netlist, scan chains stitched, no fill
-``pilchuck_sfn_slow.spef``  routed parasitics, maximum capacitance
-``pilchuck_sfn_fast.spef``  routed parasitics, minimum capacitance
+``pilchuck_sfn_slow.spef``  routed parasitics, nominal capacitance x 1.12
+``pilchuck_sfn_fast.spef``  routed parasitics, nominal capacitance x 0.88
 ``pilchuck_sfn_slow.lib``   timing model at the slow corner (1.08 V, 125 C)
 ``pilchuck_sfn_fast.lib``   timing model at the fast corner (1.32 V, -40 C)
 ``pilchuck_sfn_func.sdc``   constraints of the ``func`` mode
@@ -43,13 +49,6 @@ layer. Metal1 to Metal5 and TopMetal1 are obstructed over the L, and the
 notch and TopMetal2 are left free, so that the chip can route into the notch
 and over the block. The signal pins carry the antenna figures of the layout.
 
-The layout is extracted once, with the kit's nominal rules. The slow and
-fast parasitics are that extraction with every capacitance scaled by 1.12
-and 0.88, and resistance unscaled. On the layout of run R2 the kit's maximum
-and minimum rule sets gave 1.116 and 0.881 times the capacitance of its
-nominal set. Sign-off likewise times the slow corner with maximum and the
-fast corner with minimum RC.
-
 The constraints are those of sign-off, resolved into plain SDC commands.
 Each port budget counts from a named register clock pin near the mean clock
 arrival (``-reference_pin``), as the specification's budgets do. The files
@@ -59,25 +58,137 @@ views without a warning.
 Each timing model is written with only its own corner loaded, from the
 ``func`` constraints without the input drivers, and with that corner's
 parasitics. The models time the ``func`` mode, so ``scan_en`` and
-``test_mode`` have no arcs and must be 0. Setup and hold checks contain the
+``test_mode`` have no arcs and must be 0. Setup and hold arcs contain the
 block's 5% on-chip variation but not its clock uncertainty, so the chip adds
-its own uncertainty and no further derate on them. Every arc counts from the
-block's clock ports, and the block's own clock tree latency is given as
-``min_clock_tree_path`` and ``max_clock_tree_path``, which the chip's clock
-tree should balance. The worst figures of each interface in the models of
-run R2 are listed below, at a clock transition of 0 and a load of 10 fF.
+its own uncertainty and no further derate on them. Clock-to-output arcs are
+written without the derate, and the chip's own 5% derate applies to them as
+to any cell. Every arc counts from the block's clock ports. The block's own clock
+tree latency is given as ``min_clock_tree_path`` and
+``max_clock_tree_path``, without the derate, and the chip's clock tree
+should balance it. The Liberty models rest on the SRAMs' slow and fast Liberty from
+the kit. Which views are signed off for a release is stated in the
+repository's README.
+
+2.2 Parasitics per corner
+-------------------------
+
+The layout is extracted once, with the nominal rules of the flow. The slow
+and fast parasitics are that extraction with every capacitance scaled by
+1.12 and 0.88, and resistance unscaled. Sign-off likewise times the slow
+corner with maximum and the fast corner with minimum RC.
+
+The scale is the spread of the kit's own maximum and minimum rule sets
+(``libs.tech/librelane/openrcx``), which ``make views-rc`` extracts from the
+routed layout, each in a session of its own. Those sets cannot stand in for
+the scaled extraction, because they are not on the flow's basis. Their
+totals against the flow's nominal extraction are listed below (run V1).
+
+====================  =================  ====================  ===================
+Rule set              Capacitance (pF)   Against flow nominal  Against kit nominal
+====================  =================  ====================  ===================
+flow nominal          814.3              1.000
+kit maximum           2253.9             2.768                 1.116
+kit nominal           2019.4             2.480                 1.000
+kit minimum           1778.8             2.184                 0.881
+====================  =================  ====================  ===================
+
+With the kit's maximum set the slow corner misses setup on ``clk_core`` by
+6.76 ns, where the scaled extraction meets it with 0.02 ns to spare (run
+V1). The views therefore keep the scaled form.
+
+2.3 Timing read-back
+--------------------
+
+For each corner, one OpenSTA session links the Liberty model under a
+wrapper with the block's ports, and another links the routed netlist with
+the kit's cell and SRAM Liberty and that corner's parasitics. Both read the
+``func`` constraints without their reference pins, which lie inside the
+block, with the ``sg13g2_buf_4`` driver on every input, the clock ports
+included, 10 fF on every output and propagated clocks. Each session reports
+the following figures, every one counted from the clock edge at the clock
+port with the port's driver included:
+
+- setup and hold requirement of each input group (``s_axis_*``, ``gnss_*``,
+  the AHB inputs and ``hresetn``), the worst port of the group, without the
+  clock uncertainty,
+- latest and earliest clock to output of each output group
+  (``s_axis_tready``, the AHB outputs and ``irq_offset``),
+- earliest and latest clock insertion at ``clk_core`` and ``hclk``.
+
+``hresetn`` reaches the asynchronous resets of the AHB registers, so its
+flat figures are recovery and removal checks. The model gives them as setup
+and hold arcs. Each figure of the model must lie within a tolerance t of
+the flat figure, and ``make views`` fails otherwise, or on a missing view,
+an unreadable report line or an empty comparison.
+
+The tolerance is the sum of three terms.
+
+t = t\ :sub:`i` + t\ :sub:`d` + t\ :sub:`o`
+
+The first term, t\ :sub:`i` = 0.005 ns, covers the table interpolation. The
+model holds each arc at the index points of its tables, and the timer
+interpolates linearly between them. In the read-back the clock pins see a
+transition of 0.045 to 0.15 ns, the data pins 0.015 to 0.03 ns, and the
+outputs 10 fF. Between the index points around those values, the second
+differences of every table of both models bound the interpolation error at
+0.0017 ns along the clock transition, 0.0003 ns along the data transition
+and 0.0005 ns along the load, so two axes together stay below 0.0025 ns.
+
+The second term, t\ :sub:`d`, covers the clock port's driver. In the model
+session the ``sg13g2_buf_4`` drives the clock pin's capacitance C\ :sub:`pin`
+as one lump, while the flat session sees the port's RC net, whose
+resistance shields part of it. The drive delay can then differ by at most
+the pin capacitance times the net and driver resistances in parallel.
+
+t\ :sub:`d` = C\ :sub:`pin` x R\ :sub:`net` x R\ :sub:`drv` / (R\ :sub:`net` + R\ :sub:`drv`)
+
+R\ :sub:`drv` is the buffer's load slope at its smallest input slew in the
+kit's Liberty, 1.27 kOhm at slow and 0.54 kOhm at fast. R\ :sub:`net` is
+taken as 0.30 kOhm, above the total resistance of the ``clk_core`` and
+``hclk`` port nets of R7 (0.278 and 0.284 kOhm). C\ :sub:`pin` is the
+larger clock pin capacitance of the model, 0.083 pF at slow and 0.072 pF at
+fast, so t\ :sub:`d` is 0.020 ns and 0.014 ns. The clock edge enters every
+figure, so this term applies to all of them. The data port nets that were
+read (``s_axis_tvalid``, ``s_axis_tready``, ``ahb_hrdata[4]`` and
+``irq_offset``) hold 8 to 13 Ohm, and their share stays below 1 ps.
+
+The third term, t\ :sub:`o`, covers the 5% on-chip variation, which the
+two sides treat alike except on the clock tree. The model's clock tree
+paths carry no derate and the timer applies none to them, while the flat
+tree is derated by 0.95 early and 1.05 late. For the insertion figures
+t\ :sub:`o` is therefore 0.05 times the model's tree latency
+(``min_clock_tree_path`` for the earliest, ``max_clock_tree_path`` for the
+latest), and for the other figures it is 0. Without the derate in the
+constraints, the model's clock-to-output figures fell by 5% (slow
+``s_axis_tready`` from 2.734 to 2.603 ns), and its setup, hold and
+insertion figures moved by 0.006 ns at most, the share of the port's
+driver (run V1).
+
+At the slow corner t is 0.025 ns for the input and output figures, and up
+to 0.117 ns for the ``clk_core`` insertion. The largest differences of run
+V1 are 0.016 ns on the inputs, 0.012 ns on the outputs and 0.083 ns on the
+insertion. Every figure and its tolerance is listed in the run record of V1.
+
+2.4 Boundary figures
+--------------------
+
+The worst figures of each interface in the models of layout R7 are listed
+below, as the timer reads them in the read-back of run V1. Setup and hold
+are requirements before and after the clock edge at the port, and a range
+runs from the earliest to the latest port of the group.
 
 =======================  ======================  ==============  ==============
 Ports                    Figure                  Slow (ns)       Fast (ns)
 =======================  ======================  ==============  ==============
-``s_axis_*`` inputs      setup, hold             0.788, 1.257    0.293, 0.517
-``gnss_*``               setup, hold             0.634, 1.091    0.167, 0.473
-AHB inputs               setup, hold             1.488, -0.090   0.541, -0.021
-``s_axis_tready``        clock to output         3.221 to 3.402  1.245 to 1.318
-AHB outputs              clock to output         0.852 to 1.044  0.359 to 0.426
-``irq_offset``           clock to output         0.839 to 0.863  0.353 to 0.363
-``clk_core``             tree latency            1.166 to 1.947  0.482 to 0.800
-``hclk``                 tree latency            0.348 to 0.379  0.155 to 0.169
+``s_axis_*`` inputs      setup, hold             0.872, 1.226    0.350, 0.519
+``gnss_*``               setup, hold             0.462, 1.204    0.079, 0.504
+AHB inputs               setup, hold             1.611, 0.034    0.611, 0.026
+``hresetn``              setup, hold             1.999, -0.010   0.773, 0.009
+``s_axis_tready``        clock to output         2.404 to 2.734  0.963 to 1.105
+AHB outputs              clock to output         0.948 to 1.284  0.390 to 0.514
+``irq_offset``           clock to output         0.942 to 1.073  0.387 to 0.442
+``clk_core``             insertion               1.300 to 1.946  0.557 to 0.795
+``hclk``                 insertion               0.482 to 0.520  0.202 to 0.220
 =======================  ======================  ==============  ==============
 
 Note that the sample stream and timestamp inputs must be held for over 1 ns
@@ -85,12 +196,11 @@ after the clock edge at ``clk_core`` at the slow corner, because the core
 clock tree reaches their capture registers late. A chip clock tree that
 balances the block's latency removes most of this.
 
-``make views`` reads the views back before it ends. The abstract is read
-against the routed layout (size, outline, obstructions, and every pin on its
-layers), and OpenSTA reads each timing model and compares its ports with the
-netlist. The Liberty models rest on the SRAMs' slow and fast Liberty from the
-kit. Which views are signed off for a release is stated in the repository's
-README.
+``make views`` also reads the abstract against the routed layout (size,
+outline, obstructions, and every pin on its layers), and compares the ports
+of each model with the netlist. ``make views-damaged`` shows that the
+read-back refuses a model with one setup arc scaled by 1.2, a model without
+a pin and an abstract without a pin (run V1).
 
 
 3 Outline and pins

@@ -391,6 +391,16 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      - 1.90
      - closure.rst
+   * - V1
+     - hand-off views of R7, kit rule sets, models read back
+     - dc24231
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+     - views.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
