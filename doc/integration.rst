@@ -203,71 +203,181 @@ read-back refuses a model with one setup arc scaled by 1.2, a model without
 a pin and an abstract without a pin (run V1).
 
 
-3 Outline and pins
-==================
+3 Outline, pins and obstructions
+================================
 
-The block is an L with its northeast corner notched out, about 2350 um by
-1678 um with a notch of about 588 um by 559 um in the first placement run.
-The frozen figures are in the LEF and in the specification, section 8.1. The notch lies outside the
-outline and is left for the GNSS timing unit. The timestamp
-pins face the unit on the notch's west inner edge and ``gnss_pps`` on its
-south inner edge, so the unit's outputs reach them in a short run. The pin
-sides are listed in the specification, section 8.4. The demodulator should
-sit west of the block and the AHB interconnect south of it.
+The block is an L with its northeast corner notched out. The notch lies
+outside the outline and is left for the GNSS timing unit, so that the unit's
+timestamp and 1PPS outputs reach the block's pins in a short run. The frozen
+sizes are listed below.
+
+==========================  ========================================
+Quantity                    Value
+==========================  ========================================
+Bounding box                2367.84 um x 1689.66 um
+Notch                       x from 1776.00 um, y from 1126.44 um
+                            (591.84 um x 563.22 um)
+Block area (L-shaped)       3,667,508 um^2
+Signal routing layers       Metal1 to Metal5
+Supply pins                 VDD, VSS on TopMetal1
+Left to the chip            TopMetal2 over the whole block, and the
+                            notch on every layer
+==========================  ========================================
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the two
+rectangles of the L, south part (0, 0) to (2367.84, 1126.44) and north part
+(0, 1126.44) to (1776.00, 1689.66). The chip can route over the block only
+on TopMetal2, and can route into the notch on every layer up to the
+timestamp and 1PPS pins on its inner edges.
+
+Every signal port is listed below with its side, layer, clock, function-mode
+budget and the driver or load that the budget assumes, and with the block's
+own cell at the port (the input buffers that load an input, and the output
+buffer that drives an output). A port whose block cell reads "not connected"
+is read by no logic, as the *Pilchuck-SFN Interface*, section 1, allows.
+The chip must meet the complement of each budget on its side. In shift mode
+the scan ports get 10 ns, a quarter of the 40 ns shift period. The table is
+written by ``make port-table`` (``scripts/port_table.py``).
+
+.. include:: port_table.rst
+
+The demodulator should sit west of the block, the AHB interconnect and the
+test controller south of it.
 
 
-4 Power
-=======
-
-The block's supply pins, VDD and VSS, are its TopMetal1 straps, which run
-north to south across the block. The chip grid connects to them from
-TopMetal2, which the block leaves free, and can route signals over the block
-on TopMetal2.
-
-The static IR-drop limit of 3% per rail is the block's share, counted from
-its TopMetal1 pins to its cells. The chip grid's own drop to those pins adds
-to it, so the chip's budget must keep its share at the block's pins within
-the chip's total less 3%. The block's current and its measured drop are
-(recorded at RTL freeze).
-
-
-5 Clocks and resets
-===================
+4 Clocks
+========
 
 ``clk_core`` (155 MHz) and ``hclk`` (100 MHz) are asynchronous to each
-other, and either may lead. Both clocks must run while their resets are
-asserted, because the core reset asserts synchronously. The resets must meet
-the minimum low times of the specification, section 2.2, and may be
-asserted and released in any order. Either domain can be reset alone, with
-the effects given there. Those minimum times and the protection of the
-bridge hold for an ``hclk`` period of 10 ns or shorter and a ``clk_core``
-period of about 20 ns or shorter.
+other, and either may lead. Each enters a clock tree of its own from a
+``sg13g2_buf_16`` beside its pin on the south edge. The insertion delay from
+the clock port to the register clock pins, and the arrival and skew at the
+registers that time the ports, are listed below for the signed-off layout at
+both corners. The chip clock tree should balance the block's mean arrival at
+its port registers, because every port budget counts from it. Insertion is
+read from the clock edge at the port, the assumed ``sg13g2_buf_4`` driver
+included, to every register and SRAM clock pin, with the 5% on-chip
+variation (flat side of the read-back of run V1), and the arrival and skew at the port
+registers are those of sign-off run SO7.
 
-``hresetn`` must be released on an ``hclk`` rising edge, as AHB requires,
-because the block's AHB slave uses it without a synchronizer and it is timed
-as an AHB input with a budget of 5.0 ns. A transfer may start in the first
-cycle after ``hresetn`` rises. After ``rst_core_n`` rises, AHB transfers get
-ERROR until the block has left reset, so software should read ``ID`` until it
-answers OKAY before configuring the sites.
+============  ===========  ======  ==============  ==============  ==============  =========
+Clock         Period (ns)  Corner  Insertion (ns)  Mean arrival    Skew at port    Port
+                                                   at port         registers (ns)  registers
+                                                   registers (ns)
+============  ===========  ======  ==============  ==============  ==============  =========
+``clk_core``  6.45         slow    1.231 to 2.029  1.866           0.112           328
+``clk_core``  6.45         fast    0.524 to 0.825  0.811           0.051           328
+``hclk``      10.0         slow    0.453 to 0.533  0.508           0.008           92
+``hclk``      10.0         fast    0.187 to 0.222  0.219           0.007           92
+============  ===========  ======  ==============  ==============  ==============  =========
+
+In the ``shift`` mode both clocks run at 40 ns on the same trees.
+
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset, with the minimum low times
+listed below. Both clocks must run while their resets are asserted, because
+the core reset asserts synchronously. The resets may be asserted and
+released in any order, and either domain can be reset alone, with the
+effects given in the *Pilchuck-SFN Specification*, section 2.2.
+
+==============  ==================================  ========================  ================
+Port            Release                             Chip must                 Minimum low time
+==============  ==================================  ========================  ================
+``rst_core_n``  2 or 3 ``clk_core`` edges after     run ``clk_core`` during   4 ``clk_core``
+                the port rises                      reset                     (25.8 ns)
+``hresetn``     AHB slave at once, bridge and       release on an ``hclk``    2 ``hclk``
+                interrupt 2 or 3 ``hclk`` edges     rising edge (AHB)         (20 ns)
+                after the port rises
+==============  ==================================  ========================  ================
+
+These minimum times and the protection of the bridge hold for an ``hclk``
+period of 10 ns or shorter and a ``clk_core`` period of about 20 ns or
+shorter. ``hresetn`` is used by the AHB slave without a synchronizer and is
+timed as an AHB input with a budget of 5.0 ns. A transfer may start in the
+first cycle after ``hresetn`` rises. After ``rst_core_n`` rises, AHB
+transfers get ERROR until the block has left reset, so software should read
+``ID`` until it answers OKAY before configuring the sites. A power-on
+sequence that releases ``hresetn`` first and ``rst_core_n`` after it needs
+no further wait.
 
 Every AHB transfer has at least one wait state, and a register access takes
 about 8 to 9 ``hclk`` cycles, because it crosses to the core clock and back.
 
 
-6 Scan
+6 Power and IR drop
+===================
+
+The block's supply pins, VDD and VSS, are its TopMetal1 straps, which run
+north to south across the block at a pitch of 75.6 um. The chip grid joins
+them from TopMetal2. The power at the typical corner over the testbench's
+sustained workload (94.35 us with every site tracking and a sample every
+21 ``clk_core`` cycles), from sign-off run SO7, is listed below.
+
+=======================  ===========
+Part                     Power (mW)
+=======================  ===========
+Internal                 49.06
+Switching                15.40
+Leakage                  0.03
+Total                    64.49
+Clock network            15.99
+Registers                39.46
+Combinational logic      9.01
+SRAMs                    0.03
+=======================  ===========
+
+The mean supply current is therefore about 54 mA at 1.2 V. Static IR drop
+is shared between the levels of the chip, because the drop of the chip grid
+up to the block's pins and the block's own drop add. The block's share is
+3% of the supply (36 mV) on each rail, counted from its TopMetal1 pins to
+its cells with every pin fed. Sign-off run SO7 measured 0.17% (2.07 mV) at
+the workload's power. The chip grid's own drop to the block's pins must stay
+within the chip's total budget less the 3% of the block.
+
+
+7 Scan
 ======
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
-Chain 0 is clocked by ``hclk`` and chains 1 to 15 by ``clk_core``, so the
-tester must clock both during shift, at up to 25 MHz. ``scan_en`` selects
-shift and enables every clock gate. ``test_mode`` bypasses the block's reset
-synchronizers, so the reset ports drive the flip-flops directly, and they
-must be held high during shift and capture. In function mode ``scan_en`` and
-``test_mode`` must be tied or driven to 0. The SRAMs are not in the chains,
-and their BIST ports are tied off inside the block.
+``scan_en`` selects shift and enables every clock gate, and ``test_mode``
+bypasses the reset synchronizers, so the reset ports drive the flip-flops
+directly and must be held high during shift and capture. The tester must
+clock both ``clk_core`` and ``hclk`` during shift, at up to 25 MHz. In
+function mode ``scan_en`` and ``test_mode`` must be tied or driven to 0. The
+SRAMs are not in the chains, and their BIST ports are tied off inside the
+block. The chains of the signed-off layout (run R7), as the stitching step
+reports them, are listed below.
+
+=====  ================  =================  ============  ==========
+Chain  Input             Output             Clock         Flip-flops
+=====  ================  =================  ============  ==========
+0      ``scan_in[0]``    ``scan_out[0]``    ``hclk``      112
+1      ``scan_in[1]``    ``scan_out[1]``    ``clk_core``  1092
+2      ``scan_in[2]``    ``scan_out[2]``    ``clk_core``  1092
+3      ``scan_in[3]``    ``scan_out[3]``    ``clk_core``  1091
+4      ``scan_in[4]``    ``scan_out[4]``    ``clk_core``  1092
+5      ``scan_in[5]``    ``scan_out[5]``    ``clk_core``  1091
+6      ``scan_in[6]``    ``scan_out[6]``    ``clk_core``  1092
+7      ``scan_in[7]``    ``scan_out[7]``    ``clk_core``  1092
+8      ``scan_in[8]``    ``scan_out[8]``    ``clk_core``  1092
+9      ``scan_in[9]``    ``scan_out[9]``    ``clk_core``  1091
+10     ``scan_in[10]``   ``scan_out[10]``   ``clk_core``  1091
+11     ``scan_in[11]``   ``scan_out[11]``   ``clk_core``  1092
+12     ``scan_in[12]``   ``scan_out[12]``   ``clk_core``  1092
+13     ``scan_in[13]``   ``scan_out[13]``   ``clk_core``  1092
+14     ``scan_in[14]``   ``scan_out[14]``   ``clk_core``  1092
+15     ``scan_in[15]``   ``scan_out[15]``   ``clk_core``  1092
+=====  ================  =================  ============  ==========
+
+The chains hold 16,488 flip-flops in all. ``make scan-shift`` shifts a
+random pattern through every chain of the routed netlist and compares each
+``scan_out`` after exactly its chain's length.
 
 
-7 Interrupt
+8 Interrupt
 ===========
 
 ``irq_offset`` is an active-high level, driven from an ``hclk`` register. It
@@ -276,19 +386,20 @@ falls when software clears the pending bits by writing 1 to ``IRQ_PENDING``.
 It needs no synchronizer when the interrupt controller runs on ``hclk``.
 
 
-8 Timing at the boundary
+9 Timing at the boundary
 ========================
 
-Every output is driven from a register, and inputs are timed with the
-budgets of the interface, section 1, against an ``sg13g2_buf_4`` driver and
-a 10 fF load. The chip must meet the complement of each budget on its side.
-The AHB ports, ``hresetn`` and ``irq_offset`` time against ``hclk``, and the
-sample stream and timestamp ports against ``clk_core``. ``rst_core_n`` is
-asynchronous.
+Every output is driven from a register through one buffer, and inputs are
+timed with the budgets of section 3 against an ``sg13g2_buf_4`` driver and a
+10 fF load. The AHB ports, ``hresetn`` and ``irq_offset`` time against
+``hclk``, and the sample stream and timestamp ports against ``clk_core``.
+``rst_core_n`` is asynchronous and bounded at 6.0 ns to the synchronizer.
+The timing models of section 2 give the block's own setup, hold and
+clock-to-output figures for the chip's timing.
 
 
-9 Broadcast and duplicated registers
-====================================
+10 Broadcast and duplicated registers
+=====================================
 
 The front end keeps one copy of its broadcast registers for each lane group,
 and the lanes and the delay-lock unit copy their widely read control
@@ -299,3 +410,28 @@ synthesis keeps equal registers. The table is written from the placed layout
 by ``scripts/check_fanout.py --table``.
 
 .. include:: broadcast_loads.rst
+
+
+11 Open items
+=============
+
+No sign-off item is open for the block. The items below are limits of the
+delivery that the chip integrator should know.
+
+==============================  ==============================================================
+Item                            State
+==============================  ==============================================================
+Timing models, shift mode       The Liberty models time the ``func`` mode only, so the scan
+                                ports have no arcs. Shift timing at the chip must use the
+                                netlist and SPEF of the block.
+Timing models, typical corner   No typical model is delivered. Sign-off times the typical
+                                corner on the flat layout.
+Antennas across the boundary    The block's own GDS passes the antenna rules. A chip net that
+                                enters a block pin is checked only at the chip, against the
+                                gate areas that the LEF pins carry.
+Placed cells                    103,318 placed cells at LANES = 4, against the statement's
+                                figure of about 109,000 (*Pilchuck-SFN Specification*,
+                                section 10.1).
+Surviving mutants               Three mutants of the sign-off draw survive the testbench. Each
+                                is listed with its reason in the testbench notes.
+==============================  ==============================================================
