@@ -81,7 +81,8 @@ bench:
 
 # ---------------------------------------------------------------------------
 # Continuous integration: model, bench and mutants, the flow as far as it
-# goes, the early sign-off on the placed layout, equivalence and slack
+# goes, the early sign-off on the placed layout, the views, equivalence and
+# slack
 # ---------------------------------------------------------------------------
 
 ci:
@@ -98,7 +99,7 @@ ci:
 	$(PYTHON) scripts/check_slack.py $(BUILD)/flow/logs/final.log final \
 	  --groups clk_core,hclk,asynchronous,clk_core_hold,hclk_hold
 	$(MAKE) stage-slack check-routed
-	$(MAKE) scan-shift reset-sim
+	$(MAKE) scan-shift reset-sim views
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/flow/final.v
 	@echo "ci: all steps passed"
 
