@@ -74,8 +74,13 @@ repository's README.
 
 The layout is extracted once, with the nominal rules of the flow. The slow
 and fast parasitics are that extraction with every capacitance scaled by
-1.12 and 0.88, and resistance unscaled. Sign-off likewise times the slow
-corner with maximum and the fast corner with minimum RC.
+1.12 and 0.88, and resistance unscaled. Sign-off times its corners the same
+way, and says so in its report (run SO8)::
+
+    note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+
+The views' parasitics are therefore made as sign-off makes its own, from
+the same rule set and with the same scale.
 
 The scale is the spread of the kit's own maximum and minimum rule sets
 (``libs.tech/librelane/openrcx``), which ``make views-rc`` extracts from the
