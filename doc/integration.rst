@@ -23,7 +23,8 @@ the *Pilchuck-SFN Specification* and its ports and registers in the
 
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views/`` and reads them back before it ends. The figures below are
-those of run V1, on layout R7.
+those of run V1, on layout R7. The release build SO8 rebuilt that layout
+and its views, and its read-back gave the same figures.
 
 2.1 Views
 ---------
@@ -263,7 +264,7 @@ its port registers, because every port budget counts from it. Insertion is
 read from the clock edge at the port, the assumed ``sg13g2_buf_4`` driver
 included, to every register and SRAM clock pin, with the 5% on-chip
 variation (flat side of the read-back of run V1), and the arrival and skew at the port
-registers are those of sign-off run SO7.
+registers are those of sign-off run SO8, the release build.
 
 ============  ===========  ======  ==============  ==============  ==============  =========
 Clock         Period (ns)  Corner  Insertion (ns)  Mean arrival    Skew at port    Port
@@ -319,7 +320,7 @@ The block's supply pins, VDD and VSS, are its TopMetal1 straps, which run
 north to south across the block at a pitch of 75.6 um. The chip grid joins
 them from TopMetal2. The power at the typical corner over the testbench's
 sustained workload (94.35 us with every site tracking and a sample every
-21 ``clk_core`` cycles), from sign-off run SO7, is listed below.
+21 ``clk_core`` cycles), from sign-off run SO8, is listed below.
 
 =======================  ===========
 Part                     Power (mW)
@@ -338,7 +339,7 @@ The mean supply current is therefore about 54 mA at 1.2 V. Static IR drop
 is shared between the levels of the chip, because the drop of the chip grid
 up to the block's pins and the block's own drop add. The block's share is
 3% of the supply (36 mV) on each rail, counted from its TopMetal1 pins to
-its cells with every pin fed. Sign-off run SO7 measured 0.17% (2.07 mV) at
+its cells with every pin fed. Sign-off run SO8 measured 0.17% (2.07 mV) at
 the workload's power. The chip grid's own drop to the block's pins must stay
 within the chip's total budget less the 3% of the block.
 

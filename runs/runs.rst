@@ -389,7 +389,7 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - +0.060
      -  
      - 0
-     - 1.90
+     - 2.44
      - closure.rst
    * - V1
      - hand-off views of R7, kit rule sets, models read back
@@ -401,6 +401,26 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      -  
      -  
      - views.rst
+   * - SO8
+     - whole sign-off from a clean checkout, release build: SIGNOFF PASS
+     - 9d4102d
+     - +0.158
+     - 0.000
+     - +0.060
+     -  
+     - 0
+     - 2.44
+     - release.rst
+   * - REL1
+     - release bars on the build of SO8: SIGNOFF PASS
+     - 9d4102d
+     - +0.158
+     - 0.000
+     - +0.060
+     -  
+     - 0
+     - 2.44
+     - release.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
