@@ -79,5 +79,13 @@ It was run again at 8 threads with nothing beside it and passed after
 The limit was then raised to 2,400 s in ``tools/equivalence.mk``, after the
 release commit, because CI runs this check at 8 threads.
 
+CI (``.ci/run``) then ran on a clean clone of commit a124b46, with the new
+limit and an empty HOME, and passed in 2,390 s, about 22 minutes of it in
+the equivalence check, which ended with::
+
+    Verdict: EQUIVALENT (exit 0)
+    ci: all steps passed
+
 Not run here: the kit's antenna deck in a stricter form than sign-off's,
-and a CI run on a clean clone of the release commit.
+and CI on the release commit itself, whose equivalence limit was still
+1,500 s.
