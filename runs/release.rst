@@ -71,7 +71,6 @@ The project's equivalence check of SO8's routed netlist against the RTL
 (``make equivalence EQ_NETLIST=build/flow/final.v``) ran at 4 threads while
 REL1 ran beside it. It passed after 1,342 s of its 1,500 s budget::
 
-    eqcheck: the search is at work, 1320 s of 1500
     equivalence: PASS for build/flow/final.v
 
 It was run again at 8 threads with nothing beside it and passed after
@@ -81,9 +80,9 @@ release commit, because CI runs this check at 8 threads.
 
 CI (``.ci/run``) then ran on a clean clone of commit a124b46, with the new
 limit and an empty HOME, and passed in 2,390 s, about 22 minutes of it in
-the equivalence check, which ended with::
+the equivalence check, and ended with::
 
-    Verdict: EQUIVALENT (exit 0)
+    equivalence: PASS for build/flow/final.v
     ci: all steps passed
 
 Not run here: the kit's antenna deck in a stricter form than sign-off's,
