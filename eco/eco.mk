@@ -20,7 +20,9 @@ ECO_COPIED   := rtl model tb tests design.json
 # path from the project's root.
 eco-tree: $(ECO_TREE)/design.json
 
-$(ECO_TREE)/design.json: $(ECO_PATCHES) $(RTL_FILES) design.json $(wildcard model/*.py tb/*.sv tb/gate/* tests/*.py)
+ECO_SOURCES  := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/gate/* tests/*.py) design.json
+
+$(ECO_TREE)/design.json: $(ECO_PATCHES) $(ECO_SOURCES)
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	cp -r $(ECO_COPIED) $(ECO_TREE)/
 	for patch in $(ECO_PATCHES); do \
@@ -35,6 +37,47 @@ $(ECO_TREE)/design.json: $(ECO_PATCHES) $(RTL_FILES) design.json $(wildcard mode
 
 eco-synth: $(ECO_SYNTH)/$(TOP).v
 
+# package first, then every module, as for 1.0
+ECO_RTL_LIST  = $(ECO_TREE)/rtl/sfn_pkg.sv $$(ls $(ECO_TREE)/rtl/*.sv | grep -v '/sfn_pkg.sv$$' | sort | tr '\n' ' ')
+
 $(ECO_SYNTH)/$(TOP).v: $(ECO_TREE)/design.json $(SDC_FILE) $(SYNTH_SCRIPT)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) \
-	  RTL_FILES="$(ECO_TREE)/rtl/sfn_pkg.sv $$(ls $(ECO_TREE)/rtl/*.sv | grep -v '/sfn_pkg.sv$$' | sort)"
+	mkdir -p $(ECO_SYNTH)
+	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL_LIST)" $(SYNTHESIS) $(SYNTH_SCRIPT) > $(ECO_SYNTH)/synth.log 2>&1 || \
+	  (tail -40 $(ECO_SYNTH)/synth.log; exit 1)
+	tail -25 $(ECO_SYNTH)/synth.log
+
+# ---------------------------------------------------------------------------
+# Patch of the routed 1.0 layout
+# ---------------------------------------------------------------------------
+
+ECO_FLOW     := $(ECO_BUILD)/flow
+ECO_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_LIBS     := $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach size,256x48 256x64 64x64,$(ECO_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# register unit instances whose registers the patched RTL may change
+ECO_PROVE    := u_regs.
+
+.PHONY: eco-patch eco-layout
+
+eco-patch: $(ECO_BUILD)/patch.tcl
+
+$(ECO_BUILD)/patch.tcl: $(ECO_SYNTH)/$(TOP).v $(FLOW_BUILD)/final.v eco/cone_patch.py
+	$(PYTHON) eco/cone_patch.py --new $(ECO_SYNTH)/$(TOP).v --layout $(FLOW_BUILD)/final.v \
+	  $(addprefix --prove ,$(ECO_PROVE)) $(addprefix --lib ,$(ECO_LIBS)) \
+	  --tcl $@ --summary $(ECO_BUILD)/patch_summary.txt
+
+eco-layout: $(ECO_FLOW)/final.gds
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_BUILD)/patch.tcl $(FLOW_BUILD)/final.odb \
+    eco/eco.tcl $(wildcard eco/spares.tcl) flow/report.tcl $(SDC_FILE) $(FLOW_COMMON)
+	@mkdir -p $(ECO_FLOW)
+	@start=$$(date +%s); \
+	ECO_FLOW=$(ECO_FLOW) ECO_PATCH=$(ECO_BUILD)/patch.tcl NETLIST=$(ECO_SYNTH)/$(TOP).v \
+	  $(PNR) eco/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 || { tail -40 $(ECO_FLOW)/eco.log; exit 1; }; \
+	grep -h '^eco' $(ECO_FLOW)/eco.log | grep -v ' clocked from \| stitched into '; \
+	echo "eco: wall time $$(( $$(date +%s) - start )) s"
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py $< $@
+	test -s $@
