@@ -148,20 +148,23 @@ a transfer completes within 26 ``hclk`` cycles of its address phase.
 Every register is 32 bits wide and lives in the core domain. The register map
 is listed below. Reset values are those after a core reset.
 
-======  ===================  ============  ==========  ===============================================
-Offset  Name                 Access        Reset       Fields
-======  ===================  ============  ==========  ===============================================
-0x0000  ``ID``               RO            0x53460401  [31:16] 0x5346, [15:8] LANES, [7:0] version 1
-0x0004  ``SITE_START``       WO            0           [n] 1 starts site n, reads 0
-0x0008  ``SITE_ACTIVE``      RO            0           [n] site n active
-0x000C  ``IRQ_PENDING``      RW1C          0           [n] offset of site n out of tolerance
-0x0010  ``IRQ_ENABLE``       RW            0           [n] enables the pending bit of site n
-0x0014  ``LOOP_GAIN``        RW            0           [15:0] K1, [31:16] K2
-0x0018  ``WRAP_CORRECTION``  RW            0           [12:0] W
-0x001C  ``PPS_TIME_LO``      RO            0           [31:0] PPS timestamp bits [31:0]
-0x0020  ``PPS_TIME_HI``      RO            0           [15:0] PPS timestamp bits [47:32], [31] PPS seen
-0x0024  ``QUEUE_PEAK``       RO, W clears  0           [3:0] peak dump queue occupancy
-======  ===================  ============  ==========  ===============================================
+======  =====================  ============  ==========  =================================================
+Offset  Name                   Access        Reset       Fields
+======  =====================  ============  ==========  =================================================
+0x0000  ``ID`` (1.1)           RO            0x53460402  [31:16] 0x5346, [15:8] LANES, [7:0] version 2
+0x0004  ``SITE_START``         WO            0           [n] 1 starts site n, reads 0
+0x0008  ``SITE_ACTIVE``        RO            0           [n] site n active
+0x000C  ``IRQ_PENDING``        RW1C          0           [n] offset of site n out of tolerance
+0x0010  ``IRQ_ENABLE``         RW            0           [n] enables the pending bit of site n
+0x0014  ``LOOP_GAIN``          RW            0           [15:0] K1, [31:16] K2
+0x0018  ``WRAP_CORRECTION``    RW            0           [12:0] W
+0x001C  ``PPS_TIME_LO``        RO            0           [31:0] PPS timestamp bits [31:0]
+0x0020  ``PPS_TIME_HI``        RO            0           [15:0] PPS timestamp bits [47:32], [31] PPS seen
+0x0024  ``QUEUE_PEAK``         RO, W clears  0           [3:0] peak dump queue occupancy
+0x0028  ``IRQ_PERSIST`` (1.1)  RW            0           [1:0] P, out-of-tolerance records of a site that
+                                                         must come directly before the one that sets its
+                                                         pending bit
+======  =====================  ============  ==========  =================================================
 
 The fields behave as follows.
 
@@ -173,15 +176,52 @@ The fields behave as follows.
   its start begins, so writing it again after that starts the site again.
 - ``SITE_ACTIVE`` reads 0 for an armed site until its first frame with the
   frame-start flag.
-- ``IRQ_PENDING`` bits are set by out-of-tolerance records and cleared by
-  writing 1.
+- ``IRQ_PENDING`` bits are set by out-of-tolerance records under the rule of
+  section 4.1, and cleared by writing 1.
 - ``WRAP_CORRECTION`` stores bits [12:0] of a write, with 8191 stored as 0.
 - A write of any value to ``QUEUE_PEAK`` clears it. The register then loads
   the present occupancy of the dump queue and follows its peak from there.
+- ``IRQ_PERSIST`` stores bits [1:0] of a write, and bits [31:2] read 0.
 - Unlisted bits read 0 and ignore writes.
 
 A write to ``ID``, ``SITE_ACTIVE``, ``PPS_TIME_LO`` or ``PPS_TIME_HI`` gets
 ERROR, and a read of ``SITE_START`` returns 0 with OKAY.
+
+4.1 Alarm persistence (1.1)
+---------------------------
+
+Each site n keeps a count C[n] of its consecutive out-of-tolerance records,
+from 0 to 3. A record of a site is the result that the offset unit writes for
+one of its dumps, and its cycle is the ``clk_core`` cycle in which the result
+word is written (*Pilchuck-SFN Specification*, section 4.9). In the cycle of
+a record of site n the steps below apply, in this order.
+
+1. An out-of-tolerance record sets ``IRQ_PENDING[n]`` when C[n] >= P. A
+   record within tolerance never sets it.
+2. C[n] becomes min(C[n] + 1, 3) after an out-of-tolerance record and 0
+   after a record within tolerance.
+
+The pending bit is therefore set by the out-of-tolerance records listed
+below, counted within one unbroken run of them.
+
+===  ============================================
+P    Records that set the pending bit
+===  ============================================
+0    every one, as in revision 1.0
+1    the second and every later one
+2    the third and every later one
+3    the fourth and every later one
+===  ============================================
+
+A core reset clears every count and P. A ``SITE_START`` write with bit n at
+1 clears C[n] at the edge that takes the write, also while the site's start
+still waits (section 7). A clear of ``IRQ_PENDING`` and a write of
+``IRQ_ENABLE`` never change a count, and the count of a site whose bit is not
+enabled runs all the same. The counts cannot be read. Sites at or above
+SITES have no count.
+
+The result word is not changed by P or by the count. Its out-of-tolerance bit
+is the record's own, so software can follow each count from the records.
 
 
 5 Memory windows
@@ -280,6 +320,25 @@ AHB write against a functional read of a configuration word
    The set wins for that bit, and the clear acts on the other bits written as
    1.
 
+``IRQ_PERSIST`` write in the cycle of a record (1.1)
+   The write takes effect at the edge that ends its cycle. A record in that
+   cycle is judged with the old P, and records in later cycles with the new
+   P. The counts are kept across the write.
+
+``IRQ_PENDING`` clear in the cycle of a record of the same site (1.1)
+   A record that sets the bit wins over the clear, as above. A record that
+   does not set it, because it is within tolerance or its count is below P,
+   leaves the clear to act. Either way the record updates the count as in
+   section 4.1, and the clear leaves the count unchanged.
+
+``SITE_START`` of a site in the cycle of its record (1.1)
+   The record is judged with the count as it stood before the write, so it
+   can set the pending bit. The count is 0 after the edge that takes the
+   write, whatever the record was, so the start wins over the record's
+   update. A record of the site in a later cycle is counted from 0, also
+   when it belongs to the run before the start and completes after the
+   write.
+
 ``SITE_START`` of a site whose dump is in flight
    The start increments the site's tag in its lane, its delay-lock pipe and
    the dump queue. The lane drops the old run's return and the pipe skips its
@@ -315,6 +374,12 @@ Two records in one cycle
    The record from lanes 0 to 3 is queued first. Their sites differ, so the
    order only sets the write order.
 
+Core reset between two records of a site (1.1)
+   The reset clears every count, P and ``IRQ_PENDING``, and records in
+   flight are lost. The first record after the reset is judged with
+   C[n] = 0 and P = 0, so the block behaves as revision 1.0 until
+   ``IRQ_PERSIST`` is written again.
+
 
 8 Resets at the ports
 =====================
@@ -346,3 +411,23 @@ reset as soon as ``hresetn`` rises on an ``hclk`` edge. A transfer whose
 address phase falls in the first cycle after that is served. It waits in
 wait states until the bridge leaves reset at the second or third ``hclk``
 edge, and then completes normally.
+
+
+9 Changes from revision 1.0
+===========================
+
+Revision 1.1 adds alarm persistence (section 4.1). The ports, the memory
+windows and every other register are unchanged. The differences are listed
+below.
+
+=========================  ===================================  ===========================================
+Item                       Revision 1.0                         Revision 1.1
+=========================  ===================================  ===========================================
+``ID`` reset value         0x53460401, version 1                0x53460402, version 2
+Offset 0x0028              not mapped, every access gets ERROR  ``IRQ_PERSIST``, RW, reset 0
+``IRQ_PENDING[n]`` set     every out-of-tolerance record        out-of-tolerance record with C[n] >= P
+Requests that meet         section 7 without the (1.1) entries  four more entries, marked (1.1)
+=========================  ===================================  ===========================================
+
+With ``IRQ_PERSIST`` at its reset value 0 the block behaves as revision 1.0
+in every respect but the ``ID`` value and the mapping of offset 0x0028.

@@ -45,7 +45,7 @@ Dump queue and history writer  ``sfn_history``                 1          record
 Offset unit                    ``sfn_offset``                  1          arrival phase, offset, tolerance, result SRAM writes
 Configuration                  ``sfn_config``                  1          site start from the configuration SRAM
 Registers                      ``sfn_regs``                    1          control and status registers, SRAM arbitration, wide-access
-                                                                          holding register
+                                                                          holding register, persistence counts (1.1)
 AHB slave                      ``sfn_ahb``                     1          AHB-Lite slave on ``hclk``, size and alignment check
 Bridge                         ``sfn_bridge_fabric``,          1          request and acknowledge handshake, interrupt synchronizer
                                ``sfn_bridge_core``
@@ -57,6 +57,10 @@ Every unit but the AHB slave, the fabric half of the bridge and the interrupt
 output register runs on ``clk_core``. All control and status registers are in
 the core domain. The ports, registers and memory windows are specified in the
 *Pilchuck-SFN Interface*.
+
+Revision 1.1 adds alarm persistence to the register unit (section 4.12), so
+that a site's interrupt can wait for several out-of-tolerance records in a
+row. Text that holds only for revision 1.1 is marked (1.1).
 
 
 2 Clocks, resets and modes
@@ -652,7 +656,8 @@ The timestamp is 48 bits wide and wraps after 2^48 samples. Because
 samples, and the wrap correction W puts that back. W and T_last are zero
 after reset, and software can read and write W. The offset lies in
 [-P/2, P/2), P/2 = 4,193,792, and fits 24 bits. An offset out of tolerance
-sets the site's interrupt pending bit.
+sets the site's interrupt pending bit. In revision 1.1 it does so only when
+the site's persistence count allows it (section 4.12).
 
 The offset unit is a pipeline of seven register stages that takes one record
 per cycle. It reads the site's offset configuration word in the cycle after
@@ -718,6 +723,45 @@ the arithmetic of this section and are not faults.
 - A start with k0 = 8190 dumps after one frame. Both half-sample taps then
   hold the same H point with a sign, so E = L and q = 0 at that dump. A weak
   site's powers both round to zero there, which is a dump with no update.
+
+4.12 Alarm persistence (1.1)
+----------------------------
+
+The register unit keeps the threshold P of ``IRQ_PERSIST`` in a 2-bit
+register (``irq_persist``) and one 2-bit saturating count of consecutive
+out-of-tolerance records per site (``persist_count[n]``). These are
+2 + 2 x SITES flip-flops, 34 at LANES = 4. Like the other control registers
+they have no clock gate and clear with the core reset. The offset unit and
+the ports are unchanged.
+
+The offset unit's last stage loads the result write and ``pending_set`` at
+the same edge, so in the cycle of a record the register unit sees the site
+in ``result_addr[7:3]``, the record's out-of-tolerance bit in
+``result_wdata[24]`` and the site's bit in ``pending_set``. For each site n
+it forms the terms below, and the set term of the pending bit takes
+``set[n]`` in place of ``pending_set[n]``.
+
+::
+
+    reached[n]       = persist_count[n] >= P
+    set[n]           = pending_set[n] and reached[n]
+    within[n]        = result_write and result_addr[7:3] = n and not result_wdata[24]
+    persist_count[n] = 0                              when SITE_START is written with bit n at 1
+                     = 0                              else when within[n]
+                     = min(persist_count[n] + 1, 3)   else when pending_set[n]
+
+The start clear is decoded from the same register write that loads
+``site_start``, so it acts at the edge that takes the write and wins over
+the update by a record in that cycle. The record itself is judged with the
+count before that edge. A write to ``IRQ_PERSIST`` loads ``irq_persist`` at
+the edge that ends its cycle, and a record in that cycle still compares with
+the old P. The set still wins over a clear of the same bit in one cycle, as
+in revision 1.0. The register window of the address decode ends at 0x0028,
+and the register read data gains ``IRQ_PERSIST`` in bits [1:0].
+
+The new terms lie between the ``pending_set`` register and the pending
+flip-flops and add a 2-bit compare and one AND to that path.
+
 
 5 Dump queue and history
 ========================
@@ -890,7 +934,9 @@ The core domain ORs the enabled pending bits into one register,
 ``irq_core``. A ``sync_2ff`` carries that single flip-flop into the fabric
 domain, and one more ``hclk`` register drives ``irq_offset``. No logic sits
 ahead of the synchronizer's first stage, so a clear that meets a set cannot
-glitch the interrupt.
+glitch the interrupt. In revision 1.1 the persistence check of section 4.12
+sits ahead of the pending flip-flops, so ``irq_core`` is still the only
+flip-flop that crosses.
 
 7.3 Crossing list
 -----------------
@@ -1279,7 +1325,9 @@ Dump queue                              (2 entries + 2 input registers)        1
 Delay-lock site state                   16 x (24 + 24 + 2)                     800
 Broadcast registers                     2 groups x 172                         344
 Sequence numbers and queue tags         16 x (16 + 2)                          288
-Total                                                                          10,348
+Alarm persistence (1.1)                 2 + 16 x 2                             34
+Total, revision 1.0                                                            10,348
+Total, revision 1.1                                                            10,382
 ======================================  =====================================  ======
 
 At about 64 um^2 for a scan flip-flop (``sg13g2_sdfrbpq_1``), these bits take
