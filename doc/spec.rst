@@ -1157,6 +1157,116 @@ offset unit, above the configuration SRAMs, and the AHB slave lies on the
 south edge at its pins (x = 310 to 710 um), with the bridge between it and
 the register unit.
 
+8.7 Spare cells
+---------------
+
+From revision 1.1 the layout carries spare cells, so that a later change
+can be made in the metal layers alone. They stand in small clusters of
+logic gates and scan flip-flops on a regular grid over the whole core. The
+core is cut into tiles, and every tile with free rows gets one cluster on
+the free sites nearest its middle. A tile that straddles an SRAM or the
+notch therefore puts its cluster in the channel beside the SRAM or on the
+rows along the notch's inner edge. No spare is placed in the notch, over
+an SRAM or its 10 um halo, or in the blockage between the back-to-back
+SRAMs. The channels between facing SRAMs hold the SRAMs' read-data capture
+bands (section 8.3), and a spare placed in a band joins the band's region,
+because the legalizer keeps every other cell out of it.
+
+Every input of a spare is tied through a tie cell and its outputs are
+left open. The spares and their tie nets are dont_touch, so that repair
+leaves them as they are, and the spares are locked in place. A flip-flop has its ``CLK``, ``D``,
+``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, and every gate
+input is tied low. One tie cell drives at most 8 inputs, the fanout limit
+of section 9.1. The spares are placed after the ECO's own cells with every
+other cell locked, so no cell of 1.0 moves. They are named
+``spare_<column>_<row>_<kind><n>``, with columns counted from the west and
+rows from the south, starting at 0.
+
+A fix made with spares takes a signal from the existing logic to a spare
+and returns the spare's output to the logic, so each spare output must be
+able to drive a wire as long as the distance to its cluster. The weakest
+spare output is that of ``sg13g2_nand2_1``. A stage budget of 0.6 ns
+keeps a fix of three spare stages under 2 ns, less than a third of the
+6.45 ns period at 155 MHz. At the slow corner, with an input transition
+of 0.174 ns, the cell's fall delay reaches 0.6 ns at 70 fF, and its output
+transition is then 0.65 ns, far below the Liberty limit of 2.51 ns. The
+reach follows from the wire values of the kit's Metal2 and Metal3 and from
+the routed 1.0 layout, whose wire is 1.12 times its half-perimeter length
+(5.52 m against 4.94 m).
+
+::
+
+    C_wire = 70 fF - 2 x 5.3 fF (two loads)          = 59 fF
+    c      = (0.169 + 0.183) / 2 fF/um               = 0.176 fF/um
+    L      = 59 fF / 0.176 fF/um                     = 338 um routed
+    reach  = 338 um / 1.12                           = 300 um Manhattan
+
+The wire's own resistance (2.04 ohm/um, 0.69 kohm over 338 um) adds
+0.5 x 0.69 kohm x 59 fF + 0.69 kohm x 10.6 fF = 28 ps, so the driver sets
+the delay and the budget holds. In a square grid of pitch p, every point
+has its two nearest grid points within a Manhattan distance of p. The
+pitch is set at no more than 250 um, which leaves 50 um of the reach for a
+cluster's spread round its point, and the core of 2347.68 um x 1666.98 um
+is cut into 10 x 7 tiles of 234.77 um x 238.14 um. A cluster spreads
+further where the rows are full or its tile's middle is blocked, so the
+reach is checked on the placed spares. Every row point outside the
+keep-outs must lie within 300 um of a spare flip-flop, the kind with the
+fewest cells in a cluster, and the spare step stops otherwise.
+
+The mix follows from the size of a typical fix at register level. The 1.0
+netlist holds 82,613 cells from synthesis, 16,492 of them registers, which
+is 4.0 other cells for each register. A fix that adds or changes one
+register bit thus needs one flip-flop and about four gates. A cluster holds
+two flip-flops and ten gates, enough for two such bits, and two clusters
+lie within reach of every point, so a fix of up to four register bits
+finds its cells nearby. The flip-flop is the design's own scan flip-flop
+with reset, so that a fix can stitch it into a chain. The gates are the
+functions that the 1.0 netlist uses most, counted over its 66,121 cells
+other than registers, with a multiplexer for a register's load enable. The
+contents of one cluster are listed below.
+
+=========  ====================  =====  =====================================================
+Kind       Cell                  Count  Reason
+=========  ====================  =====  =====================================================
+``dff``    ``sg13g2_sdfrbpq_1``  2      the design's scan flip-flop with reset
+``mux``    ``sg13g2_mux2_1``     1      load enable or select of a register in one cell
+``xnor``   ``sg13g2_xnor2_1``    1      compare and count (xnor2 and xor2, 16.5% of the cells)
+``a22oi``  ``sg13g2_a22oi_1``    1      the most used gate (16.2%)
+``a21oi``  ``sg13g2_a21oi_1``    1      7.2%
+``o21ai``  ``sg13g2_o21ai_1``    1      7.8%
+``nand``   ``sg13g2_nand2_1``    2      15.8% with nand2b
+``nor``    ``sg13g2_nor2_1``     2      12.5% with nor2b
+``inv``    ``sg13g2_inv_2``      1      12.5%, at twice the drive for a wire back to the fix
+``tielo``  ``sg13g2_tielo``      4      the 32 inputs tied low, 8 on each
+``tiehi``  ``sg13g2_tiehi``      1      the two ``RESET_B`` pins
+=========  ====================  =====  =====================================================
+
+A cluster takes 261.3 um^2 (225.0 um^2 of spares and 36.3 um^2 of ties)
+and 59.5 um of row without its ties. The totals expected on the routed 1.0
+layout are listed below. The free sites are the rows outside the
+placement blockages less the cells other than fill, which is the area that
+fill takes in 1.0.
+
+====================================  ========================================
+Quantity                              Expected value
+====================================  ========================================
+Tiles with a cluster                  64 of 70 (6 lie under SRAMs or the notch)
+Spare flip-flops, gates               128, 640
+Tie cells                             320 (256 low, 64 high)
+Cells in all                          1,088
+Area                                  16,721 um^2
+Free sites of 1.0                     1,011,815 um^2
+Share of the free sites               1.65%
+Routed utilization with the spares    68.7%, against 68.3% for 1.0 (limit 75%)
+Spread of a cluster round its point   at most 103 um, 60 um or less for 59 of 64
+Farthest row point from a flip-flop   254 um (limit 300 um)
+====================================  ========================================
+
+The utilization counts the spares on top of the 1.0 layout and leaves out
+the ECO's own cells. The spare flip-flops have their clock held low, so
+timing reports list their 128 clock pins as unclocked, and no timed path
+starts or ends at a spare.
+
 
 9 Timing plan
 =============
