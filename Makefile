@@ -100,16 +100,28 @@ ci:
 	$(PYTHON) scripts/check_slack.py $(BUILD)/flow/logs/final.log final \
 	  --groups clk_core,hclk,asynchronous,clk_core_hold,hclk_hold
 	$(MAKE) stage-slack check-routed
-	$(MAKE) scan-shift reset-sim views
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/flow/final.v
+	$(MAKE) scan-shift reset-sim
+	$(MAKE) eco-tree
+	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests && $(PYTHON) model/gen_cases.py --check
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_eco_ci
+	$(MAKE) eco-layout
+	$(MAKE) eco-checks
+	$(MAKE) eco-equivalence
 	@echo "ci: all steps passed"
 
-# The project's own checks run after the sign-off whatever its verdict, and
-# the target fails if either failed.
-signoff: gds
-	status=0; signoff run $(SIGNOFF) || status=1; \
-	$(MAKE) stage-slack check-routed scan-shift reset-sim views || status=1; \
+# The whole sign-off of 1.0 and of the 1.1 ECO run side by side, each in
+# its own folder, since their DRC runs hold one core for most of the time.
+# The project's own checks on both layouts run after them whatever their
+# verdicts, and the target fails if any failed.
+signoff: gds eco-layout
+	status=0; \
+	signoff run $(SIGNOFF) > $(BUILD)/signoff_1.0.log 2>&1 & first=$$!; \
+	signoff run $(ECO_SIGNOFF) > $(BUILD)/signoff_1.1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -3 $(BUILD)/signoff_1.0.log $(BUILD)/signoff_1.1.log; \
+	$(MAKE) stage-slack check-routed scan-shift reset-sim views-check || status=1; \
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:

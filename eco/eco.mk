@@ -8,6 +8,7 @@ ECO_SYNTH    := $(ECO_BUILD)/synth
 
 # applied in this order to a copy of the tree
 ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_SIGNOFF  := signoff/pilchuck_sfn_eco1.toml
 ECO_COPIED   := rtl model tb tests design.json
 
 .PHONY: eco-tree eco-synth
@@ -81,3 +82,50 @@ $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_BUILD)/
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py $< $@
 	test -s $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views of 1.1
+# ---------------------------------------------------------------------------
+
+# The 1.0 view rules run again on the ECO layout. Its files are marked
+# old, so that the 1.0 layout rules never try to rebuild them.
+ECO_VIEWS    := $(ECO_BUILD)/views
+ECO_AS_FLOW  := FLOW_BUILD=$(ECO_FLOW) VIEWS_BUILD=$(ECO_VIEWS) SYNTH_DIR=$(ECO_SYNTH) \
+  $(foreach file,final.odb final.def final.v final.gds final.spef,-o $(ECO_FLOW)/$(file))
+
+.PHONY: eco-views eco-checks eco-gate-sims eco-equivalence
+
+views: eco-views
+
+eco-views: $(ECO_FLOW)/final.gds
+	$(MAKE) --no-print-directory views-check $(ECO_AS_FLOW)
+
+# ---------------------------------------------------------------------------
+# Project checks on the ECO layout
+# ---------------------------------------------------------------------------
+
+eco-gate-sims: $(ECO_FLOW)/final.v
+	$(MAKE) --no-print-directory scan-shift reset-sim GATE_NETLIST=$(ECO_FLOW)/final.v \
+	  GATE_CHAINS=$(ECO_FLOW)/scan_chains.rpt GATESIM_DIR=$(ECO_BUILD)/gatesim
+
+eco-checks: $(ECO_FLOW)/final.gds
+	FLOW_BUILD=$(ECO_FLOW) NETLIST=$(ECO_SYNTH)/$(TOP).v FLOW_THREADS=$(THREADS) \
+	  $(PNR) flow/stage_slack.tcl > $(ECO_FLOW)/stage_slack.log 2>&1
+	$(PYTHON) scripts/check_stage_slack.py $(ECO_FLOW)/stage_slack.log
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_BUILD)/pdn.def --placed $(FLOW_BUILD)/placed.def --routed $(ECO_FLOW)/final.def
+	$(PYTHON) scripts/check_clock_tree.py $(ECO_FLOW)/eco.log $(CLOCK_TREE_LIMITS)
+	$(PYTHON) scripts/check_slack.py $(ECO_FLOW)/eco.log final \
+	  --groups clk_core,hclk,asynchronous,clk_core_hold,hclk_hold
+	grep -q '^eco: router DRC violations 0$$' $(ECO_FLOW)/eco.log || \
+	  { grep 'router DRC' $(ECO_FLOW)/eco.log; echo "eco-checks: router DRC violations"; exit 1; }
+	$(PYTHON) scripts/check_fanout.py $(ECO_FLOW)/final.def --report $(ECO_FLOW)/broadcast_loads.txt
+	$(MAKE) --no-print-directory eco-gate-sims eco-views
+
+# ---------------------------------------------------------------------------
+# Equivalence of the routed ECO netlist to the patched RTL
+# ---------------------------------------------------------------------------
+
+eco-equivalence: $(ECO_FLOW)/final.v $(ECO_SYNTH)/$(TOP).v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_FLOW)/final.v SYNTH_DIR=$(ECO_SYNTH) \
+	  EQ_DIR=$(realpath $(BUILD))/eq_eco RTL_FILES="$(ECO_RTL_LIST)" -o $(ECO_FLOW)/final.v

@@ -627,9 +627,15 @@ global_connect
 detailed_placement
 check_placement
 
-set spare_cells {}
-if {[file exists eco/spares.tcl]} {
-  source eco/spares.tcl
+set spare_release_eco_cells 1
+source eco/spares.tcl
+foreach inst $spare_instances {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set eco::touched [$net getName] 1
+    }
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -750,7 +756,9 @@ foreach net $kept_nets {
   $net setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  if {[dict exists $frozen_cells [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
   if {[dict exists $frozen_cells [$inst getName]]} {
     $inst setPlacementStatus [dict get $frozen_cells [$inst getName]]
   }
@@ -759,9 +767,9 @@ foreach inst [$block getInsts] {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_dir/final.spef
 read_spef  $eco_dir/final.spef
-report_slack eco_final
-report_area eco_final
-report_clock_tree eco_final
+report_slack final
+report_area final
+report_clock_tree final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/final_limits.rpt
 
 # ---------------------------------------------------------------------------
