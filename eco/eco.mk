@@ -129,3 +129,16 @@ eco-checks: $(ECO_FLOW)/final.gds
 eco-equivalence: $(ECO_FLOW)/final.v $(ECO_SYNTH)/$(TOP).v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_FLOW)/final.v SYNTH_DIR=$(ECO_SYNTH) \
 	  EQ_DIR=$(realpath $(BUILD))/eq_eco RTL_FILES="$(ECO_RTL_LIST)" -o $(ECO_FLOW)/final.v
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+# doc/eco_layout.png and its small copy are generated from the routed ECO
+# DEF and committed. RUN names the layout in the title.
+.PHONY: eco-picture
+
+eco-picture:
+	test -s $(ECO_FLOW)/final.def
+	$(PYTHON) eco/eco_picture.py $(ECO_FLOW)/final.def doc/eco_layout.png \
+	  --eco-cells $(ECO_FLOW)/eco_cells.txt --small doc/eco_layout_small.png --run "$(RUN)"

@@ -390,6 +390,9 @@ set branch_reach      300.0
 # so a far branch counts against its score.
 set branch_load_cost  0.3
 
+# A predicted arrival further than this from the target would cost skew.
+set branch_tolerance  0.10
+
 proc clock_insertion_middle {} {
   set low ""
   set high ""
@@ -403,6 +406,8 @@ proc clock_insertion_middle {} {
       set high $arrival
     }
   }
+  set ::insertion_low $low
+  set ::insertion_high $high
   return [expr {($low + $high) / 2.0}]
 }
 set insertion_target [clock_insertion_middle]
@@ -429,6 +434,7 @@ proc best_branch {buffer} {
     if {[dict exists $::used_branches $net] || [sink_count $net] >= $::fanout_limit - 1} continue
     set arrival [get_property [get_pins "[$driver getName]/X"] arrival_max_rise]
     set predicted [expr {$arrival + $::branch_wire_delay * $distance / 1000.0 + $::leaf_delay}]
+    if {abs($predicted - $::insertion_target) > $::branch_tolerance} continue
     set score [expr {abs($predicted - $::insertion_target) + $::branch_load_cost * $distance / 1000.0}]
     if {$best eq "" || $score < $best_score} {
       set best $net
@@ -629,6 +635,90 @@ check_placement
 
 set spare_release_eco_cells 1
 source eco/spares.tcl
+# Spare flops are clocked, so that a later metal-only fix that uses one
+# needs no clock wire of its own and every register of the layout has a
+# clock in sign-off. Each takes the nearest leaf of the clock tree that has
+# room for it, at most two spare flops a leaf, and a cluster without such a
+# leaf within reach gets a leaf buffer of its own on a nearby branch.
+set spare_leaf_reach 300.0
+set spare_leaf_room  [expr {$fanout_limit - 1}]
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match *clkbuf_leaf_* [$inst getName]]} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    # Only leaves whose flops lie inside the insertion range of 1.0 serve,
+    # which leaves out the early SRAM leaves and the clock gates' leaves.
+    set sink_arrival ""
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+        set sink_arrival [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
+        break
+      }
+    }
+    if {$sink_arrival eq "" || $sink_arrival < $insertion_low + 0.03 || $sink_arrival > $insertion_high - 0.03} continue
+    lappend leaf_nets [list [$output getNet] $inst]
+  }
+}
+set spare_leaf_loads [dict create]
+set spare_flops {}
+foreach inst $spare_instances {
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    lappend spare_flops $inst
+  }
+}
+set spare_own_leaves 0
+set spare_shared 0
+foreach flop $spare_flops {
+  lassign [center $flop] x y
+  set best ""
+  set best_distance 0
+  foreach entry $leaf_nets {
+    lassign $entry net driver
+    if {[sink_count $net] >= $spare_leaf_room} continue
+    if {[dict exists $spare_leaf_loads $net] && [dict get $spare_leaf_loads $net] >= 2} continue
+    lassign [center $driver] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$distance > $spare_leaf_reach} continue
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set buffer [eco::new_inst "eco_clkbuf_spare_$spare_own_leaves" $leaf_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [best_branch $buffer]
+    if {$branch eq ""} {
+      error "eco: no clock branch with room near spare [$flop getName]"
+    }
+    dict set used_branches $branch 1
+    eco::attach [$buffer findITerm A] $branch
+    set best [eco::new_net "eco_clknet_spare_$spare_own_leaves"]
+    $best setSigType CLOCK
+    eco::attach [$buffer findITerm X] $best
+    lappend leaf_nets [list $best $buffer]
+    incr spare_own_leaves
+  } else {
+    incr spare_shared
+  }
+  # spares and their tie nets are dont_touch, so the mark is lifted for
+  # the move of the clock pin alone
+  set clock_pin [$flop findITerm CLK]
+  set tie [$clock_pin getNet]
+  $flop setDoNotTouch 0
+  $tie setDoNotTouch 0
+  eco::attach $clock_pin $best
+  $tie setDoNotTouch 1
+  $flop setDoNotTouch 1
+  dict incr spare_leaf_loads $best
+}
+puts "eco: spare flops clocked from tree leaves $spare_shared, from $spare_own_leaves new leaves"
+if {$spare_own_leaves > 0} {
+  detailed_placement
+}
+
 foreach inst $spare_instances {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -776,13 +866,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/
 # Outputs
 # ---------------------------------------------------------------------------
 
+# added cells with their masters, and the ECO's own cells apart from the
+# spares for the picture
 set added_report [open $eco_dir/added_cells.txt w]
+set eco_report [open $eco_dir/eco_cells.txt w]
 foreach inst [$block getInsts] {
   if {![dict exists $frozen_cells [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
     puts $added_report "[$inst getName] [[$inst getMaster] getName]"
+    if {![string match spare_* [$inst getName]]} {
+      puts $eco_report [$inst getName]
+    }
   }
 }
 close $added_report
+close $eco_report
 
 write_db      $eco_dir/final.odb
 write_def     $eco_dir/final.def

@@ -379,7 +379,7 @@ for {set row 0} {$row < $spare_grid_rows} {incr row} {
     set by_x [lsort -integer -index 0 [lmap inst $members {list [[$inst getBBox] xMin] $inst}]]
     foreach entry $by_x {
       foreach pin [[lindex $entry 1] getITerms] {
-        if {[$pin getSigType] ne "SIGNAL" || ![$pin isInputSignal]} continue
+        if {[$pin getSigType] ni {SIGNAL CLOCK} || ![$pin isInputSignal]} continue
         if {[[$pin getMTerm] getName] in $spare_high_pins} {
           lappend high_pins $pin
         } else {

@@ -144,7 +144,7 @@ reason = "the response is held while the acknowledge is up and is used only afte
 start = "build/flow/final.def"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
 except = [
-  "u_regs.irq_persist*", "u_regs.persist_count*", "eco_clkbuf_leaf_*", "spare_*",
+  "u_regs.irq_persist*", "u_regs.persist_count*", "eco_clkbuf_*", "spare_*",
   "_068044_", "_087062_", "_087063_", "_087064_", "_087065_", "_087066_",
   "_110895_", "_110899_", "_110901_", "_110902_", "_110903_", "_110904_",
   "_110907_", "_110908_", "_110909_", "_110915_", "_110919_", "_110920_",
