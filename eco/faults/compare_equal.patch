@@ -1,0 +1,12 @@
+deliberate test bug: count must equal P
+Mutant of the revision 1.1 register logic, written by eco/faults/mutants.py.
+
+--- a/build/eco/tree/rtl/sfn_regs.sv
++++ b/build/eco/tree/rtl/sfn_regs.sv
+@@ -413,5 +413,5 @@
+ 
+   for (genvar site = 0; site < SITES; site++) begin : g_site
+-    assign persist_reached[site] = (persist_count[site] >= irq_persist);
++    assign persist_reached[site] = (persist_count[site] == irq_persist);
+     assign record_within[site]   = result_write & ~record_out_of_tolerance & (record_site == 5'(site));
+ 
