@@ -198,8 +198,22 @@ Full scan uses 16 chains. Chain 0 holds the ``hclk`` flip-flops, and chains 1
 to 15 hold the ``clk_core`` flip-flops in chains of equal length. The chains
 are stitched by location after the first global placement, so no chain
 crosses a clock domain. No chain ends on the first stage of a synchronizer.
-In the layout of the frozen RTL (run R4) chain 0 holds 112 flip-flops and
-chains 1 to 15 hold 1074 or 1075 each, 16,237 in all.
+In the routed 1.0 layout (run R7) chain 0 holds 112 flip-flops and chains 1
+to 15 hold 1091 or 1092 each, 16,488 in all.
+
+Revision 1.1 adds 34 scan flip-flops (section 4.12) and leaves chain 0 as
+it is. The ECO stitches each new flip-flop into one of chains 1 to 15, just
+ahead of the nearest flip-flop of a chain that still has room, so that every
+core chain ends with 1094 flip-flops, 16,522 in all (run E1). Because the
+chains are kept even, some new flip-flops join a chain whose nearest
+flip-flop lies up to about 1.24 mm away. That wire is a scan path and
+carries data only in shift mode. The spare flip-flops of section 8.7 are in
+no chain. Their ``SCE`` and ``SCD`` are tied low, so they never shift, and
+the scan shift simulation, which follows each chain from its ``scan_in``
+port, does not count them. The floorplan check of the chains reads the 1.0
+placement, which holds neither the new nor the spare flip-flops, so the
+chains of 1.1 are checked by the scan shift simulation of the ECO netlist
+alone.
 
 Clock gates (``clock_gate``, on ``sg13g2_slgcp_1``) are placed where
 registers load rarely. Each is enabled only in the cycles in which its
@@ -731,8 +745,10 @@ The register unit keeps the threshold P of ``IRQ_PERSIST`` in a 2-bit
 register (``irq_persist``) and one 2-bit saturating count of consecutive
 out-of-tolerance records per site (``persist_count[n]``). These are
 2 + 2 x SITES flip-flops, 34 at LANES = 4. Like the other control registers
-they have no clock gate and clear with the core reset. The offset unit and
-the ports are unchanged.
+they have no clock gate and clear with the core reset. They are the design's
+scan flip-flop (``sg13g2_sdfrbpq_1``) and stand in chains 1 to 15 (section
+2.3), and in the ECO layout six leaf buffers of their own clock them
+(section 9.4). The offset unit and the ports are unchanged.
 
 The offset unit's last stage loads the result write and ``pending_set`` at
 the same edge, so in the cycle of a record the register unit sees the site
@@ -1388,6 +1404,20 @@ the sizes that the tree builder chose, except in the channels between two
 SRAMs (at most 100 um high), where the rows are full and routed clock wires
 run longer than the builder's estimate: each smaller buffer there is sized
 up to ``sg13g2_buf_8``.
+
+In revision 1.1 the 34 new flip-flops of section 4.12 are clocked by six
+new leaf buffers (``sg13g2_buf_8``, ``eco_clkbuf_leaf_0`` to
+``eco_clkbuf_leaf_5``), each driving a group of at most six of them. The
+register unit's own leaves drive 4 to 8 flip-flops with buffers sized for
+that load. Adding the new flip-flops there raised the insertion of those
+leaves by about 0.13 ns and the skew to 0.37 ns, over the bound. Each new
+buffer therefore hangs on a tree net near its group whose predicted
+arrival lies within 0.10 ns of the middle of the flip-flop insertion range
+of 1.0 (1.713 to 1.946 ns, middle 1.829 ns), with at most one new leaf on a
+net and only on nets with at most six loads. In run E1, by the flow's own
+extraction at both corners, the ``clk_core`` tree reaches its 16,540
+flip-flops (the 128 spares included) at 1.698 to 1.962 ns, a skew of
+0.264 ns, against 0.233 ns for 1.0.
 
 10 Sizes and margins
 ====================
