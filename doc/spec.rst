@@ -1188,27 +1188,72 @@ SRAMs. The channels between facing SRAMs hold the SRAMs' read-data capture
 bands (section 8.3), and a spare placed in a band joins the band's region,
 because the legalizer keeps every other cell out of it.
 
-Every input of a spare is tied through a tie cell and its outputs are
-left open. The spares and their tie nets are dont_touch, so that repair
-leaves them as they are, and the spares are locked in place. A flip-flop has its ``CLK``, ``D``,
+Every input of a spare other than a flip-flop's clock is tied through a
+tie cell, and the outputs are left open. A flip-flop has its ``D``,
 ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, and every gate
 input is tied low. One tie cell drives at most 8 inputs, the fanout limit
-of section 9.1. The spares are placed after the ECO's own cells with every
-other cell locked, so no cell of 1.0 moves. They are named
+of section 9.1. The spares and their tie nets are dont_touch, so that
+repair leaves them as they are. The spares are placed after the ECO's own
+cells with every other cell locked, so no cell of 1.0 moves, and are then
+locked in place themselves. They are named
 ``spare_<column>_<row>_<kind><n>``, with columns counted from the west and
-rows from the south, starting at 0.
+rows from the south, starting at 0. The spare flip-flops are in no scan
+chain (section 2.3).
+
+The spare flip-flops are clocked from nearby leaves of the ``clk_core``
+tree. A later metal-only fix that uses one then needs no clock wire of its
+own, and every register of the layout has a clock in sign-off. With their
+clock pins tied low, sign-off's constrained check failed on an earlier ECO
+layout, because 128 register clock pins had no clock in either mode. Each
+spare flip-flop takes the nearest leaf within 300 um whose flip-flops lie
+inside the insertion range of 1.0 less 0.03 ns at each end, which leaves
+out the early leaves of the SRAMs and the clock gates. A leaf serves only
+while it has fewer than 7 loads, and it takes at most two spare
+flip-flops. In run E1, 127 spare flip-flops found such a leaf, and one, in
+a cluster without one, got a leaf buffer of its own
+(``eco_clkbuf_spare_0``), hung on the tree like the new registers' leaves
+(section 9.4). The data inputs are tied and the outputs open, so no timed
+path starts or ends at a spare, but the clock pins count in the tree's
+insertion and skew.
 
 A fix made with spares takes a signal from the existing logic to a spare
-and returns the spare's output to the logic, so each spare output must be
-able to drive a wire as long as the distance to its cluster. The weakest
-spare output is that of ``sg13g2_nand2_1``. A stage budget of 0.6 ns
+and returns a spare's output to the logic, so some spare output must drive
+a wire as long as the distance to its cluster. A stage budget of 0.6 ns
 keeps a fix of three spare stages under 2 ns, less than a third of the
-6.45 ns period at 155 MHz. At the slow corner, with an input transition
-of 0.174 ns, the cell's fall delay reaches 0.6 ns at 70 fF, and its output
-transition is then 0.65 ns, far below the Liberty limit of 2.51 ns. The
-reach follows from the wire values of the kit's Metal2 and Metal3 and from
-the routed 1.0 layout, whose wire is 1.12 times its half-perimeter length
-(5.52 m against 4.94 m).
+6.45 ns period at 155 MHz. The budget must hold for the slowest arc of each
+kind at the slow corner and at the input transition that the stage
+receives, and the kinds differ widely. The table below gives, for each
+kind, its slowest arc and that arc's delay at 70 fF (the load of the reach
+derived below) with an input transition of 0.174 ns, and the largest load
+that keeps the arc within 0.6 ns at input transitions of 0.174 ns and
+0.65 ns. The flip-flop's arc starts at its clock, taken at 0.174 ns in
+both columns.
+
+======================  ================  =============  ===============  ===============
+Cell                    Slowest arc       Delay at       Load in 0.6 ns,  Load in 0.6 ns,
+                                          70 fF (ns)     0.174 ns (fF)    0.65 ns (fF)
+======================  ================  =============  ===============  ===============
+``sg13g2_inv_2``        A to Y, rise      0.27           223              114
+``sg13g2_mux2_1``       S to X, fall      0.57           79               49
+``sg13g2_nand2_1``      B to Y, fall      0.60           70               38
+``sg13g2_sdfrbpq_1``    CLK to Q, rise    0.67           53               53
+``sg13g2_nor2_1``       A to Y, rise      0.76           53               31
+``sg13g2_xnor2_1``      A to Y, rise      0.78           50               29
+``sg13g2_a21oi_1``      A2 to Y, rise     0.78           50               29
+``sg13g2_a22oi_1``      A2 to Y, rise     0.79           49               27
+``sg13g2_o21ai_1``      A1 to Y, rise     0.90           42               23
+======================  ================  =============  ===============  ===============
+
+Only ``sg13g2_inv_2``, ``sg13g2_mux2_1`` and ``sg13g2_nand2_1`` keep the
+budget at 70 fF. A fix therefore drives every wire that leaves its
+cluster, back to the logic or on to another cluster, from one of these
+three, and uses the flip-flop and the slower kinds only for wires inside
+the cluster. The reach is set by ``sg13g2_nand2_1``, the slowest of the
+three. Its fall delay reaches 0.6 ns at 70 fF with an input transition of
+0.174 ns, and its output transition is then 0.65 ns, far below the Liberty
+limit of 2.51 ns. The reach follows from the wire values of the kit's
+Metal2 and Metal3 and from the routed 1.0 layout, whose wire is 1.12 times
+its half-perimeter length (5.52 m against 4.94 m).
 
 ::
 
@@ -1219,27 +1264,71 @@ the routed 1.0 layout, whose wire is 1.12 times its half-perimeter length
 
 The wire's own resistance (2.04 ohm/um, 0.69 kohm over 338 um) adds
 0.5 x 0.69 kohm x 59 fF + 0.69 kohm x 10.6 fF = 28 ps, so the driver sets
-the delay and the budget holds. In a square grid of pitch p, every point
-has its two nearest grid points within a Manhattan distance of p. The
-pitch is set at no more than 250 um, which leaves 50 um of the reach for a
-cluster's spread round its point, and the core of 2347.68 um x 1666.98 um
-is cut into 10 x 7 tiles of 234.77 um x 238.14 um. A cluster spreads
-further where the rows are full or its tile's middle is blocked, so the
-reach is checked on the placed spares. Every row point outside the
-keep-outs must lie within 300 um of a spare flip-flop, the kind with the
-fewest cells in a cluster, and the spare step stops otherwise.
+the delay and the budget holds.
+
+At 70 fF the three keep the budget up to an input transition of 1.12 ns
+(``sg13g2_inv_2``), 0.29 ns (``sg13g2_mux2_1``) and 0.17 ns
+(``sg13g2_nand2_1``). On a short wire inside the cluster (23 fF) the
+flip-flop, ``sg13g2_mux2_1`` and ``sg13g2_inv_2`` give transitions of
+0.19 ns or less, ``sg13g2_nand2_1`` gives 0.24 to 0.35 ns and the slower
+kinds 0.32 to 0.48 ns. A wire to the full reach is therefore driven by
+``sg13g2_inv_2`` from any cell of the cluster, by ``sg13g2_mux2_1`` from
+the flip-flop or ``sg13g2_inv_2``, and by ``sg13g2_nand2_1`` from the
+flip-flop or ``sg13g2_mux2_1``. Each cluster has four such outputs, and
+``sg13g2_inv_2`` is the only one that may follow a slower kind.
+
+A stage that receives a wire from outside its cluster sees a slower edge,
+0.65 ns at the end of a full-reach wire from ``sg13g2_nand2_1``, 0.45 ns
+from ``sg13g2_mux2_1`` and 0.24 to 0.35 ns from ``sg13g2_inv_2``. The fix
+keeps the edge at the end of a wire into a cluster at 0.65 ns or less,
+and it times the 1.0 cell that drives that wire as for any other change of
+the layout. Of the three, only ``sg13g2_inv_2`` takes a 0.65 ns edge and
+still drives the full reach within the budget (0.47 ns), so it relays a
+signal from one cluster on to the next. At that edge every kind still
+drives 23 fF within 0.6 ns, so a slower kind with two loads drives 13 fF
+of wire inside its cluster, 72 um routed or 64 um Manhattan (157 um with an
+input transition of 0.174 ns). A cluster's cells take 59.5 um of row, but a
+cluster spread over several rows can place two of its cells further apart
+than 64 um (see the spread below), so a fix checks the wires between the
+cells that it uses.
+
+In a full grid of pitch p every point lies within a Manhattan distance p
+of its nearest grid point, and a point away from the grid's edges also of
+its second-nearest. The pitch is set at no more than 250 um, which leaves
+50 um of the reach for a cluster's spread round its point, and the core of
+2347.68 um x 1666.98 um is cut into 10 x 7 tiles of 234.77 um x 238.14 um.
+A cluster spreads further where the rows are full or its tile's middle is
+blocked, so the reach is checked on the placed spares. The spare step takes
+points 30 um apart along every eighth row outside the keep-outs and stops
+when one of them lies more than 300 um from the nearest spare flip-flop.
+
+The check measures the flip-flops only, two to a cluster. Every other kind
+has one cell in a cluster, and a row point within 300 um of a spare
+flip-flop can lie further than that from the nearest ``sg13g2_inv_2`` or
+``sg13g2_mux2_1``, which drive the long wires, where its cluster spreads
+away from it. The wires between the cells of one cluster and the distance
+to the second-nearest cluster are not measured either.
+
+Each sampled row point has the flip-flops of one cluster within reach.
+Away from the core edges and the six tiles without a cluster, the
+second-nearest grid point lies within about 237 um, and the second cluster
+is within reach where it spreads 60 um or less round its point, as 59 of
+the 64 clusters do. At the core edges and corners and next to an empty tile only one
+cluster is within reach. On the west core edge at y = 833.5 um the nearest
+cluster is 117 um away and the next 352 um, and at the southwest corner
+they are 236 um and 471 um away.
 
 The mix follows from the size of a typical fix at register level. The 1.0
 netlist holds 82,613 cells from synthesis, 16,492 of them registers, which
 is 4.0 other cells for each register. A fix that adds or changes one
 register bit thus needs one flip-flop and about four gates. A cluster holds
-two flip-flops and ten gates, enough for two such bits, and two clusters
-lie within reach of every point, so a fix of up to four register bits
-finds its cells nearby. The flip-flop is the design's own scan flip-flop
-with reset, so that a fix can stitch it into a chain. The gates are the
-functions that the 1.0 netlist uses most, counted over its 66,121 cells
-other than registers, with a multiplexer for a register's load enable. The
-contents of one cluster are listed below.
+two flip-flops and ten gates, enough for two such bits, so a fix of up to
+two register bits finds its cells within reach anywhere, and a fix of up
+to four bits where a second cluster is within reach as well. The flip-flop
+is the design's own scan flip-flop with reset, so that a fix can stitch it
+into a chain. The gates are the functions that the 1.0 netlist uses most,
+counted over its 66,121 cells other than registers, with a multiplexer for
+a register's load enable. The contents of one cluster are listed below.
 
 =========  ====================  =====  =====================================================
 Kind       Cell                  Count  Reason
@@ -1252,19 +1341,22 @@ Kind       Cell                  Count  Reason
 ``o21ai``  ``sg13g2_o21ai_1``    1      7.8%
 ``nand``   ``sg13g2_nand2_1``    2      15.8% with nand2b
 ``nor``    ``sg13g2_nor2_1``     2      12.5% with nor2b
-``inv``    ``sg13g2_inv_2``      1      12.5%, at twice the drive for a wire back to the fix
-``tielo``  ``sg13g2_tielo``      4      the 32 inputs tied low, 8 on each
+``inv``    ``sg13g2_inv_2``      1      12.5%, at twice the drive for the full reach from any
+                                        input
+``tielo``  ``sg13g2_tielo``      4      the 30 inputs tied low, at most 8 on each
 ``tiehi``  ``sg13g2_tiehi``      1      the two ``RESET_B`` pins
 =========  ====================  =====  =====================================================
 
 A cluster takes 261.3 um^2 (225.0 um^2 of spares and 36.3 um^2 of ties)
-and 59.5 um of row without its ties. The totals expected on the routed 1.0
-layout are listed below. The free sites are the rows outside the
-placement blockages less the cells other than fill, which is the area that
-fill takes in 1.0.
+and 59.5 um of row without its ties. The totals are listed below. The
+counts, the area and the utilization are those of the ECO layout of run E1.
+The spread and the farthest point were reported by the spare step on the
+routed 1.0 layout, before the ECO was built. The free sites are the rows
+outside the placement blockages less the cells other than fill, which is
+the area that fill takes in 1.0.
 
 ====================================  ========================================
-Quantity                              Expected value
+Quantity                              Value
 ====================================  ========================================
 Tiles with a cluster                  64 of 70 (6 lie under SRAMs or the notch)
 Spare flip-flops, gates               128, 640
@@ -1273,15 +1365,16 @@ Cells in all                          1,088
 Area                                  16,721 um^2
 Free sites of 1.0                     1,011,815 um^2
 Share of the free sites               1.65%
-Routed utilization with the spares    68.7%, against 68.3% for 1.0 (limit 75%)
+Routed utilization, run E1            68.87%, against 68.27% for 1.0 (limit 75%)
 Spread of a cluster round its point   at most 103 um, 60 um or less for 59 of 64
 Farthest row point from a flip-flop   254 um (limit 300 um)
 ====================================  ========================================
 
-The utilization counts the spares on top of the 1.0 layout and leaves out
-the ECO's own cells. The spare flip-flops have their clock held low, so
-timing reports list their 128 clock pins as unclocked, and no timed path
-starts or ends at a spare.
+The utilization counts the SRAMs and every standard cell other than fill
+over the L-shaped core of 3,580,200 um^2. In run E1 these are 104,724
+cells, the spares and every cell that the ECO added included, and
+2,465,632 um^2. The 1.0 figure is that of the release layout (run SO8),
+with 103,326 cells.
 
 
 9 Timing plan
