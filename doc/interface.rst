@@ -220,6 +220,15 @@ still waits (section 7). A clear of ``IRQ_PENDING`` and a write of
 enabled runs all the same. The counts cannot be read. Sites at or above
 SITES have no count.
 
+The count is not cleared again when the start is applied. Records of the
+site's old run that leave the dump queue before the start reaches it (step 4
+of *Pilchuck-SFN Specification*, section 4.10) are still written, some of
+them after the ``SITE_START`` write, and every record written after the
+write is counted for the new run. With P = 1, one such out-of-tolerance
+record lets the first out-of-tolerance record of the new run set the pending
+bit. These records carry the old run's sequence numbers in the result
+window, and those of the new run start at 0.
+
 The result word is not changed by P or by the count. Its out-of-tolerance bit
 is the record's own, so software can follow each count from the records.
 
@@ -377,8 +386,22 @@ Two records in one cycle
 Core reset between two records of a site (1.1)
    The reset clears every count, P and ``IRQ_PENDING``, and records in
    flight are lost. The first record after the reset is judged with
-   C[n] = 0 and P = 0, so the block behaves as revision 1.0 until
-   ``IRQ_PERSIST`` is written again.
+   C[n] = 0 and with P at its reset value 0, unless ``IRQ_PERSIST`` was
+   written after the reset. Until such a write the block behaves as
+   revision 1.0.
+
+The (1.1) entries place a register write at the ``clk_core`` edge that
+takes it. Seen from the ports, that edge lies after the end of the write's
+address phase and before ``ahb_hreadyout`` rises to complete the transfer,
+and its place in that span depends on the phase of the two clocks and on
+the access before it. A record whose cycle falls in that span can come
+before, in or after the cycle of the write, with the outcomes given above
+for each case. A record before the address phase comes before the write,
+and a record after the transfer completes comes after it. The bridge
+carries one access at a time, so at most one register write acts in a
+cycle. A record can therefore meet a ``SITE_START`` write, an
+``IRQ_PENDING`` clear or an ``IRQ_PERSIST`` write, but never two of them
+at once.
 
 
 8 Resets at the ports
@@ -426,7 +449,8 @@ Item                       Revision 1.0                         Revision 1.1
 ``ID`` reset value         0x53460401, version 1                0x53460402, version 2
 Offset 0x0028              not mapped, every access gets ERROR  ``IRQ_PERSIST``, RW, reset 0
 ``IRQ_PENDING[n]`` set     every out-of-tolerance record        out-of-tolerance record with C[n] >= P
-Requests that meet         section 7 without the (1.1) entries  four more entries, marked (1.1)
+Requests that meet         section 7 without the (1.1) entries  four more entries and the span of a
+                                                                register write, marked (1.1)
 =========================  ===================================  ===========================================
 
 With ``IRQ_PERSIST`` at its reset value 0 the block behaves as revision 1.0
