@@ -155,6 +155,130 @@ their function.
      - floorplan check in CI
 
 
+1.1 Alarm persistence and spare cells
+-------------------------------------
+
+The plan of revision 1.1, which adds alarm persistence and spare cells as
+an ECO on the routed 1.0 layout, was reviewed in the same way. Its findings
+are listed below, with fixes in the *Pilchuck-SFN Specification* and the
+*Pilchuck-SFN Interface*. Run E1 is the ECO layout built at commit
+09818f7, and the whole sign-off of revision 1.1 has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The spare reach took ``sg13g2_nand2_1`` as the weakest output. At an
+       input transition of 0.174 ns and 70 fF, ``sg13g2_o21ai_1`` takes
+       0.90 ns, four more gates 0.76 to 0.79 ns and the flip-flop 0.67 ns,
+       against a stage budget of 0.6 ns. A spare fed by a full-reach wire
+       sees 0.65 ns, and ``sg13g2_nand2_1`` then takes 0.85 ns.
+     - high
+     - The reach rests on each kind's slowest arc at the transition that it
+       receives. Wires that leave a cluster are driven by ``sg13g2_inv_2``
+       from any input, or by ``sg13g2_mux2_1`` or ``sg13g2_nand2_1`` from a
+       sharp one. The slower kinds drive wires inside the cluster only. The
+       300 um reach and the grid are kept.
+     - no test. The figures are read from the slow Liberty, and the rule
+       binds a later fix, which times its own paths.
+   * - N2
+     - Two clusters are not within reach of every point. On the west core
+       edge at y = 833.5 um they lie 117 um and 352 um away, at the
+       southwest corner 236 um and 471 um. Inside the core a cluster spread
+       by 103 um can be 341 um away.
+     - medium
+     - One cluster within reach of every sampled row point, a second one
+       only away from the core edges and the empty tiles where it spreads
+       60 um or less. A fix of up to two register bits is served anywhere.
+     - spare step's reach check in run E1, nearest flip-flop only. The
+       second-nearest cluster is not checked.
+   * - N3
+     - The placed check measured the nearest spare flip-flop as the kind
+       with the fewest cells, but a cluster has two flip-flops and one cell
+       of each other kind. A point 254 um from a flip-flop can lie over
+       300 um from the cluster's only ``sg13g2_inv_2`` or
+       ``sg13g2_mux2_1``.
+     - medium
+     - Sentence corrected. The specification states that the check
+       measures the flip-flops only and leaves the other kinds, the wires
+       inside a cluster and the second cluster open. The check itself was
+       not extended to every kind.
+     - spare step's reach check in run E1, flip-flops only. No check
+       covers the other kinds.
+   * - N4
+     - The scan treatment of the 34 new flip-flops and of the 128 spare
+       flip-flops was not stated, so chain lengths and chain checks could
+       be built either way.
+     - medium
+     - The new flip-flops are ``sg13g2_sdfrbpq_1`` in chains 1 to 15,
+       which end with 1094 each. The spare flip-flops are in no chain, with
+       ``SCE`` and ``SCD`` tied low, and no chain count includes them.
+     - stitching report of run E1. The scan shift simulation of the ECO
+       netlist has no recorded run.
+   * - N5
+     - The outcomes in one cycle were placed at the edge that takes the
+       write, which the ports do not show, so whether a record near an
+       ``IRQ_PERSIST`` write sees the old or the new P could not be
+       predicted from the ports.
+     - medium
+     - The interface gives the span of that edge, after the address phase
+       and before ``ahb_hreadyout`` rises. A record in the span can fall
+       before, in or after the write's cycle, and outside it the outcome is
+       fixed.
+     - bench run persist (a clear, a write of P and a start aimed into a
+       burst of records)
+   * - N6
+     - A record meeting a ``SITE_START`` write, an ``IRQ_PENDING`` clear and
+       an ``IRQ_PERSIST`` write together was left open, though it cannot
+       happen.
+     - low
+     - The interface states that the bridge carries one access at a time,
+       so at most one register write acts in a cycle.
+     - no test, because the case cannot arise
+   * - N7
+     - The count clears at the ``SITE_START`` write, not when the start is
+       applied. With P = 1 an out-of-tolerance record of the old run
+       written after the write leaves C = 1, and the new run's first
+       out-of-tolerance record sets the pending bit.
+     - low
+     - No design change, because revision 1.1 is built with the clear at
+       the write. Interface section 4.1 states the case and how the old
+       run's records are told apart by their sequence numbers.
+     - bench run persist (a start of every site aimed into a burst with
+       P = 1)
+   * - N8
+     - The first record after a core reset was said to be judged with
+       P = 0, which holds only while ``IRQ_PERSIST`` has not been written
+       since the reset.
+     - low
+     - P is at its reset value 0 unless ``IRQ_PERSIST`` was written after
+       the reset.
+     - bench run persist (core reset with P at 3, then records as in
+       revision 1.0)
+   * - N9
+     - The routed utilization of 68.7% with the spares could not be
+       reproduced. Over the 3,580,200 um2 core the spares add 0.47 points
+       to 68.3%, which gives 68.8%, and the ECO's own cells were left out.
+     - low
+     - Replaced by run E1's measured 68.87% (2,465,632 um2 of SRAMs and
+       cells other than fill, every ECO cell included), against 68.27% for
+       1.0.
+     - run E1, the flow's final report
+   * - N10
+     - The chains 1 to 15 of layout R4 were given as 1074 or 1075
+       flip-flops, but 16,237 - 112 = 16,125 = 15 x 1075.
+     - low
+     - The specification gives the routed 1.0 layout (112, then 1091 or
+       1092 each, 16,488 in all) and run E1 (1094 in each core chain).
+     - stitching reports of runs R7 and E1
+
+
 2 Raised and not changed
 ========================
 
