@@ -161,7 +161,7 @@ their function.
 The plan of revision 1.1, which adds alarm persistence and spare cells as
 an ECO on the routed 1.0 layout, was reviewed in the same way. Its findings
 are listed below, with fixes in the *Pilchuck-SFN Specification* and the
-*Pilchuck-SFN Interface*. Run E1 is the ECO layout built at commit
+*Pilchuck-SFN Interface*. Run EC1 is the ECO layout built at commit
 09818f7, and the whole sign-off of revision 1.1 has not been run yet.
 
 .. list-table::
@@ -196,7 +196,7 @@ are listed below, with fixes in the *Pilchuck-SFN Specification* and the
      - One cluster within reach of every sampled row point, a second one
        only away from the core edges and the empty tiles where it spreads
        60 um or less. A fix of up to two register bits is served anywhere.
-     - spare step's reach check in run E1, nearest flip-flop only. The
+     - spare step's reach check in run EC1, nearest flip-flop only. The
        second-nearest cluster is not checked.
    * - N3
      - The placed check measured the nearest spare flip-flop as the kind
@@ -209,7 +209,7 @@ are listed below, with fixes in the *Pilchuck-SFN Specification* and the
        measures the flip-flops only and leaves the other kinds, the wires
        inside a cluster and the second cluster open. The check itself was
        not extended to every kind.
-     - spare step's reach check in run E1, flip-flops only. No check
+     - spare step's reach check in run EC1, flip-flops only. No check
        covers the other kinds.
    * - N4
      - The scan treatment of the 34 new flip-flops and of the 128 spare
@@ -219,7 +219,7 @@ are listed below, with fixes in the *Pilchuck-SFN Specification* and the
      - The new flip-flops are ``sg13g2_sdfrbpq_1`` in chains 1 to 15,
        which end with 1094 each. The spare flip-flops are in no chain, with
        ``SCE`` and ``SCD`` tied low, and no chain count includes them.
-     - stitching report of run E1. The scan shift simulation of the ECO
+     - stitching report of run EC1. The scan shift simulation of the ECO
        netlist has no recorded run.
    * - N5
      - The outcomes in one cycle were placed at the edge that takes the
@@ -266,17 +266,17 @@ are listed below, with fixes in the *Pilchuck-SFN Specification* and the
        reproduced. Over the 3,580,200 um2 core the spares add 0.47 points
        to 68.3%, which gives 68.8%, and the ECO's own cells were left out.
      - low
-     - Replaced by run E1's measured 68.87% (2,465,632 um2 of SRAMs and
+     - Replaced by run EC1's measured 68.87% (2,465,632 um2 of SRAMs and
        cells other than fill, every ECO cell included), against 68.27% for
        1.0.
-     - run E1, the flow's final report
+     - run EC1, the flow's final report
    * - N10
      - The chains 1 to 15 of layout R4 were given as 1074 or 1075
        flip-flops, but 16,237 - 112 = 16,125 = 15 x 1075.
      - low
      - The specification gives the routed 1.0 layout (112, then 1091 or
-       1092 each, 16,488 in all) and run E1 (1094 in each core chain).
-     - stitching reports of runs R7 and E1
+       1092 each, 16,488 in all) and run EC1 (1094 in each core chain).
+     - stitching reports of runs R7 and EC1
 
 
 2 Raised and not changed

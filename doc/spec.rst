@@ -204,7 +204,7 @@ to 15 hold 1091 or 1092 each, 16,488 in all.
 Revision 1.1 adds 34 scan flip-flops (section 4.12) and leaves chain 0 as
 it is. The ECO stitches each new flip-flop into one of chains 1 to 15, just
 ahead of the nearest flip-flop of a chain that still has room, so that every
-core chain ends with 1094 flip-flops, 16,522 in all (run E1). Because the
+core chain ends with 1094 flip-flops, 16,522 in all (run EC1). Because the
 chains are kept even, some new flip-flops join a chain whose nearest
 flip-flop lies up to about 1.24 mm away. That wire is a scan path and
 carries data only in shift mode. The spare flip-flops of section 8.7 are in
@@ -1209,7 +1209,7 @@ spare flip-flop takes the nearest leaf within 300 um whose flip-flops lie
 inside the insertion range of 1.0 less 0.03 ns at each end, which leaves
 out the early leaves of the SRAMs and the clock gates. A leaf serves only
 while it has fewer than 7 loads, and it takes at most two spare
-flip-flops. In run E1, 127 spare flip-flops found such a leaf, and one, in
+flip-flops. In run EC1, 127 spare flip-flops found such a leaf, and one, in
 a cluster without one, got a leaf buffer of its own
 (``eco_clkbuf_spare_0``), hung on the tree like the new registers' leaves
 (section 9.4). The data inputs are tied and the outputs open, so no timed
@@ -1349,7 +1349,7 @@ Kind       Cell                  Count  Reason
 
 A cluster takes 261.3 um^2 (225.0 um^2 of spares and 36.3 um^2 of ties)
 and 59.5 um of row without its ties. The totals are listed below. The
-counts, the area and the utilization are those of the ECO layout of run E1.
+counts, the area and the utilization are those of the ECO layout of run EC1.
 The spread and the farthest point were reported by the spare step on the
 routed 1.0 layout, before the ECO was built. The free sites are the rows
 outside the placement blockages less the cells other than fill, which is
@@ -1365,13 +1365,13 @@ Cells in all                          1,088
 Area                                  16,721 um^2
 Free sites of 1.0                     1,011,815 um^2
 Share of the free sites               1.65%
-Routed utilization, run E1            68.87%, against 68.27% for 1.0 (limit 75%)
+Routed utilization, run EC1            68.87%, against 68.27% for 1.0 (limit 75%)
 Spread of a cluster round its point   at most 103 um, 60 um or less for 59 of 64
 Farthest row point from a flip-flop   254 um (limit 300 um)
 ====================================  ========================================
 
 The utilization counts the SRAMs and every standard cell other than fill
-over the L-shaped core of 3,580,200 um^2. In run E1 these are 104,724
+over the L-shaped core of 3,580,200 um^2. In run EC1 these are 104,724
 cells, the spares and every cell that the ECO added included, and
 2,465,632 um^2. The 1.0 figure is that of the release layout (run SO8),
 with 103,326 cells.
@@ -1507,7 +1507,7 @@ leaves by about 0.13 ns and the skew to 0.37 ns, over the bound. Each new
 buffer therefore hangs on a tree net near its group whose predicted
 arrival lies within 0.10 ns of the middle of the flip-flop insertion range
 of 1.0 (1.713 to 1.946 ns, middle 1.829 ns), with at most one new leaf on a
-net and only on nets with at most six loads. In run E1, by the flow's own
+net and only on nets with at most six loads. In run EC1, by the flow's own
 extraction at both corners, the ``clk_core`` tree reaches its 16,540
 flip-flops (the 128 spares included) at 1.698 to 1.962 ns, a skew of
 0.264 ns, against 0.233 ns for 1.0.
