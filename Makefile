@@ -112,11 +112,14 @@ ci:
 # The whole sign-off of 1.0 and of the 1.1 ECO run side by side, each in
 # its own folder, since their DRC runs hold one core for most of the time.
 # The project's own checks on both layouts run after them whatever their
-# verdicts, and the target fails if any failed.
+# verdicts, and the target fails if any failed. SIGNOFF_FLAGS=--record
+# renews both configurations' rows of runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds eco-layout
 	status=0; \
-	signoff run $(SIGNOFF) > $(BUILD)/signoff_1.0.log 2>&1 & first=$$!; \
-	signoff run $(ECO_SIGNOFF) > $(BUILD)/signoff_1.1.log 2>&1 & second=$$!; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.0.log 2>&1 & first=$$!; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.1.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
 	tail -3 $(BUILD)/signoff_1.0.log $(BUILD)/signoff_1.1.log; \
 	$(MAKE) stage-slack check-routed scan-shift reset-sim views-check || status=1; \
