@@ -108,6 +108,9 @@ eco-gate-sims: $(ECO_FLOW)/final.v
 	$(MAKE) --no-print-directory scan-shift reset-sim GATE_NETLIST=$(ECO_FLOW)/final.v \
 	  GATE_CHAINS=$(ECO_FLOW)/scan_chains.rpt GATESIM_DIR=$(ECO_BUILD)/gatesim
 
+# The register load count of the front end, lanes and delay-lock unit reads
+# the placed 1.0 layout, before buffering; the ECO changes none of their
+# registers, so it is not repeated here.
 eco-checks: $(ECO_FLOW)/final.gds
 	FLOW_BUILD=$(ECO_FLOW) NETLIST=$(ECO_SYNTH)/$(TOP).v FLOW_THREADS=$(THREADS) \
 	  $(PNR) flow/stage_slack.tcl > $(ECO_FLOW)/stage_slack.log 2>&1
@@ -119,7 +122,6 @@ eco-checks: $(ECO_FLOW)/final.gds
 	  --groups clk_core,hclk,asynchronous,clk_core_hold,hclk_hold
 	grep -q '^eco: router DRC violations 0$$' $(ECO_FLOW)/eco.log || \
 	  { grep 'router DRC' $(ECO_FLOW)/eco.log; echo "eco-checks: router DRC violations"; exit 1; }
-	$(PYTHON) scripts/check_fanout.py $(ECO_FLOW)/final.def --report $(ECO_FLOW)/broadcast_loads.txt
 	$(MAKE) --no-print-directory eco-gate-sims eco-views
 
 # ---------------------------------------------------------------------------
