@@ -1,4 +1,7 @@
 # Written by eco/faults/mutants.py: the mutants of the 1.1 register logic.
+# Known misses, left out because no run can catch them (tb/README.rst):
+#   eco/faults/count_no_reset.patch  counts keep their value through a core reset
+#   eco/faults/count_reset_ones.patch  counts reset to 3
 
 [[fault]]
 patch = "eco/faults/id_version_1.patch"
@@ -114,14 +117,6 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/faults/site_bit0_stuck0.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/count_no_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/count_reset_ones.patch"
 fails = "bench"
 
 [[fault]]

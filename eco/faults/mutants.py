@@ -14,6 +14,10 @@ import sys
 from pathlib import Path
 
 TARGET = "build/eco/tree/rtl/sfn_regs.sv"
+
+# No port sequence reaches these, for the reason given in tb/README.rst, so
+# they stay out of the fault list, which must fail the bench.
+KNOWN_MISSES = ("count_no_reset", "count_reset_ones")
 HERE = Path(__file__).resolve().parent
 
 # name, what it breaks, [(text on a line, its occurrence, replacement)]
@@ -144,17 +148,23 @@ def main():
     lines = args.source.read_text().splitlines(keepends=True)
 
     entries = []
+    misses = []
     for name, what, edits in MUTANTS:
         changed = mutate(lines, edits, name)
         diff = difflib.unified_diff(lines, changed, fromfile=f"a/{TARGET}", tofile=f"b/{TARGET}", n=2)
         header = [f"deliberate test bug: {what}\n",
                   "Mutant of the revision 1.1 register logic, written by eco/faults/mutants.py.\n", "\n"]
         (HERE / f"{name}.patch").write_text("".join(header) + "".join(diff))
-        entries.append(f'[[fault]]\npatch = "eco/faults/{name}.patch"\nfails = "bench"\n')
+        if name in KNOWN_MISSES:
+            misses.append(f"#   eco/faults/{name}.patch  {what}\n")
+        else:
+            entries.append(f'[[fault]]\npatch = "eco/faults/{name}.patch"\nfails = "bench"\n')
 
     (HERE / "faults.toml.txt").write_text(
-        "# Written by eco/faults/mutants.py: the mutants of the 1.1 register logic.\n\n" + "\n".join(entries))
-    print(f"mutants: {len(MUTANTS)} patches written to {HERE}")
+        "# Written by eco/faults/mutants.py: the mutants of the 1.1 register logic.\n"
+        "# Known misses, left out because no run can catch them (tb/README.rst):\n"
+        + "".join(misses) + "\n" + "\n".join(entries))
+    print(f"mutants: {len(MUTANTS)} patches written to {HERE}, {len(entries)} listed as faults")
 
 
 if __name__ == "__main__":
