@@ -190,7 +190,9 @@ max = 2155
 # ---------------------------------------------------------------------------
 
 # Each is planted in the patched copy of the register unit and must fail
-# the bench; eco/faults/mutants.py writes them.
+# the bench; eco/faults/mutants.py writes them. The two mutants of the
+# counts' reset value are left out: a site's count is always cleared by
+# its start before its first record, so no port shows it (tb/README.rst).
 
 [[fault]]
 patch = "eco/faults/id_version_1.patch"
@@ -308,13 +310,7 @@ fails = "bench"
 patch = "eco/faults/site_bit0_stuck0.patch"
 fails = "bench"
 
-[[fault]]
-patch = "eco/faults/count_no_reset.patch"
-fails = "bench"
 
-[[fault]]
-patch = "eco/faults/count_reset_ones.patch"
-fails = "bench"
 
 [[fault]]
 patch = "eco/faults/clear_and.patch"
