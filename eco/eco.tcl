@@ -780,9 +780,15 @@ foreach net [$block getNets] {
   }
 }
 
+# Sign-off's slow corner reads new paths up to 0.16 ns worse than the
+# flow's nominal extraction (a path into u_regs.persist_count gave +0.130
+# here and -0.030 ns there; 1.0's worst gave +0.277 and +0.158), so the
+# ECO repairs setup to a wider margin than the 1.0 flow.
+set eco_setup_margin 0.25
+
 global_route -start_incremental
 repair_design -slew_margin $routed_drv_margin -cap_margin $routed_drv_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -805,6 +811,7 @@ proc report_count {path} {
 }
 
 set eco_repair_rounds 3
+
 set bottom_layer [lindex [split $route_layer_range -] 0]
 set top_layer    [lindex [split $route_layer_range -] 1]
 file delete -force $eco_dir/route_drc.rpt
@@ -821,10 +828,10 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   write_spef $eco_dir/round.spef
   read_spef  $eco_dir/round.spef
   report_slack eco_extracted_$round
-  if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= 0.0} break
+  if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0.0} break
   global_route -start_incremental
   repair_design -slew_margin $routed_drv_margin -cap_margin $routed_drv_margin
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
