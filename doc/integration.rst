@@ -418,7 +418,58 @@ by ``scripts/check_fanout.py --table``.
 .. include:: broadcast_loads.rst
 
 
-11 Open items
+11 Changes in revision 1.1
+==========================
+
+Revision 1.1 adds alarm persistence: the register ``IRQ_PERSIST`` at 0x0028
+and a two-bit count of consecutive out-of-tolerance records for each site,
+so that software can ask for up to three such records before a site's
+pending bit is set (*Pilchuck-SFN Interface*, sections 4.1 and 9). With
+``IRQ_PERSIST`` at its reset value 0 the block behaves as revision 1.0. The
+``ID`` register reads 0x53460402. No port, pin, budget or clock changes, so
+the LEF outline, the pin table of section 3 and the constraints of 1.0
+stand.
+
+1.1 is built as an ECO on the routed database of 1.0 (*Pilchuck-SFN
+Specification*, sections 4.12, 8.7 and 9.4). The 1.0 cells keep their
+places, and the new logic, six clock leaf buffers for the 34 new registers
+and a population of spare cells for later metal-only changes are placed in
+free sites. The table below compares the two layouts, both from the clean
+build of commit 0458f14 (runs SO10 for 1.0 and SE2 for 1.1), whose sign-off
+runs had not reached their verdicts when these notes were written
+(``runs/eco.rst``, section 4).
+
+==================================  ================  ================
+Figure                              1.0 (SO10)        1.1 (SE2)
+==================================  ================  ================
+Setup WNS, func, slow corner        +0.158 ns         +0.096 ns
+Hold WNS, func, fast corner         +0.060 ns         +0.070 ns
+clk_core insertion, ns (flow)       1.712 to 1.946    1.698 to 1.962
+clk_core skew (flow)                0.233 ns          0.264 ns
+Cells, fill left out                103,326           104,728
+Routed utilization                  68.27%            68.87%
+Scan flip-flops, core chains        1091 or 1092      1094 each
+==================================  ================  ================
+
+The 1.1 views are built by ``make views`` into ``build/eco/views`` with the
+same files and read-back as those of section 2. In CI on a clean clone
+of 0458f14 the read-back passed at both corners (36 of 36 figures). 1.0 is still built by ``make gds``, and its views land in
+``build/views``.
+
+The spare population is 64 clusters on a grid of about 235 um by 238 um,
+each with two scan flip-flops with reset, one each of ``mux2_1``,
+``xnor2_1``, ``a22oi_1``, ``a21oi_1``, ``o21ai_1`` and ``inv_2``, two each
+of ``nand2_1`` and ``nor2_1``, and their tie cells (1,088 cells,
+16,722 um^2). Their inputs are tied and their outputs open, and they are
+outside the scan chains. The spare flip-flops take their clock from nearby
+leaves of the tree, so that a fix that uses one needs no clock wire. The
+rules for using them are in the specification, section 8.7.
+
+The 34 new flip-flops are scan flip-flops in chains 1 to 15, which now hold
+1094 flip-flops each (chain 0 keeps its 112). The table of section 7 gives
+the 1.0 lengths.
+
+12 Open items
 =============
 
 No sign-off item is open for the block. The items below are limits of the

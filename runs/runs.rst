@@ -421,6 +421,46 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      - 2.44
      - release.rst
+   * - EC1 (trial)
+     - ECO on the routed 1.0 database, spare flops clocked
+     - 09818f7
+     - +0.130
+     - 0.000
+     - +0.086
+     -  
+     - 0
+     - 2.47
+     - eco.rst
+   * - SO9, SE1
+     - both whole sign-offs from a clean checkout; SE1 failed slack by 0.030 ns, stopped
+     - 0103ee4
+     - -0.030
+     -  
+     -  
+     -  
+     -  
+     - 2.47
+     - eco.rst
+   * - SO10
+     - whole sign-off of 1.0 from a clean checkout: 27 checks passed, DRC not finished
+     - 0458f14
+     - +0.158
+     - 0.000
+     - +0.060
+     -  
+     - 0
+     - 2.44
+     - eco.rst
+   * - SE2
+     - whole sign-off of the 1.1 ECO from the same build: 24 checks passed, 8 not finished
+     - 0458f14
+     - +0.096
+     - 0.000
+     - +0.070
+     -  
+     - 0
+     - 2.47
+     - eco.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.

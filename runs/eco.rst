@@ -1,0 +1,185 @@
+.. ---------------------------------------------------------------------------
+.. eco.rst  Run record of the revision 1.1 ECO
+.. ---------------------------------------------------------------------------
+
+====================================
+Run record: revision 1.1 as an ECO
+====================================
+
+Revision 1.1 was patched into the routed 1.0 database by ``make
+eco-layout``: the patched RTL is synthesized, ``eco/cone_patch.py`` writes
+the cones of the registers that change as a patch, and ``eco/eco.tcl``
+applies it with every 1.0 cell locked, places the spares and routes the
+touched nets. Trial layouts were built while the stage was written (EC1,
+the last of them, at commit 09818f7). A clean build of commit 0103ee4 ran
+both whole sign-offs side by side (SO9 for 1.0, SE1 for 1.1), and was
+stopped once SE1 had failed its slack check. The clean build of the fixed
+commit ran them again (SO10 and SE2), and REL2 applied the release bars
+to the ECO.
+
+1 Patch
+=======
+
+The patched netlist has 82,920 cells against 82,613 for 1.0, but synthesis
+mapped the whole design anew, so the cell counts of the two netlists say
+little about the change. The patch therefore compares each register input
+of the patched netlist with the routed 1.0 netlist: equal by structure
+(buffers and inverter pairs passed through), different by random
+simulation, and in the register unit equal or different by a SAT proof.
+Of the 1.0 registers, 19 inputs changed (``irq_pending[0..15]``,
+``direct_rdata[0..1]`` and ``direct_error``), and 34 registers are new
+(``irq_persist[1:0]`` and ``persist_count[16][2]``). Their cones need 282
+gates; 111 nets of the layout serve as they are, 95 equal by structure and
+16 by proof (178 proofs equal, 10 different, none undecided). The old cones
+left 54 gates without a reader, and these were removed.
+
+2 Findings while the stage was written
+======================================
+
+Repair touched the frozen design
+   The first trial ran ``repair_design`` over the whole layout. It found
+   1,826 fanout violations on 1.0 nets and put 942 buffers on 909 of them,
+   and the extracted setup slack fell to -0.798 ns. Every net that the ECO
+   did not touch, and every 1.0 cell, is now ``dont_touch`` during repair,
+   and repair buffered 48 nets of its own.
+
+Extracted timing read worse than global routes
+   With the new loads on a few 1.0 nets (``u_bridge_core.access_write``
+   drove 0.124 pF at a 0.72 ns slew), global-route timing gave +0.174 ns
+   and extraction -0.692 ns. Each new input now takes the nearest of the
+   equal layout nets, not the unbuffered source, and a repair round on
+   extracted parasitics follows the first detailed route. The next trial
+   met setup and hold after one round.
+
+New flops on the register unit's leaves
+   The unit's leaves drive 4 to 8 flops each with buffers sized for that
+   load. Joining the new flops to the nearest leaves with room raised
+   those leaves' insertion by about 0.13 ns and the skew to 0.366 ns, over
+   the 0.30 ns limit. The new flops now hang in groups of six on new leaf
+   buffers, each on a tree net near its group whose predicted arrival lies
+   within 0.10 ns of the middle of 1.0's insertion range, one new leaf a
+   net, on nets with room. Skew came to 0.246 to 0.282 ns.
+
+Spare flops with a tied clock
+   A partial sign-off run on a trial layout failed ``constrained`` (128
+   register clock pins have no clock, in both modes) and ``structure`` (128
+   undriven clock pins). The spare flops now take their clock from the
+   nearest leaf whose flops lie inside 1.0's insertion range. A first
+   version took any leaf and put two spare flops on early SRAM leaves, which
+   gave a skew of 1.09 ns; the range test removed that.
+
+Sign-off's slow corner read new paths worse than the flow
+   SE1 failed one setup endpoint of the 33,584 in ``func`` at the slow
+   corner::
+
+       fail setup/func/slow_1p08V_125C: -0.030431 ns (at least 0),
+         u_bridge_core.access_addr[2]$_DFFE_PP0P_/Q to
+         u_regs.persist_count[12][0]$_DFFE_PP0P_/D
+
+   The flow's own extraction had given that layout +0.130 ns. On 1.0 the
+   two read +0.277 and +0.158 ns, so sign-off's slow parasitics (1.12 times
+   the nominal capacitance) cost a new path of the register unit 0.16 ns.
+   The ECO's repair rounds now aim at 0.25 ns of setup slack on the flow's
+   extraction and reached +0.250 ns in two rounds. Every other check that
+   SE1 had finished by then passed (lock, design, size, placement, bench,
+   structure, grid, antenna, crossings, macros, equiv, parasitics,
+   electrical, corners, frozen).
+
+3 Results
+=========
+
+The clean build of commit 0458f14 gave the same ECO twice over (EC1 and
+SE2 differ only by the second repair round). The ECO stage took about
+40 s. Its figures, from the stage log and sign-off report of SE2, are
+listed below against the 1.0 layout of the same build (SO10).
+
+======================================  ================  ================
+Figure                                  1.0 (SO10)        1.1 (SE2)
+======================================  ================  ================
+Cells, fill left out                    103,326           104,728
+Spare cells (64 clusters)                                 1,088
+Routed utilization, L-shaped core       0.6827            0.6887
+Setup WNS, flow extraction              +0.277 ns         +0.250 ns
+Hold WNS, flow extraction               +0.102 ns         +0.086 ns
+Setup WNS, sign-off, func slow          +0.158 ns         +0.096 ns
+Hold WNS, sign-off, worst               +0.060 ns         +0.070 ns
+clk_core insertion, flow, flip-flops    1.712 to 1.946    1.698 to 1.962
+clk_core skew, flow                     0.233 ns          0.264 ns
+Router DRC, antennas                    0, 0              0, 0
+======================================  ================  ================
+
+The ECO stage added 1,456 cells (``build/eco/flow/added_cells.txt``): the
+316 of the patch, 7 leaf buffers (six for the new flip-flops, one for a
+spare cluster), 45 repair buffers and the 1,088 spares, against a goal of
+at most 1,489. It removed the 54 swept gates, against at most 112. SE2's
+``frozen`` check passed all six items, but its figures (cells added,
+removed, resized and moved, nets rerouted) and the ``goals`` check stand
+in the run's report, which was not written (section 4). A partial run on
+an earlier ECO layout, before the spare flip-flops were clocked, gave
+cells_added 1,450, cells_removed 54, cells_resized 0, cells_moved 0 and
+nets_rerouted 1,617 (goal at most 2,155).
+
+The worst setup paths of SE2 in ``func`` at the slow corner run from
+``u_bridge_core.access_addr[2]`` into the new counts::
+
+    max setup 0.095896 u_regs.persist_count[12][0]$_DFFE_PP0P_/D  u_bridge_core.access_addr[2]$_DFFE_PP0P_/Q
+    max setup 0.122302 u_regs.holding_data[19]$_DFFE_PP0P_/D     u_bridge_core.access_write$_DFFE_PP0P_/Q
+    max setup 0.163265 u_regs.persist_count[5][1]$_DFFE_PP0P_/D   u_bridge_core.access_addr[2]$_DFFE_PP0P_/Q
+
+The second is a 1.0 path whose start net now also feeds new logic. At the
+fast corner the worst hold is +0.070 ns into ``u_cfg_code`` from
+``u_bridge_core.access_wdata[24]``, a 1.0 path. The new flip-flops' clock
+arrives at 1.903 to 1.962 ns in sign-off's slow corner, inside the range of
+the 1.0 flip-flops.
+
+Setup and hold of SE2 and SO10 by mode and corner, read from sign-off's
+timing tables, are listed below (worst slack in ns, setup / hold).
+
+==========  ===================  ==================  ==================
+Mode        Corner               1.0 (SO10)          1.1 (SE2)
+==========  ===================  ==================  ==================
+func        slow, 1.08 V, 125 C  +0.158 / +0.261     +0.096 / +0.261
+func        fast, 1.32 V, -40 C  +2.493 / +0.060     +2.492 / +0.070
+shift       slow, 1.08 V, 125 C  +3.543 / +0.261     +3.543 / +0.260
+shift       fast, 1.32 V, -40 C  +5.044 / +0.060     +5.043 / +0.070
+==========  ===================  ==================  ==================
+
+4 Sign-off state
+================
+
+SO10 and SE2 ran side by side from 01:24 on the clean build of 0458f14.
+When the work was landed, SO10 had passed 27 checks (all but ``drc``, ``goals`` and
+``record``, with ``frozen`` and ``rebuilt`` not applicable) and SE2 had
+passed 24 (lock, design, size, placement, bench, structure, grid, antenna,
+crossings, macros, equiv, coverage, parasitics, electrical, corners, slack,
+gatesim, frozen, mutants, power, exceptions, clocks, constrained, sdc).
+The kit's extra DRC rules had then run for 75 minutes in each. SE2's
+``drc``, ``ir``, ``routing``, ``lvs``, ``rtl``, ``faults``, ``goals`` and
+``record`` had not finished, nor had SO10's ``drc``, when the work was
+landed, so neither run reached a verdict, the project's checks after them
+did not run in that build, and the release bars were not applied (no run
+REL2). The project's checks on the same ECO layout passed in the working
+build (section 5).
+
+5 Project checks on the ECO layout
+==================================
+
+CI ran ``.ci/run`` with an empty HOME on a clean clone of 0ff9961 (0458f14
+with the picture), which rebuilt 1.0 and the ECO layout of SE2. Its ECO
+checks passed::
+
+    check_stage_slack: worst 0.384 ns, spread 0.519 ns, limit 0.968 ns
+    check_clock_tree: clk_core 16540 flops  insertion 1.698 to 1.962 ns (limit 2.45)  skew 0.264 ns (limit 0.30)  ok
+    check_slack: PASS
+    scan_shift: 16 chains, 16522 flops, longest 1094
+    SCAN SHIFT PASS (16 chains, 2252 shift cycles)
+    reset-sim: PASS on build/eco/flow/final.v
+    timing: slow: 18 figures compared, 0 outside tolerance
+    timing: fast: 18 figures compared, 0 outside tolerance
+
+The same run passed the patched model tests (37) and the 1.1 bench in
+sign-off (lock, design, bench). Its equivalence step, on the routed ECO
+netlist against the patched RTL, had not ended when the work was landed.
+The equivalence check proved the routed netlist of EC1 equal to the
+patched RTL in 21 minutes (verdict EQUIVALENT, exit 0); the layout of
+0458f14 differs from it by repair buffers.
