@@ -435,9 +435,9 @@ Specification*, sections 4.12, 8.7 and 9.4). The 1.0 cells keep their
 places, and the new logic, six clock leaf buffers for the 34 new registers
 and a population of spare cells for later metal-only changes are placed in
 free sites. The table below compares the two layouts, both from the clean
-build of commit 0458f14 (runs SO10 for 1.0 and SE2 for 1.1), whose sign-off
-runs had not reached their verdicts when these notes were written
-(``runs/eco.rst``, section 4).
+build of commit 0458f14 (runs SO10 for 1.0 and SE2 for 1.1), where SO10
+passed and SE2 was stopped before its verdict (``runs/eco.rst``, section
+4).
 
 ==================================  ================  ================
 Figure                              1.0 (SO10)        1.1 (SE2)

@@ -23,16 +23,15 @@ then the project's checks on both layouts.
 =====  ===============================================  ======================
 Run    Command                                          State
 =====  ===============================================  ======================
-SO10   ``signoff run signoff/pilchuck_sfn.toml``        27 checks passed, DRC
-                                                        not finished
-SE2    ``signoff run signoff/pilchuck_sfn_eco1.toml``   24 checks passed, 8 not
-                                                        finished
+SO10   ``signoff run signoff/pilchuck_sfn.toml``        SIGNOFF PASS, 29 checks
+SE2    ``signoff run signoff/pilchuck_sfn_eco1.toml``   24 checks passed, then
+                                                        stopped, no verdict
 =====  ===============================================  ======================
 
-Neither run reached a verdict when the release was landed, so 1.1 is
-**not yet signed off**, and the release bars (``--release``) were not
-applied. ``runs/eco.rst``, section 4, lists what passed and what was still
-running.
+SE2 lost its main process to the kernel's out-of-memory killer when a CI
+run was started beside the two sign-offs, so 1.1 is **not yet signed
+off**, and the release bars (``--release``) were not applied.
+``runs/eco.rst``, section 4, lists what passed and what never reported.
 
 2 Function
 ==========
@@ -90,7 +89,7 @@ them.
 5 Known limits
 ==============
 
-- The sign-off runs of 0458f14 did not finish (section 1).
+- The whole sign-off of 1.1 has not reached a verdict (section 1).
 - The two mutants of the counts' reset value are not visible at a port,
   because a site's start clears its count before the first record
   (``tb/README.rst``).

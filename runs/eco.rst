@@ -148,18 +148,29 @@ shift       fast, 1.32 V, -40 C  +5.044 / +0.060     +5.043 / +0.070
 ================
 
 SO10 and SE2 ran side by side from 01:24 on the clean build of 0458f14.
-When the work was landed, SO10 had passed 27 checks (all but ``drc``, ``goals`` and
-``record``, with ``frozen`` and ``rebuilt`` not applicable) and SE2 had
-passed 24 (lock, design, size, placement, bench, structure, grid, antenna,
-crossings, macros, equiv, coverage, parasitics, electrical, corners, slack,
-gatesim, frozen, mutants, power, exceptions, clocks, constrained, sdc).
-The kit's extra DRC rules had then run for 75 minutes in each. SE2's
-``drc``, ``ir``, ``routing``, ``lvs``, ``rtl``, ``faults``, ``goals`` and
-``record`` had not finished, nor had SO10's ``drc``, when the work was
-landed, so neither run reached a verdict, the project's checks after them
-did not run in that build, and the release bars were not applied (no run
-REL2). The project's checks on the same ECO layout passed in the working
-build (section 5).
+SO10 ended with a pass (DRC 5,978 s)::
+
+    PASS  drc          3 of 3 items passed, 5978 s
+    SIGNOFF PASS pilchuck_sfn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+SE2 passed 24 checks (lock, design, size, placement, bench, structure,
+grid, antenna, crossings, macros, equiv, coverage, parasitics, electrical,
+corners, slack, gatesim, frozen, mutants, power, exceptions, clocks,
+constrained, sdc) and then lost its main process at 01:52 to the kernel's
+out-of-memory killer::
+
+    Out of memory: Killed process 2246 (python3) total-vm:15821620kB, anon-rss:10948644kB
+
+A CI run had been started on the same machine at 01:50, beside the two
+sign-off runs, and the three together ran out of the 47 GB. The CI run
+was stopped by a memory watch a few seconds later, too late. SE2 therefore
+reached no verdict: its ``drc``, ``ir``, ``routing``, ``lvs``, ``rtl``,
+``faults``, ``goals`` and ``record`` never reported, no report was written
+(so the ``frozen`` figures and the power figure are missing), and the
+release bars were not applied (no run REL2). 1.1 is not signed off until a
+whole run of ``signoff/pilchuck_sfn_eco1.toml`` passes. Two whole runs and
+nothing else fit this machine side by side; the DRC of each took about
+100 minutes here.
 
 5 Project checks on the ECO layout
 ==================================
