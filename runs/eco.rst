@@ -175,6 +175,14 @@ nothing else fit this machine side by side; the DRC of each took about
 5 Project checks on the ECO layout
 ==================================
 
+After SO10 and SE2, ``make signoff`` ran the project's checks on both
+layouts of the same build, and all that had reported when the work was
+landed passed: for 1.0 the stage slack (0.389 ns, spread 0.514 ns), routed
+utilization 0.6827, clock skew 0.233 ns, scan shift, reset simulation, the
+views' read-back (36 of 36) and register loads (at most 22); for 1.1 the
+stage slack, routed utilization 0.6887, clock tree, scan shift and reset
+simulation, with the figures below.
+
 CI ran ``.ci/run`` with an empty HOME on a clean clone of 0ff9961 (0458f14
 with the picture), which rebuilt 1.0 and the ECO layout of SE2. Its ECO
 checks passed::
