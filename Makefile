@@ -109,18 +109,20 @@ ci:
 	$(MAKE) eco-equivalence
 	@echo "ci: all steps passed"
 
-# The whole sign-off of 1.0 and of the 1.1 ECO run side by side, each in
-# its own folder, since their DRC runs hold one core for most of the time.
-# The project's own checks on both layouts run after them whatever their
-# verdicts, and the target fails if any failed. SIGNOFF_FLAGS=--record
-# renews both configurations' rows of runs/signoff.csv.
+# The whole sign-off of 1.0 and then of the 1.1 ECO, each in its own
+# folder. They run one after the other: side by side, their main processes
+# and DRC jobs needed more than the 47 GB of the build machine, and the
+# kernel's out-of-memory killer stopped the 1.1 run in SE2 (a CI run beside
+# them) and in SE3 (nothing else running); see runs/eco.rst. The project's own checks on both layouts run after
+# them whatever their verdicts, and the target fails if any failed.
+# SIGNOFF_FLAGS=--record renews both configurations' rows of
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: gds eco-layout
 	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.0.log 2>&1 & first=$$!; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.1.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.0.log 2>&1 || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.1.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff_1.0.log $(BUILD)/signoff_1.1.log; \
 	$(MAKE) stage-slack check-routed scan-shift reset-sim views-check || status=1; \
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt || status=1; \
