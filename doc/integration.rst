@@ -435,12 +435,12 @@ Specification*, sections 4.12, 8.7 and 9.4). The 1.0 cells keep their
 places, and the new logic, six clock leaf buffers for the 34 new registers
 and a population of spare cells for later metal-only changes are placed in
 free sites. The table below compares the two layouts, both from the clean
-build of commit 0458f14 (runs SO10 for 1.0 and SE2 for 1.1), where SO10
-passed and SE2 was stopped before its verdict (``runs/eco.rst``, section
-4).
+build of commit b11aa12 (runs SO12 for 1.0 and SE4 for 1.1, both SIGNOFF
+PASS; ``runs/eco.rst``, sections 3 and 4). Power is sign-off's figure for
+its workload at the typical corner.
 
 ==================================  ================  ================
-Figure                              1.0 (SO10)        1.1 (SE2)
+Figure                              1.0 (SO12)        1.1 (SE4)
 ==================================  ================  ================
 Setup WNS, func, slow corner        +0.158 ns         +0.096 ns
 Hold WNS, func, fast corner         +0.060 ns         +0.070 ns
@@ -449,12 +449,16 @@ clk_core skew (flow)                0.233 ns          0.264 ns
 Cells, fill left out                103,326           104,728
 Routed utilization                  68.27%            68.87%
 Scan flip-flops, core chains        1091 or 1092      1094 each
+Power, sign-off workload            64.49 mW          65.75 mW
+Clock power (part of the above)     15.99 mW          16.31 mW
+Static IR drop                      0.173%            0.173%
 ==================================  ================  ================
 
 The 1.1 views are built by ``make views`` into ``build/eco/views`` with the
-same files and read-back as those of section 2. In CI on a clean clone
-of 0458f14 the read-back passed at both corners (36 of 36 figures). 1.0 is still built by ``make gds``, and its views land in
-``build/views``.
+same files and read-back as those of section 2. In the ``make signoff``
+of SO12 and SE4 the read-back passed at both corners for both releases
+(36 of 36 figures each). 1.0 is still built by ``make gds``, and its views
+land in ``build/views``.
 
 The spare population is 64 clusters on a grid of about 235 um by 238 um,
 each with two scan flip-flops with reset, one each of ``mux2_1``,

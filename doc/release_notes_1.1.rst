@@ -9,29 +9,32 @@ Pilchuck-SFN 1.1 Release Notes
 1 Release
 =========
 
-Release 1.1 of ``pilchuck_sfn`` is built from commit 0458f14 as an ECO on
+Release 1.1 of ``pilchuck_sfn`` is built from commit b11aa12 as an ECO on
 the routed database of release 1.0. It adds alarm persistence and a spare
 cell population for later metal-only changes. Its ``ID`` register reads
 0x53460402. The ports, the pins, the outline, the constraints and the place
 of every 1.0 cell are those of 1.0.
 
-The release was built and judged on one clean checkout of that commit, in
-the runs listed below. ``make signoff`` rebuilt 1.0, ran its whole
-sign-off (SO10) and the whole sign-off of the ECO (SE2) side by side, and
-then the project's checks on both layouts.
+The release was built and judged on one clean checkout of that commit, with
+an empty ``build/``, in the runs listed below. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` rebuilt 1.0, applied the ECO, ran the whole
+sign-off of 1.0 (SO12) and then that of the ECO (SE4), and then the
+project's checks on both layouts, which all passed. REL2 applied the
+release bars to the ECO on the same build.
 
-=====  ===============================================  ======================
-Run    Command                                          State
-=====  ===============================================  ======================
-SO10   ``signoff run signoff/pilchuck_sfn.toml``        SIGNOFF PASS, 29 checks
-SE2    ``signoff run signoff/pilchuck_sfn_eco1.toml``   24 checks passed, then
-                                                        stopped, no verdict
-=====  ===============================================  ======================
+=====  ===============================================  ==========================================
+Run    Command                                          Verdict
+=====  ===============================================  ==========================================
+SO12   ``signoff run signoff/pilchuck_sfn.toml``        SIGNOFF PASS pilchuck_sfn: 29 passed
+SE4    ``signoff run signoff/pilchuck_sfn_eco1.toml``   SIGNOFF PASS pilchuck_sfn_eco1: 31 passed
+REL2   ``signoff run signoff/pilchuck_sfn_eco1.toml     SIGNOFF PASS pilchuck_sfn_eco1: 32 passed
+       --release``
+=====  ===============================================  ==========================================
 
-SE2 lost its main process to the kernel's out-of-memory killer when a CI
-run was started beside the two sign-offs, so 1.1 is **not yet signed
-off**, and the release bars (``--release``) were not applied.
-``runs/eco.rst``, section 4, lists what passed and what never reported.
+Both runs wrote their figures to ``runs/signoff.csv`` under their
+configuration's name. ``runs/eco.rst``, section 4, has the report
+excerpts, and the two earlier builds whose 1.1 run the out-of-memory
+killer stopped when the runs shared the machine.
 
 2 Function
 ==========
@@ -64,13 +67,16 @@ nets (``runs/eco.rst``). The sign-off configuration
 ports, pins, outline, placement and clock tree against the 1.0 layout, and
 bounds the cells added and removed and the nets rerouted.
 
-The ECO added 1,456 cells, 1,088 of them spares, and removed 54 gates.
+The ECO added 1,456 cells, 1,088 of them spares, removed 54 gates, resized
+and moved none, and rerouted 1,704 nets; sign-off's ``frozen`` check found
+no change to ports, pins, outline, placement or clock tree beyond those
+listed, and its goals (at most 1,489, 112 and 2,155) held.
 Setup slack in sign-off's ``func`` mode at the slow corner is +0.096 ns
 (1.0: +0.158 ns), on a path into the new counts, and hold slack at the
 fast corner +0.070 ns (1.0: +0.060 ns). Routed utilization is 68.87%
 (1.0: 68.27%), and the clock skew at the flip-flops 0.264 ns (1.0:
-0.233 ns). Sign-off's power check passed in SE2; its figure stands in the
-run's report, which was not written.
+0.233 ns). Power on sign-off's workload at the typical corner is
+65.75 mW (1.0: 64.49 mW), and the static IR drop 0.173% for both.
 
 4 Verification
 ==============
@@ -89,7 +95,10 @@ them.
 5 Known limits
 ==============
 
-- The whole sign-off of 1.1 has not reached a verdict (section 1).
+- The bench on the patched RTL took 45.3 s in SE4, over sign-off's 40 s
+  guide.
+- In the patched tree, ``tests/cases/README.rst`` still gives the 1.0
+  ``ID`` value in its text; the expected vectors hold 0x53460402.
 - The two mutants of the counts' reset value are not visible at a port,
   because a site's start clears its count before the first record
   (``tb/README.rst``).

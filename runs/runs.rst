@@ -461,6 +461,46 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      - 2.47
      - eco.rst
+   * - SO11, SE3
+     - both whole sign-offs side by side from a clean checkout, nothing else running: SE3 stopped by the out-of-memory killer after 24 checks passed, SO11 stopped by hand in DRC after 27
+     - ee93e75
+     -  
+     -  
+     -  
+     -  
+     -  
+     - 2.47
+     - eco.rst
+   * - SO12
+     - whole sign-off of 1.0 from a clean checkout, the two runs in turn: SIGNOFF PASS, 29 checks
+     - b11aa12
+     - +0.158
+     - 0.000
+     - +0.060
+     -  
+     - 0
+     - 2.44
+     - eco.rst
+   * - SE4
+     - whole sign-off of the 1.1 ECO from the same build: SIGNOFF PASS, 31 checks
+     - b11aa12
+     - +0.096
+     - 0.000
+     - +0.070
+     -  
+     - 0
+     - 2.47
+     - eco.rst
+   * - REL2
+     - release bars on the ECO of SE4's build: SIGNOFF PASS, 32 checks
+     - b11aa12
+     - +0.096
+     - 0.000
+     - +0.070
+     -  
+     - 0
+     - 2.47
+     - eco.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.

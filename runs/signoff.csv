@@ -14,3 +14,18 @@ pilchuck_sfn,setup_slack_ns,0.158226
 pilchuck_sfn,synth_cells,82605
 pilchuck_sfn,timed_endpoints,99955
 pilchuck_sfn,wire_length_um,5.51715e+06
+pilchuck_sfn_eco1,bench_queue_peak,1
+pilchuck_sfn_eco1,bench_sample_interval_cycles,21
+pilchuck_sfn_eco1,cell_area_um2,1.91726e+06
+pilchuck_sfn_eco1,core_area_um2,3.91354e+06
+pilchuck_sfn_eco1,die_area_um2,4.00084e+06
+pilchuck_sfn_eco1,excepted_endpoints,33108
+pilchuck_sfn_eco1,exceptions,10
+pilchuck_sfn_eco1,hold_slack_ns,0.069652
+pilchuck_sfn_eco1,max_delays_ns,26
+pilchuck_sfn_eco1,period_ns,6.45
+pilchuck_sfn_eco1,power_mw,65.7491
+pilchuck_sfn_eco1,setup_slack_ns,0.095896
+pilchuck_sfn_eco1,synth_cells,82912
+pilchuck_sfn_eco1,timed_endpoints,100159
+pilchuck_sfn_eco1,wire_length_um,5.5787e+06
