@@ -54,6 +54,7 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)
 -include flow/layout.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include eco2/eco2.mk
 
 stage-slack:
 	FLOW_BUILD=$(BUILD)/flow NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
