@@ -1,0 +1,136 @@
+include = "signoff/pilchuck_sfn.limits.toml"
+design = "build/eco2/tree/design.json"
+patience = 3
+
+[vars]
+synth_dir = "build/eco2/synth"
+layout_dir = "build/eco2/flow"
+
+[files]
+synth = "$synth_dir/pilchuck_sfn.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pilchuck_sfn.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pilchuck_sfn.sdc"]
+
+# ---------------------------------------------------------------------------
+# Ports
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+# Shift keeps the function budgets on the functional ports, so that no
+# endpoint is left unconstrained at the 40 ns shift clock.
+[[timing.port]]
+name = ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tuser"]
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["shift"]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "gnss_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["ahb_*", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "irq_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Chain ports have a quarter of their clock's period in both modes.
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 25.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset is synchronized on both edges; the fabric captures its assertion in a flop that two flops then synchronize"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
+reason = "a register slave with single transfers needs no burst or protection attributes, and treats SEQ as NONSEQ and BUSY as IDLE"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "I and Q are 12-bit values in the low bits of each 16-bit half of the stream word; the upper four bits of each half carry no information"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.ack", "u_bridge_fabric.req", "u_regs.irq_core"]
+reason = "the bridge's request and acknowledge and the registered interrupt level each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_bridge_fabric.core_reset_seen"]
+reason = "the core reset sets the fabric's capture flop asynchronously; two hclk flops follow it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fabric.req_write", "u_bridge_fabric.req_wdata", "u_bridge_fabric.req_addr"]
+reason = "the request payload is held while the request is up and is taken only after the core's synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.ack_error", "u_bridge_core.ack_rdata"]
+reason = "the response is held while the acknowledge is up and is used only after the fabric's synchronized acknowledge rises"
+
+
