@@ -151,7 +151,7 @@ is listed below. Reset values are those after a core reset.
 ======  =====================  ============  ==========  =================================================
 Offset  Name                   Access        Reset       Fields
 ======  =====================  ============  ==========  =================================================
-0x0000  ``ID`` (1.1)           RO            0x53460402  [31:16] 0x5346, [15:8] LANES, [7:0] version 2
+0x0000  ``ID`` (1.2)           RO            0x53460403  [31:16] 0x5346, [15:8] LANES, [7:0] version 3
 0x0004  ``SITE_START``         WO            0           [n] 1 starts site n, reads 0
 0x0008  ``SITE_ACTIVE``        RO            0           [n] site n active
 0x000C  ``IRQ_PENDING``        RW1C          0           [n] offset of site n out of tolerance
@@ -163,7 +163,8 @@ Offset  Name                   Access        Reset       Fields
 0x0024  ``QUEUE_PEAK``         RO, W clears  0           [3:0] peak dump queue occupancy
 0x0028  ``IRQ_PERSIST`` (1.1)  RW            0           [1:0] P, out-of-tolerance records of a site that
                                                          must come directly before the one that sets its
-                                                         pending bit
+                                                         pending bit, [31] T (1.2), interrupt test, 1
+                                                         holds ``irq_offset`` at 1
 ======  =====================  ============  ==========  =================================================
 
 The fields behave as follows.
@@ -181,7 +182,9 @@ The fields behave as follows.
 - ``WRAP_CORRECTION`` stores bits [12:0] of a write, with 8191 stored as 0.
 - A write of any value to ``QUEUE_PEAK`` clears it. The register then loads
   the present occupancy of the dump queue and follows its peak from there.
-- ``IRQ_PERSIST`` stores bits [1:0] of a write, and bits [31:2] read 0.
+- ``IRQ_PERSIST`` stores bits [1:0] of a write as P and (1.2) bit 31 of the
+  same write as T. A read returns P in bits [1:0], T in bit 31 (1.2) and 0
+  in the other bits.
 - Unlisted bits read 0 and ignore writes.
 
 A write to ``ID``, ``SITE_ACTIVE``, ``PPS_TIME_LO`` or ``PPS_TIME_HI`` gets
@@ -231,6 +234,23 @@ window, and those of the new run start at 0.
 
 The result word is not changed by P or by the count. Its out-of-tolerance bit
 is the record's own, so software can follow each count from the records.
+
+4.2 Interrupt test (1.2)
+------------------------
+
+While the test bit T (``IRQ_PERSIST[31]``) is 1, ``irq_offset`` is 1
+whatever ``IRQ_PENDING`` and ``IRQ_ENABLE`` hold. Chip integration uses it
+to raise the interrupt without an alarm, to test the interrupt wiring and
+the SoC's interrupt controller at bring-up. T reaches ``irq_offset`` through
+the same path and with the same latency as an enabled pending bit (section
+6).
+
+T sets, clears and counts nothing. ``IRQ_PENDING``, the counts C[n] of
+section 4.1 and the result and history words are the same whatever T holds,
+so sites can be tracked during a test. A write to ``IRQ_PERSIST`` loads P
+and T together, so software that changes one writes the other with its
+present value. A core reset clears T, and a fabric reset leaves it as it is
+(section 8).
 
 
 5 Memory windows
@@ -290,12 +310,27 @@ the holding register unchanged.
 ===========
 
 ``irq_offset`` is an active-high level on ``hclk``. It is 1 while any bit of
-``IRQ_PENDING`` and ``IRQ_ENABLE`` is 1 in the same position. The core
-domain registers the OR of those bits, and three ``hclk`` flip-flops carry it
-to the port, so ``irq_offset`` follows a change of the bits one ``clk_core``
-cycle and three to four ``hclk`` cycles later. It is 0 during a fabric
-reset, and it falls three to four ``hclk`` cycles after the core domain
-enters reset.
+``IRQ_PENDING`` and ``IRQ_ENABLE`` is 1 in the same position, and (1.2)
+while T is 1. The core domain registers the OR of those bits (and of T), and
+three ``hclk`` flip-flops carry it to the port, so ``irq_offset`` follows a
+change of the bits one ``clk_core`` cycle and three to four ``hclk`` cycles
+later. It is 0 during a fabric reset, and it falls three to four ``hclk``
+cycles after the core domain enters reset.
+
+Seen from the ports, a register write that changes the OR (a write of
+``IRQ_ENABLE``, a clear of ``IRQ_PENDING``, or (1.2) a write of
+``IRQ_PERSIST`` that changes T) changes ``irq_offset`` at one of three
+``hclk`` rising edges: C - 2, C - 1 or C, where C is the edge at which the
+write transfer completes (``ahb_hreadyout`` sampled 1). The write's
+acknowledge and ``irq_core`` change at the same ``clk_core`` edge and cross
+through separate synchronizers, so which of the three edges it is, and
+whether the change comes before or with the completion, is free.
+``irq_offset`` holds the new value in the ``hclk`` cycle that begins at C
+and after it, until a record or another write changes the OR. This holds for
+a change from 0 to 1 and from 1 to 0 alike. A write that leaves the OR as it
+was, such as a write of T = 0 while an enabled pending bit is set, leaves
+``irq_offset`` as it was. The latency from the ``clk_core`` edge that takes
+the write is given in the *Pilchuck-SFN Specification*, section 4.13.
 
 
 7 Requests that meet
@@ -348,6 +383,15 @@ AHB write against a functional read of a configuration word
    when it belongs to the run before the start and completes after the
    write.
 
+``IRQ_PERSIST`` write that clears T against a record of an enabled site (1.2)
+   A record that sets an enabled pending bit in the cycle of the write keeps
+   ``irq_core`` at 1, so ``irq_offset`` stays 1 without a low pulse. When
+   no other enabled pending bit is set, a record that sets one k cycles
+   after the write leaves ``irq_core`` at 0 for k ``clk_core`` cycles.
+   ``irq_offset`` then falls and rises again, and a gap of one cycle may
+   not be seen at the port at all. The pending bit and the count are those
+   of section 4.1 in every case.
+
 ``SITE_START`` of a site whose dump is in flight
    The start increments the site's tag in its lane, its delay-lock pipe and
    the dump queue. The lane drops the old run's return and the pipe skips its
@@ -390,18 +434,17 @@ Core reset between two records of a site (1.1)
    written after the reset. Until such a write the block behaves as
    revision 1.0.
 
-The (1.1) entries place a register write at the ``clk_core`` edge that
-takes it. Seen from the ports, that edge lies after the end of the write's
-address phase and before ``ahb_hreadyout`` rises to complete the transfer,
-and its place in that span depends on the phase of the two clocks and on
-the access before it. A record whose cycle falls in that span can come
-before, in or after the cycle of the write, with the outcomes given above
-for each case. A record before the address phase comes before the write,
-and a record after the transfer completes comes after it. The bridge
-carries one access at a time, so at most one register write acts in a
-cycle. A record can therefore meet a ``SITE_START`` write, an
-``IRQ_PENDING`` clear or an ``IRQ_PERSIST`` write, but never two of them
-at once.
+The (1.1) and (1.2) entries place a register write at the ``clk_core`` edge
+that takes it. Seen from the ports, that edge lies after the end of the
+write's address phase and before ``ahb_hreadyout`` rises to complete the
+transfer, and its place in that span depends on the phase of the two clocks
+and on the access before it. A record whose cycle falls in that span can
+come before, in or after the cycle of the write, with the outcomes given
+above for each case. A record before the address phase comes before the
+write, and a record after the transfer completes comes after it. The bridge
+carries one access at a time, so at most one register write acts in a cycle.
+A record can therefore meet a ``SITE_START`` write, an ``IRQ_PENDING`` clear
+or an ``IRQ_PERSIST`` write, but never two of them at once.
 
 
 8 Resets at the ports
@@ -424,6 +467,12 @@ Output              Core reset                    Fabric reset
 ``irq_offset``      0                             0
 ==================  ============================  ==========================
 
+(1.2) A core reset clears T, so ``irq_offset`` stays 0 after the reset until
+T is written again. A fabric reset leaves T as it is. With T = 1,
+``irq_offset`` is 0 from the fall of ``hresetn`` and returns to 1 at the
+fifth or sixth ``hclk`` rising edge after ``hresetn`` rises (*Pilchuck-SFN
+Specification*, section 2.2.3).
+
 The core domain leaves reset at the second or third ``clk_core`` rising edge
 after ``rst_core_n`` rises, and ``s_axis_tready`` is 1 from the next edge.
 AHB transfers get ERROR until the fabric's view of the core reset clears, up
@@ -436,22 +485,30 @@ wait states until the bridge leaves reset at the second or third ``hclk``
 edge, and then completes normally.
 
 
-9 Changes from revision 1.0
+9 Changes between revisions
 ===========================
 
-Revision 1.1 adds alarm persistence (section 4.1). The ports, the memory
-windows and every other register are unchanged. The differences are listed
-below.
+Revision 1.1 adds alarm persistence (section 4.1), and revision 1.2 adds the
+interrupt test bit T (section 4.2). The ports, the memory windows and every
+other register are unchanged. The differences are listed below.
 
-=========================  ===================================  ===========================================
-Item                       Revision 1.0                         Revision 1.1
-=========================  ===================================  ===========================================
-``ID`` reset value         0x53460401, version 1                0x53460402, version 2
-Offset 0x0028              not mapped, every access gets ERROR  ``IRQ_PERSIST``, RW, reset 0
-``IRQ_PENDING[n]`` set     every out-of-tolerance record        out-of-tolerance record with C[n] >= P
-Requests that meet         section 7 without the (1.1) entries  four more entries and the span of a
-                                                                register write, marked (1.1)
-=========================  ===================================  ===========================================
+=========================  ===============================  ===============================  ===============================
+Item                       Revision 1.0                     Revision 1.1                     Revision 1.2
+=========================  ===============================  ===============================  ===============================
+``ID`` reset value         0x53460401, version 1            0x53460402, version 2            0x53460403, version 3
+Offset 0x0028              not mapped, every access gets    ``IRQ_PERSIST``, RW, reset 0     as 1.1
+                           ERROR
+``IRQ_PERSIST[31]``        not mapped                       reads 0, ignores writes          T, RW, reset 0 by a core reset
+``IRQ_PENDING[n]`` set     every out-of-tolerance record    out-of-tolerance record with     as 1.1
+                                                            C[n] >= P
+``irq_offset`` at 1        an enabled pending bit           as 1.0                           an enabled pending bit, or T = 1
+Requests that meet         section 7 without the (1.1)      four more entries and the span   one more entry, marked (1.2)
+                           and (1.2) entries                of a register write, marked
+                                                            (1.1)
+=========================  ===============================  ===============================  ===============================
 
 With ``IRQ_PERSIST`` at its reset value 0 the block behaves as revision 1.0
 in every respect but the ``ID`` value and the mapping of offset 0x0028.
+With T = 0 revision 1.2 behaves as revision 1.1 in every respect but the
+``ID`` value. Software written for 1.1 that writes ``IRQ_PERSIST[31]`` as 1
+sets T in 1.2 and raises ``irq_offset``, so it must write that bit as 0.

@@ -45,7 +45,8 @@ Dump queue and history writer  ``sfn_history``                 1          record
 Offset unit                    ``sfn_offset``                  1          arrival phase, offset, tolerance, result SRAM writes
 Configuration                  ``sfn_config``                  1          site start from the configuration SRAM
 Registers                      ``sfn_regs``                    1          control and status registers, SRAM arbitration, wide-access
-                                                                          holding register, persistence counts (1.1)
+                                                                          holding register, persistence counts (1.1),
+                                                                          interrupt test bit (1.2)
 AHB slave                      ``sfn_ahb``                     1          AHB-Lite slave on ``hclk``, size and alignment check
 Bridge                         ``sfn_bridge_fabric``,          1          request and acknowledge handshake, interrupt synchronizer
                                ``sfn_bridge_core``
@@ -60,7 +61,12 @@ the core domain. The ports, registers and memory windows are specified in the
 
 Revision 1.1 adds alarm persistence to the register unit (section 4.12), so
 that a site's interrupt can wait for several out-of-tolerance records in a
-row. Text that holds only for revision 1.1 is marked (1.1).
+row. Revision 1.2 adds an interrupt test bit (section 4.13), with which
+chip integration can raise ``irq_offset`` without an alarm, to test the
+interrupt wiring and the SoC's interrupt controller at bring-up. It is
+built from the spare cells of 1.1 (section 8.7) as a change in the metal
+layers alone. Text marked (1.1) holds from revision 1.1 on, and text marked
+(1.2) from revision 1.2 on.
 
 
 2 Clocks, resets and modes
@@ -167,6 +173,14 @@ A core reset with the fabric running has the effects listed below.
 - The wide-access holding register clears, so the high half of a word
   started before the reset gets ERROR.
 - ``irq_offset`` falls after the interrupt synchronizer's delay.
+- (1.2) The interrupt test bit T clears with the other registers, so a core
+  reset ends a test. With T = 1, ``irq_core`` clears at the edge at which
+  the internal reset asserts (the second or third ``clk_core`` rising edge
+  after ``rst_core_n`` falls), and ``irq_offset`` falls at the third or
+  fourth ``hclk`` rising edge after that edge (section 7.2). The line stays
+  low after the reset, because T, ``IRQ_PENDING`` and ``IRQ_ENABLE`` are
+  all 0, until software writes T again. A write of T = 1 that the reset cuts
+  off leaves T at 0 after the reset whether or not it was performed.
 
 2.2.3 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,6 +195,16 @@ its handshake. The request payload has no reset and is loaded only while the
 synchronized acknowledge is low, so a fabric reset never changes an access
 that the core half is performing. ``irq_offset`` follows the enabled pending
 bits again after the reset ends.
+
+(1.2) The interrupt test bit T is a core register, so a fabric reset leaves
+it as it is. ``irq_offset`` is 0 for as long as the synchronized fabric
+reset is asserted, also while T = 1. With T = 1 the line returns to 1 at the
+third ``hclk`` rising edge after that reset releases, which is the fifth or
+sixth edge after ``hresetn`` rises. ``irq_core`` is steady at 1 through the
+reset, so the return carries no uncertainty of the crossing. A write of
+``IRQ_PERSIST`` that was waiting in the bridge is performed whole or not at
+all, as any other access, so software reads ``IRQ_PERSIST`` after a fabric
+reset to learn T.
 
 2.3 Modes and scan
 ------------------
@@ -778,6 +802,60 @@ and the register read data gains ``IRQ_PERSIST`` in bits [1:0].
 The new terms lie between the ``pending_set`` register and the pending
 flip-flops and add a 2-bit compare and one AND to that path.
 
+4.13 Interrupt test (1.2)
+-------------------------
+
+Bit 31 of ``IRQ_PERSIST`` is the interrupt test bit T, held in the register
+unit's flip-flop ``irq_test``. It clears with the core reset, and a write to
+``IRQ_PERSIST`` loads ``irq_test`` from bit 31 of the write data at the same
+edge as ``irq_persist`` from bits [1:0]. The register read data of
+``IRQ_PERSIST`` is {``irq_test``, 29 zeros, ``irq_persist``}. T enters the
+OR ahead of ``irq_core``, as below, so that ``irq_offset`` is high while
+T = 1 whatever ``IRQ_PENDING`` and ``IRQ_ENABLE`` hold.
+
+::
+
+    irq_core = (irq_pending and irq_enable) != 0  or  irq_test
+
+T reaches nothing else. It sets, clears and counts nothing, so the pending
+bits, the persistence counts of section 4.12 and the result words are those
+of revision 1.1 whatever T holds. The ``ID`` version field is 3, so ``ID``
+reads 0x53460403 at LANES = 4. With T = 0 the block behaves as revision
+1.1 in every respect but the ``ID`` value.
+
+The write path of a register is that of section 7.1. The register unit
+takes the write at one ``clk_core`` edge, called w here, and the latency of
+T is counted from it as listed below. It is the same for a write that sets
+T and one that clears it.
+
+==========================================  =====================================
+Step                                        Edge
+==========================================  =====================================
+``irq_test`` loads the written bit          w
+``irq_core`` takes the OR above             w + 1 (``clk_core``)
+First stage of the ``hclk`` synchronizer    first ``hclk`` rising edge after w + 1,
+                                            or the second when the first falls
+                                            too close to w + 1 to capture it
+Second stage                                one ``hclk`` edge later
+``irq_offset``                              one ``hclk`` edge later, the third or
+                                            fourth ``hclk`` rising edge after w + 1
+==========================================  =====================================
+
+``irq_offset`` therefore changes one ``clk_core`` cycle and three to four
+``hclk`` edges after edge w, more than 26.45 ns and at most 46.45 ns after
+it at 155 MHz and 100 MHz. The choice between three and four edges is the
+uncertainty of the crossing of section 7.2. A write that clears T lowers
+``irq_offset`` only when no enabled pending bit is set in the cycle after
+w, and a write that sets T while an enabled pending bit holds the line at 1
+changes nothing at the port. The acknowledge of the write is raised at edge
+w + 1 as well and crosses through a synchronizer of its own, and from this
+the *Pilchuck-SFN Interface*, section 6, places the change at
+``irq_offset`` against the end of the AHB transfer.
+
+``irq_test`` is one flip-flop with a reset and T adds one OR input ahead of
+``irq_core``. The ports, the crossing and every other register are
+unchanged.
+
 
 5 Dump queue and history
 ========================
@@ -952,7 +1030,10 @@ domain, and one more ``hclk`` register drives ``irq_offset``. No logic sits
 ahead of the synchronizer's first stage, so a clear that meets a set cannot
 glitch the interrupt. In revision 1.1 the persistence check of section 4.12
 sits ahead of the pending flip-flops, so ``irq_core`` is still the only
-flip-flop that crosses.
+flip-flop that crosses. In revision 1.2 the test bit of section 4.13 joins
+the OR at the D input of ``irq_core``, so it reaches ``irq_offset`` through
+the same synchronizer and with the same latency as an enabled pending bit,
+and the crossing is unchanged.
 
 7.3 Crossing list
 -----------------
@@ -1559,8 +1640,10 @@ Delay-lock site state                   16 x (24 + 24 + 2)                     8
 Broadcast registers                     2 groups x 172                         344
 Sequence numbers and queue tags         16 x (16 + 2)                          288
 Alarm persistence (1.1)                 2 + 16 x 2                             34
+Interrupt test (1.2)                    1 (T)                                  1
 Total, revision 1.0                                                            10,348
 Total, revision 1.1                                                            10,382
+Total, revision 1.2                                                            10,383
 ======================================  =====================================  ======
 
 At about 64 um^2 for a scan flip-flop (``sg13g2_sdfrbpq_1``), these bits take
