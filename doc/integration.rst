@@ -22,28 +22,35 @@ the *Pilchuck-SFN Specification* and its ports and registers in the
 ================
 
 ``make views`` builds the hand-off views from the routed layout into
-``build/views/`` and reads them back before it ends. The figures below are
-those of run V1, on layout R7. The release build SO8 rebuilt that layout
-and its views, and its read-back gave the same figures.
+``build/views/`` and reads them back before it ends. The figures of the
+``func`` models below are those of run V1, on layout R7. The release build
+SO8 rebuilt that layout and its views, and its read-back gave the same
+figures. The ``shift`` models were added in run V2, on the routed 1.0
+layout, where the ``func`` figures came out as in V1.
 
 2.1 Views
 ---------
 
 The views and the way each is made are listed below.
 
-==========================  ======================================================
-File                        Content and origin
-==========================  ======================================================
-``pilchuck_sfn.gds``        full layout, TopMetal2 empty, copied from the flow
-``pilchuck_sfn.lef``        abstract with pins, L-shaped outline and obstructions
-``pilchuck_sfn.v``          final routed netlist, scan chains stitched, no fill
-``pilchuck_sfn_slow.spef``  routed parasitics, nominal capacitance x 1.12
-``pilchuck_sfn_fast.spef``  routed parasitics, nominal capacitance x 0.88
-``pilchuck_sfn_slow.lib``   timing model at the slow corner (1.08 V, 125 C)
-``pilchuck_sfn_fast.lib``   timing model at the fast corner (1.32 V, -40 C)
-``pilchuck_sfn_func.sdc``   constraints of the ``func`` mode
-``pilchuck_sfn_shift.sdc``  constraints of the ``shift`` mode
-==========================  ======================================================
+=================================  =====================================================
+File                               Content and origin
+=================================  =====================================================
+``pilchuck_sfn.gds``               full layout, TopMetal2 empty, copied from the flow
+``pilchuck_sfn.lef``               abstract with pins, L-shaped outline and obstructions
+``pilchuck_sfn.v``                 final routed netlist, scan chains stitched, no fill
+``pilchuck_sfn_slow.spef``         routed parasitics, nominal capacitance x 1.12
+``pilchuck_sfn_fast.spef``         routed parasitics, nominal capacitance x 0.88
+``pilchuck_sfn_slow.lib``          ``func`` timing model, slow corner (1.08 V, 125 C)
+``pilchuck_sfn_fast.lib``          ``func`` timing model, fast corner (1.32 V, -40 C)
+``pilchuck_sfn_shift_slow.lib``    ``shift`` timing model, slow corner
+``pilchuck_sfn_shift_fast.lib``    ``shift`` timing model, fast corner
+``pilchuck_sfn_func.sdc``          constraints of the ``func`` mode
+``pilchuck_sfn_shift.sdc``         constraints of the ``shift`` mode
+=================================  =====================================================
+
+The ``func`` models keep the file and library names of release 1.0, and
+the ``shift`` models carry the mode in theirs.
 
 The abstract has the block's full size and gives its L shape on the OVERLAP
 layer. Metal1 to Metal5 and TopMetal1 are obstructed over the L, and the
@@ -56,19 +63,28 @@ arrival (``-reference_pin``), as the specification's budgets do. The files
 source nothing, and read in OpenSTA with the netlist and parasitics of the
 views without a warning.
 
-Each timing model is written with only its own corner loaded, from the
-``func`` constraints without the input drivers, and with that corner's
-parasitics. The models time the ``func`` mode, so ``scan_en`` and
-``test_mode`` have no arcs and must be 0. Setup and hold arcs contain the
-block's 5% on-chip variation but not its clock uncertainty, so the chip adds
-its own uncertainty and no further derate on them. Clock-to-output arcs are
-written without the derate, and the chip's own 5% derate applies to them as
-to any cell. Every arc counts from the block's clock ports. The block's own clock
-tree latency is given as ``min_clock_tree_path`` and
-``max_clock_tree_path``, without the derate, and the chip's clock tree
-should balance it. The Liberty models rest on the SRAMs' slow and fast Liberty from
-the kit. Which views are signed off for a release is stated in the
-repository's README.
+Each of the four timing models is written in a session of its own, with
+only its own corner loaded, from its mode's constraints without the input
+drivers, and with that corner's parasitics. The ``func`` models hold
+``scan_en`` and ``test_mode`` at 0 and the ``shift`` models hold both at 1,
+so neither pair has arcs on those two pins, and the chip must read each
+pair in its own mode.
+
+The two pairs differ mainly at ``rst_core_n``. In ``shift`` the reset
+bypasses its synchronizer and reaches the core flip-flops directly, so its
+rising setup arc at ``clk_core`` is about 3.1 ns at the slow corner and the
+smallest transitions, where the ``func`` model gives about -1.1 ns. Their
+other arcs agree within 1 ps (run V2).
+
+Setup and hold arcs contain the block's 5% on-chip variation but not its
+clock uncertainty, so the chip adds its own uncertainty and no further
+derate on them. Clock-to-output arcs are written without the derate, and the
+chip's own 5% derate applies to them as to any cell. Every arc counts from
+the block's clock ports. The block's own clock tree latency is given as
+``min_clock_tree_path`` and ``max_clock_tree_path``, without the derate, and
+the chip's clock tree should balance it. The Liberty models rest on the
+SRAMs' slow and fast Liberty from the kit. Which views are signed off for a
+release is stated in the repository's README.
 
 2.2 Parasitics per corner
 -------------------------
@@ -105,21 +121,27 @@ V1). The views therefore keep the scaled form.
 2.3 Timing read-back
 --------------------
 
-For each corner, one OpenSTA session links the Liberty model under a
-wrapper with the block's ports, and another links the routed netlist with
+For each mode and corner, one OpenSTA session links the Liberty model under
+a wrapper with the block's ports, and another links the routed netlist with
 the kit's cell and SRAM Liberty and that corner's parasitics. Both read the
-``func`` constraints without their reference pins, which lie inside the
-block, with the ``sg13g2_buf_4`` driver on every input, the clock ports
-included, 10 fF on every output and propagated clocks. Each session reports
-the following figures, every one counted from the clock edge at the clock
-port with the port's driver included:
+mode's constraints without their reference pins, which lie inside the block,
+with the ``sg13g2_buf_4`` driver on every input, the clock ports included,
+10 fF on every output and propagated clocks. Each session reports the
+following figures, every one counted from the clock edge at the clock port
+with the port's driver included:
 
 - setup and hold requirement of each input group (``s_axis_*``, ``gnss_*``,
   the AHB inputs and ``hresetn``), the worst port of the group, without the
   clock uncertainty,
 - latest and earliest clock to output of each output group
   (``s_axis_tready``, the AHB outputs and ``irq_offset``),
+- in ``shift`` also setup and hold of ``scan_in[0]`` and of
+  ``scan_in[15:1]``, and clock to output of ``scan_out[0]`` and of
+  ``scan_out[15:1]``, chain 0 against ``hclk`` and the others against
+  ``clk_core``,
 - earliest and latest clock insertion at ``clk_core`` and ``hclk``.
+
+That is 18 figures a corner in ``func`` and 26 in ``shift``.
 
 ``hresetn`` reaches the asynchronous resets of the AHB registers, so its
 flat figures are recovery and removal checks. The model gives them as setup
@@ -154,9 +176,19 @@ taken as 0.30 kOhm, above the total resistance of the ``clk_core`` and
 ``hclk`` port nets of R7 (0.278 and 0.284 kOhm). C\ :sub:`pin` is the
 larger clock pin capacitance of the model, 0.083 pF at slow and 0.072 pF at
 fast, so t\ :sub:`d` is 0.020 ns and 0.014 ns. The clock edge enters every
-figure, so this term applies to all of them. The data port nets that were
-read (``s_axis_tvalid``, ``s_axis_tready``, ``ahb_hrdata[4]`` and
-``irq_offset``) hold 8 to 13 Ohm, and their share stays below 1 ps.
+figure, so this term applies to all of them.
+
+The data pin of an input figure is driven the same way, so each input
+figure adds the same bound for its port. There R\ :sub:`net` is the total
+resistance of the port's net in that corner's parasitics and C\ :sub:`pin`
+the port's capacitance in the model, and the larger value of the worst
+ports of the two sides is taken. Every port read has a net below 14 Ohm
+and a term below 0.1 ps, except ``scan_in[10]``, the worst port of the core
+scan inputs at setup. Its pin is joined to its first buffer by a wire of
+0.738 kOhm, and its model capacitance is 0.219 pF at slow and 0.173 pF at
+fast, so its term is 0.102 ns and 0.054 ns (run V2). Output figures get no
+such term, because each output arc is written with the port's net inside
+it and the load at the pin, as the flat session has it.
 
 The third term, t\ :sub:`o`, covers the 5% on-chip variation, which the
 two sides treat alike except on the clock tree. The model's clock tree
@@ -170,18 +202,23 @@ constraints, the model's clock-to-output figures fell by 5% (slow
 insertion figures moved by 0.006 ns at most, the share of the port's
 driver (run V1).
 
-At the slow corner t is 0.025 ns for the input and output figures, and up
-to 0.117 ns for the ``clk_core`` insertion. The largest differences of run
-V1 are 0.016 ns on the inputs, 0.012 ns on the outputs and 0.083 ns on the
-insertion. Every figure and its tolerance is listed in the run record of V1.
+At the slow corner t is 0.025 ns for the input and output figures, 0.127 ns
+for the setup of the core scan inputs, and up to 0.117 ns for the
+``clk_core`` insertion. The largest differences of run V1 are 0.016 ns on
+the inputs, 0.012 ns on the outputs and 0.083 ns on the insertion. In
+``shift`` (run V2) they are the same, but for 0.036 ns on the setup of
+``scan_in[10]``. Every figure and its tolerance is listed in the run records
+of V1 and V2.
 
 2.4 Boundary figures
 --------------------
 
 The worst figures of each interface in the models of layout R7 are listed
-below, as the timer reads them in the read-back of run V1. Setup and hold
-are requirements before and after the clock edge at the port, and a range
-runs from the earliest to the latest port of the group.
+below, as the timer reads them in the read-back of run V1, and those of the
+scan ports in the ``shift`` models of run V2. The ``shift`` models give the
+other figures within 0.001 ns of the ``func`` models. Setup and hold are
+requirements before and after the clock edge at the port, and a range runs
+from the earliest to the latest port of the group.
 
 =======================  ======================  ==============  ==============
 Ports                    Figure                  Slow (ns)       Fast (ns)
@@ -193,6 +230,10 @@ AHB inputs               setup, hold             1.611, 0.034    0.611, 0.026
 ``s_axis_tready``        clock to output         2.404 to 2.734  0.963 to 1.105
 AHB outputs              clock to output         0.948 to 1.284  0.390 to 0.514
 ``irq_offset``           clock to output         0.942 to 1.073  0.387 to 0.442
+``scan_in[0]``           setup, hold             0.290, -0.056   0.092, 0.002
+``scan_in[15:1]``        setup, hold             -0.191, 1.229   -0.139, 0.535
+``scan_out[0]``          clock to output         1.389 to 1.647  0.530 to 0.628
+``scan_out[15:1]``       clock to output         2.523 to 4.299  1.006 to 1.604
 ``clk_core``             insertion               1.300 to 1.946  0.557 to 0.795
 ``hclk``                 insertion               0.482 to 0.520  0.202 to 0.220
 =======================  ======================  ==============  ==============
@@ -200,13 +241,15 @@ AHB outputs              clock to output         0.948 to 1.284  0.390 to 0.514
 Note that the sample stream and timestamp inputs must be held for over 1 ns
 after the clock edge at ``clk_core`` at the slow corner, because the core
 clock tree reaches their capture registers late. A chip clock tree that
-balances the block's latency removes most of this.
+balances the block's latency removes most of this. The same holds for
+``scan_in[15:1]`` in ``shift``.
 
 ``make views`` also reads the abstract against the routed layout (size,
 outline, obstructions, and every pin on its layers), and compares the ports
 of each model with the netlist. ``make views-damaged`` shows that the
 read-back refuses a model with one setup arc scaled by 1.2, a model without
-a pin and an abstract without a pin (run V1).
+a pin and an abstract without a pin (run V1), and a ``shift`` model with
+the ``scan_in[0]`` setup arc scaled by 1.2 (run V2).
 
 
 3 Outline, pins and obstructions
@@ -482,8 +525,9 @@ delivery that the chip integrator should know.
 ==============================  ==============================================================
 Item                            State
 ==============================  ==============================================================
-Timing models, shift mode       The Liberty models time the ``func`` mode only, so the scan
-                                ports have no arcs. Shift timing at the chip must use the
+Timing models, scan enable      The ``func`` models hold ``scan_en`` and ``test_mode`` at 0
+                                and the ``shift`` models at 1, so neither has arcs on them.
+                                The timing of ``scan_en`` itself at the chip must use the
                                 netlist and SPEF of the block.
 Timing models, typical corner   No typical model is delivered. Sign-off times the typical
                                 corner on the flat layout.

@@ -20,8 +20,13 @@ RC_SCALE_slow := 1.12
 RC_SCALE_fast := 0.88
 RC_RULE_SETS  := max nom min
 
+# The func models keep the names of release 1.0, and the shift models
+# carry the mode in theirs.
+FUNC_MODELS  := $(VIEWS_BUILD)/$(TOP)_slow.lib $(VIEWS_BUILD)/$(TOP)_fast.lib
+SHIFT_MODELS := $(VIEWS_BUILD)/$(TOP)_shift_slow.lib $(VIEWS_BUILD)/$(TOP)_shift_fast.lib
+
 VIEW_FILES := $(addprefix $(VIEWS_BUILD)/$(TOP), \
-  .gds .lef .v _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+  .gds .lef .v _slow.spef _fast.spef _func.sdc _shift.sdc) $(FUNC_MODELS) $(SHIFT_MODELS)
 
 VIEWS_ENV := VIEWS_BUILD=$(VIEWS_BUILD) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(SYNTH_DIR)/$(TOP).v \
   SDC_FILE=$(SDC_FILE) FLOW_THREADS=$(VIEWS_THREADS)
@@ -79,80 +84,110 @@ $(VIEWS_BUILD)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(TOP)_slow.
     $(VIEWS_BUILD)/$(TOP)_fast.spef $(SDC_FILE) flow/views.tcl flow/settings.tcl flow/kit.tcl
 	$(call run_view,VIEW_STEP=constraints VIEW_MODE=$*,$(PNR),constraints_$*)
 
-$(VIEWS_WORK)/$(TOP)_model.sdc: $(VIEWS_BUILD)/$(TOP)_func.sdc
+$(VIEWS_WORK)/$(TOP)_%_model.sdc: $(VIEWS_BUILD)/$(TOP)_%.sdc
 	@mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(VIEWS_BUILD)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/$(TOP)_%.spef \
-    $(VIEWS_WORK)/$(TOP)_model.sdc flow/views.tcl flow/settings.tcl
-	$(call run_view,VIEW_STEP=model VIEW_CORNER=$* MODEL_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc,$(PNR),model_$*)
+# Each model is written in a session of its own, with one corner loaded.
+MODEL_INPUTS := $(FLOW_BUILD)/final.odb flow/views.tcl flow/settings.tcl
+
+$(FUNC_MODELS): $(VIEWS_BUILD)/$(TOP)_%.lib: $(VIEWS_BUILD)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_func_model.sdc $(MODEL_INPUTS)
+	$(call run_view,VIEW_STEP=model VIEW_MODE=func VIEW_CORNER=$* MODEL_SDC=$(VIEWS_WORK)/$(TOP)_func_model.sdc,$(PNR),model_func_$*)
+
+$(SHIFT_MODELS): $(VIEWS_BUILD)/$(TOP)_shift_%.lib: $(VIEWS_BUILD)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_shift_model.sdc $(MODEL_INPUTS)
+	$(call run_view,VIEW_STEP=model VIEW_MODE=shift VIEW_CORNER=$* MODEL_SDC=$(VIEWS_WORK)/$(TOP)_shift_model.sdc,$(PNR),model_shift_$*)
 
 # ---------------------------------------------------------------------------
 # Boundary timing of each model against the flat block
 # ---------------------------------------------------------------------------
 
-# The func constraints without their reference pins, which lie inside the
-# block, and with the driver found in whichever corner is loaded
-$(VIEWS_WORK)/$(TOP)_readback.sdc: $(VIEWS_BUILD)/$(TOP)_func.sdc
+# The constraints of each mode without their reference pins, which lie
+# inside the block, and with the driver found in whichever corner is loaded
+$(VIEWS_WORK)/$(TOP)_%_readback.sdc: $(VIEWS_BUILD)/$(TOP)_%.sdc
 	@mkdir -p $(VIEWS_WORK)
 	sed -e '/^current_design /d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' \
 	  -e 's/ -library [^ ]*//' $< > $@
 	! grep -q -e '-reference_pin' -e '-library' $@
 
-TIMING_INPUTS := $(VIEWS_BUILD)/$(TOP).v $(VIEWS_WORK)/$(TOP)_readback.sdc flow/views_timing.tcl flow/settings.tcl
+TIMING_INPUTS := $(VIEWS_BUILD)/$(TOP).v flow/views_timing.tcl flow/settings.tcl
+TIMING_RUN     = $(STA) -no_init -exit
 
-$(VIEWS_WORK)/timing_%_model.txt: $(VIEWS_BUILD)/$(TOP)_%.lib $(TIMING_INPUTS)
-	$(call run_view,VIEW_SIDE=model VIEW_CORNER=$*,$(STA) -no_init -exit,timing_$*_model,flow/views_timing.tcl)
+$(VIEWS_WORK)/timing_func_%_model.txt: $(VIEWS_BUILD)/$(TOP)_%.lib $(VIEWS_WORK)/$(TOP)_func_readback.sdc $(TIMING_INPUTS)
+	$(call run_view,VIEW_MODE=func VIEW_SIDE=model VIEW_CORNER=$*,$(TIMING_RUN),timing_func_$*_model,flow/views_timing.tcl)
 
-$(VIEWS_WORK)/timing_%_flat.txt: $(VIEWS_BUILD)/$(TOP)_%.spef $(TIMING_INPUTS)
-	$(call run_view,VIEW_SIDE=flat VIEW_CORNER=$*,$(STA) -no_init -exit,timing_$*_flat,flow/views_timing.tcl)
+$(VIEWS_WORK)/timing_shift_%_model.txt: $(VIEWS_BUILD)/$(TOP)_shift_%.lib $(VIEWS_WORK)/$(TOP)_shift_readback.sdc $(TIMING_INPUTS)
+	$(call run_view,VIEW_MODE=shift VIEW_SIDE=model VIEW_CORNER=$*,$(TIMING_RUN),timing_shift_$*_model,flow/views_timing.tcl)
 
-TIMING_FILES := $(foreach corner,slow fast,$(foreach side,model flat,$(VIEWS_WORK)/timing_$(corner)_$(side).txt))
+$(VIEWS_WORK)/timing_func_%_flat.txt: $(VIEWS_BUILD)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_func_readback.sdc $(TIMING_INPUTS)
+	$(call run_view,VIEW_MODE=func VIEW_SIDE=flat VIEW_CORNER=$*,$(TIMING_RUN),timing_func_$*_flat,flow/views_timing.tcl)
+
+$(VIEWS_WORK)/timing_shift_%_flat.txt: $(VIEWS_BUILD)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_shift_readback.sdc $(TIMING_INPUTS)
+	$(call run_view,VIEW_MODE=shift VIEW_SIDE=flat VIEW_CORNER=$*,$(TIMING_RUN),timing_shift_$*_flat,flow/views_timing.tcl)
+
+TIMING_FILES := $(foreach mode,func shift,$(foreach corner,slow fast, \
+  $(foreach side,model flat,$(VIEWS_WORK)/timing_$(mode)_$(corner)_$(side).txt)))
 
 # ---------------------------------------------------------------------------
 # Read-back
 # ---------------------------------------------------------------------------
+
+# Figures of one mode and corner, model against flat; the fourth argument
+# gives the folder of the model's figures.
+compare_timing = $(PYTHON) scripts/compare_timing.py $(2) --mode $(1) --lib $(3) \
+  --spef $(VIEWS_BUILD)/$(TOP)_$(2).spef $(or $(4),$(VIEWS_WORK))/timing_$(1)_$(2)_model.txt \
+  $(VIEWS_WORK)/timing_$(1)_$(2)_flat.txt
 
 views-check: $(VIEW_FILES) $(TIMING_FILES)
 	$(call run_view,VIEW_STEP=check_lef,$(PNR),check_lef)
 	$(call run_view,VIEW_STEP=check_lib,$(STA) -no_init -exit,check_lib)
 	$(PYTHON) scripts/spef_capacitance.py $(FLOW_BUILD)/final.spef \
 	  slow=$(VIEWS_BUILD)/$(TOP)_slow.spef fast=$(VIEWS_BUILD)/$(TOP)_fast.spef
-	$(PYTHON) scripts/compare_timing.py slow $(VIEWS_WORK)/timing_slow_model.txt $(VIEWS_WORK)/timing_slow_flat.txt
-	$(PYTHON) scripts/compare_timing.py fast $(VIEWS_WORK)/timing_fast_model.txt $(VIEWS_WORK)/timing_fast_flat.txt
+	$(call compare_timing,func,slow,$(VIEWS_BUILD)/$(TOP)_slow.lib)
+	$(call compare_timing,func,fast,$(VIEWS_BUILD)/$(TOP)_fast.lib)
+	$(call compare_timing,shift,slow,$(VIEWS_BUILD)/$(TOP)_shift_slow.lib)
+	$(call compare_timing,shift,fast,$(VIEWS_BUILD)/$(TOP)_shift_fast.lib)
 	@ls -l $(VIEW_FILES)
 
 # ---------------------------------------------------------------------------
 # Read-back of damaged copies
 # ---------------------------------------------------------------------------
 
-# Each damaged view must be refused: the slow model with its s_axis_tvalid
-# setup scaled by 1.2, the slow model without gnss_pps, and the abstract
-# without gnss_pps. The copies lie in build/views/damaged.
+# Each damaged view must be refused: the slow func model with its
+# s_axis_tvalid setup scaled by 1.2, the slow shift model with its
+# scan_in[0] setup scaled by 1.2, the slow func model without gnss_pps, and
+# the abstract without gnss_pps. The copies lie in build/views/damaged.
 DAMAGED     := $(VIEWS_BUILD)/damaged
 DAMAGED_ENV  = VIEWS_BUILD=$(DAMAGED)/$(1) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(SYNTH_DIR)/$(TOP).v \
   SDC_FILE=$(SDC_FILE) FLOW_THREADS=$(VIEWS_THREADS)
 
-views-damaged: $(VIEW_FILES) $(VIEWS_WORK)/timing_slow_flat.txt $(VIEWS_WORK)/$(TOP)_readback.sdc
+views-damaged: $(VIEW_FILES) $(VIEWS_WORK)/timing_func_slow_flat.txt $(VIEWS_WORK)/timing_shift_slow_flat.txt \
+    $(VIEWS_WORK)/$(TOP)_func_readback.sdc $(VIEWS_WORK)/$(TOP)_shift_readback.sdc
 	rm -rf $(DAMAGED)
-	for case in scaled dropped abstract; do \
+	for case in scaled scaled_shift dropped abstract; do \
 	  mkdir -p $(DAMAGED)/$$case/work; \
 	  ln -s $(abspath $(VIEWS_BUILD))/$(TOP).v $(DAMAGED)/$$case/$(TOP).v; \
-	  cp $(VIEWS_WORK)/$(TOP)_readback.sdc $(DAMAGED)/$$case/work/; \
+	  cp $(VIEWS_WORK)/$(TOP)_func_readback.sdc $(VIEWS_WORK)/$(TOP)_shift_readback.sdc $(DAMAGED)/$$case/work/; \
 	done
 	$(PYTHON) scripts/damage_view.py scale-arc $(VIEWS_BUILD)/$(TOP)_slow.lib $(DAMAGED)/scaled/$(TOP)_slow.lib \
 	  --pin s_axis_tvalid --timing-type setup_rising --factor 1.2
+	$(PYTHON) scripts/damage_view.py scale-arc $(VIEWS_BUILD)/$(TOP)_shift_slow.lib \
+	  $(DAMAGED)/scaled_shift/$(TOP)_shift_slow.lib --pin 'scan_in[0]' --timing-type setup_rising --factor 1.2
 	$(PYTHON) scripts/damage_view.py drop-pin $(VIEWS_BUILD)/$(TOP)_slow.lib $(DAMAGED)/dropped/$(TOP)_slow.lib \
 	  --pin gnss_pps
 	$(PYTHON) scripts/damage_view.py drop-lef-pin $(VIEWS_BUILD)/$(TOP).lef $(DAMAGED)/abstract/$(TOP).lef \
 	  --pin gnss_pps
-	$(call DAMAGED_ENV,scaled) VIEW_SIDE=model VIEW_CORNER=slow $(STA) -no_init -exit flow/views_timing.tcl \
+	$(call DAMAGED_ENV,scaled) VIEW_MODE=func VIEW_SIDE=model VIEW_CORNER=slow $(TIMING_RUN) flow/views_timing.tcl \
 	  > $(DAMAGED)/scaled.log 2>&1
-	! $(PYTHON) scripts/compare_timing.py slow $(DAMAGED)/scaled/work/timing_slow_model.txt \
-	  $(VIEWS_WORK)/timing_slow_flat.txt > $(DAMAGED)/scaled_compare.log
+	! $(call compare_timing,func,slow,$(DAMAGED)/scaled/$(TOP)_slow.lib,$(DAMAGED)/scaled/work) \
+	  > $(DAMAGED)/scaled_compare.log
 	grep OUTSIDE $(DAMAGED)/scaled_compare.log
-	! $(call DAMAGED_ENV,dropped) VIEW_SIDE=model VIEW_CORNER=slow $(STA) -no_init -exit flow/views_timing.tcl \
+	$(call DAMAGED_ENV,scaled_shift) VIEW_MODE=shift VIEW_SIDE=model VIEW_CORNER=slow $(TIMING_RUN) flow/views_timing.tcl \
+	  > $(DAMAGED)/scaled_shift.log 2>&1
+	! $(call compare_timing,shift,slow,$(DAMAGED)/scaled_shift/$(TOP)_shift_slow.lib,$(DAMAGED)/scaled_shift/work) \
+	  > $(DAMAGED)/scaled_shift_compare.log
+	grep OUTSIDE $(DAMAGED)/scaled_shift_compare.log
+	! $(call DAMAGED_ENV,dropped) VIEW_MODE=func VIEW_SIDE=model VIEW_CORNER=slow $(TIMING_RUN) flow/views_timing.tcl \
 	  > $(DAMAGED)/dropped.log 2>&1
 	grep '^Error' $(DAMAGED)/dropped.log
 	! $(call DAMAGED_ENV,abstract) VIEW_STEP=check_lef $(PNR) flow/views.tcl > $(DAMAGED)/abstract.log 2>&1

@@ -11,6 +11,16 @@ if {$view_step ni {extract constraints model abstract check_lef check_lib}} {
   error "VIEW_STEP must be extract, constraints, model, abstract, check_lef or check_lib, not '$view_step'"
 }
 
+# The func models keep the file and library names of release 1.0.
+set model_modes {func shift}
+proc model_name {mode corner} {
+  global design
+  if {$mode eq "func"} {
+    return ${design}_$corner
+  }
+  return ${design}_${mode}_$corner
+}
+
 # ---------------------------------------------------------------------------
 # Parasitics from one of the kit's rule sets
 # ---------------------------------------------------------------------------
@@ -58,13 +68,20 @@ if {$view_step eq "constraints"} {
 }
 
 # ---------------------------------------------------------------------------
-# Timing model of one corner
+# Timing model of one mode and corner
 # ---------------------------------------------------------------------------
 
 # Only this corner's Liberty is read. With both corners loaded, the fast
 # model took the slow corner's minimum period (6.43 ns against 2.67 ns).
 if {$view_step eq "model"} {
   set corner $::env(VIEW_CORNER)
+  set view_mode $::env(VIEW_MODE)
+  if {$corner ni {slow fast}} {
+    error "VIEW_CORNER must be slow or fast, not '$corner'"
+  }
+  if {$view_mode ni $model_modes} {
+    error "VIEW_MODE must be one of $model_modes, not '$view_mode'"
+  }
   set_thread_count $flow_threads
   define_corners $corner
   read_liberty -corner $corner [set cell_lib_$corner]
@@ -74,13 +91,14 @@ if {$view_step eq "model"} {
   read_db $flow_dir/final.odb
   read_spef $views_dir/${design}_$corner.spef
 
-  # The model constraints are the functional ones without the input
+  # The model constraints are those of the mode without the input
   # drivers, because write_timing_model can count the clock port's driver
   # into every arc.
   read_sdc $::env(MODEL_SDC)
 
-  write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
-    $views_dir/${design}_$corner.lib
+  set model [model_name $view_mode $corner]
+  write_timing_model -corner $corner -library_name $model -cell_name $design \
+    $views_dir/$model.lib
 }
 
 # ---------------------------------------------------------------------------
@@ -220,18 +238,24 @@ if {$view_step eq "check_lib"} {
   link_design $design
   set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
 
-  foreach corner {slow fast} {
-    read_liberty $views_dir/${design}_$corner.lib
-    set cell [get_lib_cells ${design}_$corner/$design]
-    set pins [lsort [lmap pin [get_lib_pins -of_objects $cell] {
-      if {[$pin has_members]} continue
-      get_name $pin
-    }]]
-    set missing [lmap port $ports {if {$port in $pins} continue; set port}]
-    set extra   [lmap pin $pins {if {$pin in $ports} continue; set pin}]
-    if {[llength $missing] || [llength $extra]} {
-      error "$corner model: ports missing [lrange $missing 0 4], ports extra [lrange $extra 0 4]"
+  foreach mode $model_modes {
+    foreach corner {slow fast} {
+      set model [model_name $mode $corner]
+      read_liberty $views_dir/$model.lib
+      set cell [get_lib_cells -quiet $model/$design]
+      if {[llength $cell] != 1} {
+        error "$model.lib holds no cell $design"
+      }
+      set pins [lsort [lmap pin [get_lib_pins -of_objects $cell] {
+        if {[$pin has_members]} continue
+        get_name $pin
+      }]]
+      set missing [lmap port $ports {if {$port in $pins} continue; set port}]
+      set extra   [lmap pin $pins {if {$pin in $ports} continue; set pin}]
+      if {[llength $missing] || [llength $extra]} {
+        error "$mode $corner model: ports missing [lrange $missing 0 4], ports extra [lrange $extra 0 4]"
+      }
+      puts "views: $mode $corner model reads back with all [llength $ports] ports"
     }
-    puts "views: $corner model reads back with all [llength $ports] ports"
   }
 }

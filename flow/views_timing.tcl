@@ -6,11 +6,16 @@ source flow/settings.tcl
 
 set views_dir  $::env(VIEWS_BUILD)
 set work_dir   $views_dir/work
+set mode       $::env(VIEW_MODE)
 set corner     $::env(VIEW_CORNER)
 set side       $::env(VIEW_SIDE)
-set sdc_copy   $work_dir/${design}_readback.sdc
-set figure_file $work_dir/timing_${corner}_$side.txt
+set sdc_copy   $work_dir/${design}_${mode}_readback.sdc
+set run_name   ${mode}_${corner}_$side
+set figure_file $work_dir/timing_$run_name.txt
 
+if {$mode ni {func shift}} {
+  error "VIEW_MODE must be func or shift, not '$mode'"
+}
 if {$corner ni {slow fast}} {
   error "VIEW_CORNER must be slow or fast, not '$corner'"
 }
@@ -42,6 +47,16 @@ set output_groups {
   ahb_out  hclk     {ahb_hrdata[*] ahb_hreadyout ahb_hresp}
   irq      hclk     {irq_offset}
 }
+
+# Chain 0 runs on hclk and the other chains on clk_core.
+if {$mode eq "shift"} {
+  lappend input_groups \
+    scan_in_fabric hclk     {scan_in[0]} \
+    scan_in_core   clk_core {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}
+  lappend output_groups \
+    scan_out_fabric hclk     {scan_out[0]} \
+    scan_out_core   clk_core {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}
+}
 set clock_ports {clk_core hclk}
 
 # ---------------------------------------------------------------------------
@@ -59,12 +74,19 @@ if {$side eq "flat"} {
   read_spef [need_file $views_dir/${design}_$corner.spef]
 }
 
+# The func models keep the names of release 1.0.
+if {$mode eq "func"} {
+  set model_name ${design}_$corner
+} else {
+  set model_name ${design}_${mode}_$corner
+}
+
 # The model is linked under a wrapper with the block's own ports, taken
 # from the header of the final netlist, so that the SDC reads unchanged.
 if {$side eq "model"} {
-  set model_lib [need_file $views_dir/${design}_$corner.lib]
+  set model_lib [need_file $views_dir/$model_name.lib]
   read_liberty $model_lib
-  set model_cell [get_lib_cells -quiet ${design}_$corner/$design]
+  set model_cell [get_lib_cells -quiet $model_name/$design]
   if {[llength $model_cell] != 1} {
     error "$model_lib holds no cell $design"
   }
@@ -83,7 +105,7 @@ if {$side eq "model"} {
   }
 
   set model_pins [lmap pin [get_lib_pins -of_objects $model_cell] {get_name $pin}]
-  set wrapper_file $work_dir/${design}_model_top_$corner.v
+  set wrapper_file $work_dir/${design}_model_top_${mode}_$corner.v
   set channel [open $wrapper_file w]
   puts $channel "module ${design}_model_top ([join [lmap item $declarations {lindex $item 2}] {, }]);"
   set connections {}
@@ -186,8 +208,8 @@ proc read_path {text} {
 # command stops the script.
 set report_count 0
 proc worst_path {args} {
-  global work_dir corner side report_count
-  set report_file $work_dir/timing_${corner}_${side}_[incr report_count].rpt
+  global work_dir run_name report_count
+  set report_file $work_dir/timing_${run_name}_[incr report_count].rpt
   report_checks {*}$args -format full -digits 4 > $report_file
   set channel [open $report_file]
   set text [read $channel]
@@ -203,11 +225,13 @@ proc worst_path {args} {
 # Figures
 # ---------------------------------------------------------------------------
 
+# An input figure also names its worst port, whose own net enters the
+# tolerance.
 set figures {}
-proc figure {name value detail} {
-  global figures side corner
-  lappend figures [list $name $value]
-  puts [format "timing: %-5s %-6s %-24s %8.4f ns  %s" $corner $side $name $value $detail]
+proc figure {name value detail {port {}}} {
+  global figures mode side corner
+  lappend figures [list $name $value {*}$port]
+  puts [format "timing: %-5s %-5s %-6s %-24s %8.4f ns  %s" $mode $corner $side $name $value $detail]
 }
 
 # Setup and hold at the inputs count from the edge at the clock port. The
@@ -230,7 +254,11 @@ foreach {group clock ports} $input_groups {
     } else {
       set value [expr {$capture - $data}]
     }
-    figure ${group}_$check $value "[dict get $path startpoint] to [dict get $path endpoint]"
+    set port [lindex [dict get $path startpoint] 0]
+    if {[llength [get_ports -quiet $port]] != 1} {
+      error "startpoint $port of ${group}_$check is no port"
+    }
+    figure ${group}_$check $value "[dict get $path startpoint] to [dict get $path endpoint]" $port
   }
 }
 
@@ -261,7 +289,7 @@ if {$side eq "model"} {
   set latency_options {}
 }
 foreach clock $clock_ports {
-  set report_file $work_dir/timing_${corner}_${side}_$clock.rpt
+  set report_file $work_dir/timing_${run_name}_$clock.rpt
   report_clock_latency -clocks [get_clocks $clock] {*}$latency_options -digits 4 > $report_file
   set channel [open $report_file]
   set text [read $channel]
@@ -303,7 +331,7 @@ foreach clock $clock_ports {
 
   # the tree alone and the pin load, for the tolerance of each figure
   if {$side eq "model"} {
-    set pin [get_lib_pins ${design}_$corner/$design/$clock]
+    set pin [get_lib_pins $model_name/$design/$clock]
     lappend figures [list ${clock}_tree_min [tcl::mathfunc::min [lindex $internal 0] [lindex $internal 2]]]
     lappend figures [list ${clock}_tree_max [tcl::mathfunc::max [lindex $internal 1] [lindex $internal 3]]]
     lappend figures [list ${clock}_pin_capacitance [get_property $pin capacitance]]
@@ -316,6 +344,6 @@ foreach clock $clock_ports {
 
 set channel [open $figure_file w]
 foreach item $figures {
-  puts $channel [format "%s %.6f" {*}$item]
+  puts $channel [join [list [lindex $item 0] [format %.6f [lindex $item 1]] {*}[lrange $item 2 end]]]
 }
 close $channel

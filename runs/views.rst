@@ -1,6 +1,6 @@
-=======================================================
-Run record: hand-off views V1, parasitics and read-back
-=======================================================
+================================================================
+Run records: hand-off views V1 and V2, parasitics and read-back
+================================================================
 
 Run V1 built the hand-off views of layout R7 (routed database of commit
 8c1014f, unchanged) with the flow at commit dc24231, extracted the layout
@@ -144,3 +144,122 @@ from the nominal parasitics of R7 and holds for that layout only. The kit's
 magic rule sets were not compared with any measured or sign-off figure
 beyond the totals and slacks above, so which set is nearer silicon was not
 judged. No sign-off was run, since the layout did not change.
+
+
+Run V2, models of the shift mode
+================================
+
+Run V2 added Liberty models of the ``shift`` mode at the slow and fast
+corners to the views of the routed 1.0 layout, with the flow at commit
+68c8781 and the view scripts that add the models. It was run as::
+
+    make views-check THREADS=4     # 331 s from an empty build/views
+    make views-damaged THREADS=4   # 11 s
+
+Every model was already written in a session of its own, with only its
+corner's Liberty and parasitics loaded, so the ``func`` models were left as
+they were. Rebuilt by the new rules, they are the same files byte for byte,
+and all 36 ``func`` figures equal those of V1. The ``shift`` models are made
+the same way from the ``shift`` constraints, each corner in its own session,
+and are read back against the flat block under the ``shift`` constraints.
+The wall times of the sessions are listed below.
+
+==========================================  ===================
+Session                                     Wall time (s)
+==========================================  ===================
+constraints, ``func`` and ``shift``         5, 5
+models, ``func`` slow and fast              7, 7
+models, ``shift`` slow and fast             9, 11
+read-back, each model                       0 to 1
+read-back, flat ``func`` slow and fast      68, 61
+read-back, flat ``shift`` slow and fast     57, 64
+abstract, LEF check, model ports            1, 1, 3
+==========================================  ===================
+
+Port on a long wire
+-------------------
+
+The first comparison failed at the slow corner on one figure::
+
+    timing: shift slow scan_in_core_setup flat  -0.2269  model  -0.1913  difference  +0.0356  tolerance  0.0251  OUTSIDE
+    timing: shift slow: 26 figures compared, 1 outside tolerance
+
+The worst core scan input at setup is ``scan_in[10]``. Its pin on the south
+edge is joined to its first buffer, placed 1.1 mm north and 0.5 mm east of
+it, by a wire of 0.738 kOhm, where every other port read holds less than
+14 Ohm. The model
+gives the pin 0.219 pF at slow, and the port's driver sees it as one lump,
+while the flat session drives the RC net. The port's own row reads 0.268 ns
+in the model against 0.307 ns flat. The tolerance had no term for the data
+pin, because the port nets read in V1 were short. The bound that covers the
+clock pin now covers the port of every input figure too, from the total
+resistance of the port's net in the corner's parasitics and the port's
+capacitance in the model, at the worst port of either side. The fast corner
+had not been compared, but its difference (0.020 ns against 0.019 ns) would
+have failed as well.
+
+==================================  ==========  ===================  ===================
+Figure                              Difference  Tolerance before     Tolerance after
+==================================  ==========  ===================  ===================
+``shift`` slow, core scan setup     +0.036 ns   0.025 ns             0.127 ns
+``shift`` fast, core scan setup     +0.020 ns   0.019 ns             0.073 ns
+every other input figure                        0.025 and 0.019 ns   0.025 and 0.019 ns
+==================================  ==========  ===================  ===================
+
+The new term is below 0.1 ps on every other input figure. All 88 figures
+then lay within tolerance.
+
+Read-back of the shift models
+-----------------------------
+
+The ``shift`` read-back compares the 18 figures of ``func`` and 8 more on
+the scan ports at each corner. The 18 shared figures of the ``shift``
+models are within 0.0003 ns of those of the ``func`` models on both sides.
+The scan figures are listed below.
+
+======================  ======================  =========  ======================  =========
+Figure                  Slow flat / model (ns)  Tol. (ns)  Fast flat / model (ns)  Tol. (ns)
+======================  ======================  =========  ======================  =========
+scan_in[0] setup        0.298 / 0.290           0.025      0.098 / 0.092           0.019
+scan_in[0] hold         -0.065 / -0.056         0.025      -0.004 / 0.002          0.019
+scan_in[15:1] setup     -0.227 / -0.191         0.127      -0.159 / -0.139         0.073
+scan_in[15:1] hold      1.220 / 1.229           0.025      0.527 / 0.535           0.019
+scan_out[0] max, min    1.637 / 1.647           0.025      0.621 / 0.628           0.019
+                        1.382 / 1.389                      0.525 / 0.530
+scan_out[15:1] max,     4.289 / 4.299           0.025      1.595 / 1.604           0.019
+min                     2.515 / 2.523                      1.000 / 1.006
+======================  ======================  =========  ======================  =========
+
+The worst ports are ``scan_in[10]`` at setup, ``scan_in[7]`` at hold,
+``scan_out[8]`` latest and ``scan_out[2]`` earliest, the same on both
+sides. The ``func`` and ``shift`` models differ by more than 0.4 ps only at
+``rst_core_n``, whose rising setup arc at ``clk_core`` moves from -1.08 ns
+to 3.07 ns at the slow corner and the smallest transitions, because in
+``shift`` the reset bypasses its synchronizer.
+
+``make views-damaged`` now also damages the slow ``shift`` model, with its
+``scan_in[0]`` setup arc scaled by 1.2. It was refused, and so were the
+three copies of V1::
+
+    timing: shift slow scan_in_fabric_setup flat   0.2975  model   0.3608  difference  +0.0633  tolerance  0.0251  OUTSIDE
+    timing: func slow  stream_setup     flat   0.8798  model   1.0648  difference  +0.1850  tolerance  0.0252  OUTSIDE
+
+The new term also fails when it cannot be formed. By hand, a comparison
+with an empty parasitics file, one with a worst port on one side only, and
+one with a file that holds no pin capacitance each failed::
+
+    timing: shift slow: FAIL, /dev/null: no resistance unit or no net ahb_hsel, ahb_hwdata[27], ...
+    timing: shift slow: FAIL, the two sides name worst ports for different figures
+    timing: shift slow: FAIL, build/views/pilchuck_sfn.lef: no capacitance of pin scan_in[7]
+
+Not checked in V2
+-----------------
+
+``rst_core_n``, ``scan_en`` and ``test_mode`` are still not compared, so
+the one arc in which the two model pairs differ is not read back. The
+``scan_in[10]`` setup is read back only to within 0.127 ns at slow and
+0.073 ns at fast. Its term rests on the same first-order bound as the
+clock pin's, and no finer model of the port's net was compared. The
+capture mode has no model. The 1.1 views were not rebuilt, so they do not
+hold ``shift`` models yet. No sign-off was run, since the layout did not
+change.
