@@ -76,13 +76,16 @@ namespace eval eco2 {
 
   # Spares and their tie nets are dont_touch; the mark is lifted from a
   # spare that the patch uses and from the nets whose pins change.
+  variable lost [dict create]
   proc attach {iterm net} {
     variable touched
+    variable lost
     set old [$iterm getNet]
     if {$old ne "NULL"} {
       $old setDoNotTouch 0
       $iterm disconnect
       dict set touched [$old getName] 1
+      dict set lost [$old getName] 1
     }
     $net setDoNotTouch 0
     $iterm connect $net
@@ -128,8 +131,11 @@ namespace eval eco2 {
   }
 
   # a register input moves from its old cone to the patch
+  variable sink_nets {}
   proc sink {inst_name pin net_name} {
+    variable sink_nets
     attach [[find_inst $inst_name] findITerm $pin] [find_net $net_name]
+    lappend sink_nets $net_name
   }
 
   proc register {inst_name register_name net_name} {
@@ -248,6 +254,7 @@ proc wire_key {net} {
 
 set released_nets {}
 set kept_wires [dict create]
+set kept_types [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $eco2::touched [$net getName]]} continue
   dict set kept_wires [$net getName] [wire_key $net]
@@ -255,20 +262,31 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend released_nets $net
   }
+  if {[$net getWire] ne "NULL"} {
+    dict set kept_types [$net getName] [$net getWireType]
+    $net setWireType FIXED
+  }
 }
 
+# A net that lost a pin loses its wire, whose end at that pin would short.
+# A net that only gained loads keeps its wire, and the router adds the
+# branches to the new pins.
 global_route -start_incremental
 set rerouted {}
+set extended 0
 foreach name [dict keys $eco2::touched] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
   lappend rerouted $name
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire eq "NULL"} continue
+  if {[dict exists $eco2::lost $name]} {
     odb::dbWire_destroy $wire
+  } else {
+    incr extended
   }
 }
-puts "eco2: nets rerouted [llength $rerouted]"
+puts "eco2: nets rerouted [llength $rerouted], $extended of them keep their wires and gain branches"
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack eco2_global_route
@@ -286,10 +304,14 @@ proc report_count {path} {
 set bottom_layer [lindex [split $route_layer_range -] 0]
 set top_layer    [lindex [split $route_layer_range -] 1]
 file delete -force $eco_dir/route_drc.rpt
+# The wires back to the changed registers are the longest of the patch,
+# and the one into the SRAM channel needs upper layers to keep its antenna
+# ratio, so they are routed first.
 detailed_route \
   -output_drc           $eco_dir/route_drc.rpt \
   -bottom_routing_layer $bottom_layer \
-  -top_routing_layer    $top_layer
+  -top_routing_layer    $top_layer \
+  -first_nets           $eco2::sink_nets
 puts "eco2: router DRC violations [report_count $eco_dir/route_drc.rpt]"
 
 set antenna_count [check_antennas -report_file $eco_dir/antenna.rpt]
@@ -297,6 +319,9 @@ puts "eco2: antenna violations $antenna_count"
 
 foreach net $released_nets {
   $net setDoNotTouch 0
+}
+dict for {name type} $kept_types {
+  [$block findNet $name] setWireType $type
 }
 set moved_wires {}
 dict for {name key} $kept_wires {
@@ -376,8 +401,13 @@ foreach name $rerouted {
 close $touched_report
 puts [format "eco2: worst setup slack through a touched net %.3f ns (%s), %d touched nets without a timed path" \
   [lindex $worst_touched 1] [lindex $worst_touched 0] [llength $untimed_touched]]
+# only the spares' tie nets may be left without a timed path
+set untimed_signals {}
 foreach name $untimed_touched {
-  puts "eco2: touched net without a timed path $name"
+  if {![regexp {^spare_[0-9]+_[0-9]+_tie(lo|hi)_net[0-9]+$} $name]} {
+    lappend untimed_signals $name
+    puts "eco2: touched net without a timed path $name"
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -431,6 +461,9 @@ if {[regexp -line {VIOLATED|violat} $limits_text]} {
 }
 if {[report_count $eco_dir/route_drc.rpt] > 0 || $antenna_count > 0} {
   lappend failures "router DRC or antenna violations"
+}
+if {[llength $untimed_signals] > 0} {
+  lappend failures "[llength $untimed_signals] touched signal nets have no timed path"
 }
 if {[llength $moved_wires] > 0} {
   lappend failures "[llength $moved_wires] untouched nets were rerouted"

@@ -166,6 +166,31 @@ class Library:
 BANDED = set()
 
 
+# A spare lies in a channel when an SRAM's halo lies within this distance
+# above it and another's below it, overlaps included.
+CHANNEL_HEIGHT = 150.0
+
+
+def between_srams(point):
+    above = below = False
+    for x0, y0, x1, y1 in MACRO_BOXES:
+        if x0 <= point[0] <= x1:
+            above = above or -CHANNEL_HEIGHT <= y0 - point[1] <= CHANNEL_HEIGHT
+            below = below or -CHANNEL_HEIGHT <= point[1] - y1 <= CHANNEL_HEIGHT
+    return above and below
+
+
+# A relay beside the end of an SRAM shares the channel's exit with its
+# read-data wires, so relays keep this far from every SRAM halo.
+SRAM_CLEARANCE = 50.0
+
+
+def clear_of_srams(point):
+    return all(point[0] < x0 - SRAM_CLEARANCE or point[0] > x1 + SRAM_CLEARANCE or
+               point[1] < y0 - SRAM_CLEARANCE or point[1] > y1 + SRAM_CLEARANCE
+               for x0, y0, x1, y1 in MACRO_BOXES)
+
+
 def read_places(path):
     places = {}
     inside = False
@@ -408,10 +433,10 @@ def main():
         free = all(TIE_NET.match(net) for pin, net in conns.items()
                    if not cone.is_output(master, pin) and pin != "CLK")
 
-        # The capture bands between facing SRAMs are full of read-data
-        # wires, and a patch there made the router move them, so their
-        # spares are left out.
-        if free and name not in BANDED:
+        # The channels between facing SRAMs are full of read-data wires,
+        # and a patch there made the router move them, so spares in a
+        # capture band or between two SRAMs are left out.
+        if free and name not in BANDED and not between_srams(places[name][1:]):
             clusters[cluster][kind].append(name)
     if not clusters:
         fail("the layout has no free spare cells")
@@ -658,12 +683,21 @@ def main():
     for net in layout.order:
         if net in layout.driver and not net.startswith("scan_out") and not TIE_NET.match(net):
             by_class[layout_class[net]].append(net)
+    # A copy that drives an SRAM pin, or a clock net, is not tapped: its wire
+    # was timed against the SRAM's own checks or the tree's.
+    def tappable(net):
+        if net.startswith("clknet"):
+            return False
+        return not any(name != "port" and layout.cells[name][0].startswith("RM_IHPSG13")
+                       for name, _ in layout.loads.get(net, []))
+
     equivalents = {}
     for target in solutions:
         for part in target["parts"]:
             for kind, value in part["inputs"]:
                 if kind == "net":
-                    equivalents[value] = by_class[layout_class[value]][:64]
+                    copies = [net for net in by_class[layout_class[value]][:64] if tappable(net)]
+                    equivalents[value] = copies or [value]
     write_patch(args, layout, places, clusters, cluster_places, equivalents, solutions, added, library, log)
     with args.log.open("w") as handle:
         for line in log_lines:
@@ -965,7 +999,8 @@ def write_patch(args, layout, places, clusters, cluster_places, equivalents, sol
         where = driver_place(net)
         if where is None or drive_weight(net) < 2.0 or distance(where, cluster_places[cluster]) <= TAP_DISTANCE:
             return None
-        tap_cluster = min(cluster_places, key=lambda other: distance(cluster_places[other], where))
+        tap_cluster = min((other for other in cluster_places if clear_of_srams(cluster_places[other])),
+                          key=lambda other: distance(cluster_places[other], where))
         if tap_cluster == cluster:
             return None
         first = next((kind for kind in TAP_FIRST if free[tap_cluster].get(kind)), None)
