@@ -162,6 +162,26 @@ namespace eval eco2 {
   }
 }
 
+# slack through the 1.1 nets that the patch joins, before it
+proc net_slack {name side} {
+  set pins [get_pins -quiet -of_objects [get_nets -quiet $name]]
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  if {[catch {set path [lindex [find_timing_paths -through $pins -path_delay $side] 0]}] || $path eq ""} {
+    return ""
+  }
+  return [get_property $path slack]
+}
+set joined_before [dict create]
+set patch_handle [open $eco_patch]
+foreach line [split [read $patch_handle] "\n"] {
+  if {![regexp {^eco2::pin \S+ \S+ \{(.+)\}$} $line -> name]} continue
+  if {[$block findNet $name] eq "NULL" || [dict exists $joined_before $name]} continue
+  dict set joined_before $name [list [net_slack $name max] [net_slack $name min]]
+}
+close $patch_handle
+
 source $eco_patch
 puts "eco2: spares used [dict size $eco2::used], nets touched [dict size $eco2::touched]"
 
@@ -187,7 +207,7 @@ proc next_link {net {inverted 0} {depth 0}} {
     set master [[$inst getMaster] getName]
     set through [regexp {^sg13g2_(buf|dlygate|inv)} $master]
     if {!$through && [string match spare_* [$inst getName]] && [regexp {^sg13g2_(nand2|nor2|mux2)_} $master]} {
-      set through 1
+      set through [spare_repeats $inst $net]
     }
     if {!$through} continue
     set flip [expr {[regexp {^sg13g2_(inv|nand2|nor2)_} $master] ? !$inverted : $inverted}]
@@ -201,6 +221,21 @@ proc next_link {net {inverted 0} {depth 0}} {
     }
   }
   return ""
+}
+
+# A spare gate repeats a net when every data input is on that net, or is
+# held by a tie that leaves the gate an inverter.
+proc spare_repeats {inst net} {
+  set master [[$inst getMaster] getName]
+  set level [expr {[string match sg13g2_nand2_* $master] ? "hi" : "lo"}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set other [$iterm getNet]
+    if {$other eq $net || [[$iterm getMTerm] getName] eq "S"} continue
+    if {$other ne "NULL" && [regexp "_tie${level}_net\[0-9\]+\$" [$other getName]]} continue
+    return 0
+  }
+  return 1
 }
 
 set chain_report [open $eco_dir/scan_chains.rpt w]
@@ -399,6 +434,18 @@ foreach name $rerouted {
   }
 }
 close $touched_report
+
+# cost of the new loads to the 1.1 paths that they join
+set joined_report [open $eco_dir/joined_slack.txt w]
+puts $joined_report [format "%-40s %10s %10s %10s %10s" net "setup 1.1" "setup 1.2" "hold 1.1" "hold 1.2"]
+dict for {name before} $joined_before {
+  lassign $before setup_before hold_before
+  set line [format "%-40s %10s %10s %10s %10s" $name $setup_before [net_slack $name max] $hold_before [net_slack $name min]]
+  puts $joined_report $line
+  puts "eco2: joined $line"
+}
+close $joined_report
+
 puts [format "eco2: worst setup slack through a touched net %.3f ns (%s), %d touched nets without a timed path" \
   [lindex $worst_touched 1] [lindex $worst_touched 0] [llength $untimed_touched]]
 # only the spares' tie nets may be left without a timed path

@@ -134,3 +134,44 @@ from = ["u_bridge_core.ack_error", "u_bridge_core.ack_rdata"]
 reason = "the response is held while the acknowledge is up and is used only after the fabric's synchronized acknowledge rises"
 
 
+
+# ---------------------------------------------------------------------------
+# Frozen 1.1 layout
+# ---------------------------------------------------------------------------
+
+# The ECO starts from the routed 1.1 database, read as its DEF. It changes
+# connections only, so every cell, fill included, keeps its place.
+[frozen]
+start = "build/eco/flow/final.def"
+keep = ["ports", "pins", "outline", "placement", "clock_tree", "base_layers"]
+
+# ---------------------------------------------------------------------------
+# ECO size
+# ---------------------------------------------------------------------------
+
+# A metal-only change adds, removes, resizes and moves nothing.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Rerouted nets: one output net for each spare the patch can use (three
+# networks of up to three cells, the mux of a split, the register, its
+# two-cell export and two relay pairs: 17), the layout nets that the
+# networks read (four changed inputs with at most three each: 12) with the
+# register's reset, scan enable and scan link (3), and the five tie nets of
+# each of three clusters (15): 17 + 15 + 15 = 47.
+[[goal]]
+figure = "nets_rerouted"
+max = 47
