@@ -22,7 +22,7 @@ include tools/gatesim.mk
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth layout views signoff ci model-test vectors bench clean layout-netlist stage-slack broadcast-table port-table
+.PHONY: all synth layout views signoff signoff-1.0 signoff-1.1 ci model-test vectors bench clean layout-netlist stage-slack broadcast-table port-table
 
 all: layout
 
@@ -84,7 +84,8 @@ bench:
 # ---------------------------------------------------------------------------
 # Continuous integration: model, bench and mutants, the flow as far as it
 # goes, the early sign-off on the placed layout, the views, equivalence and
-# slack
+# slack. The 1.2 tree's model tests and bench run on the patched RTL, and
+# the 1.1 layout, which is the start of 1.2, is built and checked.
 # ---------------------------------------------------------------------------
 
 ci:
@@ -104,29 +105,47 @@ ci:
 	$(MAKE) scan-shift reset-sim
 	$(MAKE) eco-tree
 	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests && $(PYTHON) model/gen_cases.py --check
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_eco_ci
+	$(MAKE) eco2-tree
+	cd $(ECO2_TREE) && $(PYTHON) -m pytest -q tests && $(PYTHON) model/gen_cases.py --check
+	signoff run $(ECO2_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_eco2_ci
 	$(MAKE) eco-layout
 	$(MAKE) eco-checks
 	$(MAKE) eco-equivalence
 	@echo "ci: all steps passed"
 
-# The whole sign-off of 1.0 and then of the 1.1 ECO, each in its own
-# folder. They run one after the other: side by side, their main processes
-# and DRC jobs needed more than the 47 GB of the build machine, and the
-# kernel's out-of-memory killer stopped the 1.1 run in SE2 (a CI run beside
-# them) and in SE3 (nothing else running); see runs/eco.rst. The project's own checks on both layouts run after
-# them whatever their verdicts, and the target fails if any failed.
-# SIGNOFF_FLAGS=--record renews both configurations' rows of
-# runs/signoff.csv.
+# The whole sign-off of release 1.2 on a build of every layout. The 1.0 and
+# 1.1 layouts are rebuilt and must match the checksums of their released
+# runs, 1.2 is patched into the 1.1 database, and the project's own checks
+# run on the 1.2 layout after sign-off whatever its verdict. The target
+# fails if any of them failed. SIGNOFF_FLAGS=--record renews the 1.2 rows
+# of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: gds eco-layout
+	$(MAKE) layout-checksums
+	$(MAKE) eco2-layout
+	status=0; \
+	signoff run $(ECO2_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.2.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff_1.2.log; \
+	$(MAKE) eco2-checks eco2-equivalence || status=1; \
+	exit $$status
+
+# The whole sign-offs of the earlier releases, each with the project's
+# checks on its layout. Two of them never run side by side: their main
+# processes and DRC jobs needed more than the 47 GB of the build machine,
+# and the out-of-memory killer stopped the 1.1 run in SE2 and SE3.
+signoff-1.0: gds
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.0.log 2>&1 || status=1; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.1.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/signoff_1.0.log $(BUILD)/signoff_1.1.log; \
+	tail -3 $(BUILD)/signoff_1.0.log; \
 	$(MAKE) stage-slack check-routed scan-shift reset-sim views-check || status=1; \
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt || status=1; \
+	exit $$status
+
+signoff-1.1: gds eco-layout
+	status=0; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.1.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff_1.1.log; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 

@@ -175,3 +175,151 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 47
+
+# ---------------------------------------------------------------------------
+# Mutants of the 1.2 register logic
+# ---------------------------------------------------------------------------
+
+# Written by eco2/faults/mutants.py: the mutants of the 1.2 register logic.
+# Known misses, left out because no run can catch them (tb/README.rst):
+#   none
+
+[[fault]]
+patch = "eco2/faults/id_version_2.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/id_version_bit1_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/id_version_bit2_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_reset_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_never_written.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_bit30.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_and_p.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_every_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_default_arm.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_enable_arm.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_write_on_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/read_test_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/read_test_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/read_test_bit30.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/read_bit30_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/read_bit2_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/read_test_into_p.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/irq_no_test.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/irq_test_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/irq_test_and.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/irq_test_xor.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/irq_test_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/irq_test_enables_all.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/irq_test_after_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_sets_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_clears_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_blocks_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_bypasses_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_clears_counts.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco2/faults/test_steps_counts.patch"
+fails = "bench"
