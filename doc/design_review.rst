@@ -279,6 +279,144 @@ are listed below, with fixes in the *Pilchuck-SFN Specification* and the
      - stitching reports of runs R7 and EC1
 
 
+1.2 Interrupt test bit as a metal-only ECO
+------------------------------------------
+
+The plan of revision 1.2, which adds the interrupt test bit T and ID version
+3 from the spare cells of 1.1, was reviewed by one reviewer against the
+specification, the interface, the RTL patch and the first ECO runs (EM1 to
+EM4 of ``runs/eco2.rst``). A scratch simulation of the register unit, the
+bridge and the AHB slave on the 1.2 RTL was run for the latency and reset
+cases. Severity and coverage are listed below. Rows whose coverage names a
+check of the ECO stage or a sign-off run are open until that run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The network wired for an input could differ from the proved one on
+       minterms that no pattern had reached. In EM4 the input of T was wired
+       as table 0xe3 where 0xe2 was proved, so a write of ``IRQ_PERSIST`` with
+       bit 31 = 0 set T.
+     - high
+     - Every table that agrees with the patterns is proved, and only proved
+       tables are wired. The log names them.
+     - the spare script's proofs from EM6 on; the equivalence check of the
+       routed netlist of EM12 (passed)
+   * - P2
+     - The 0.16 ns margin of the touched paths was set but not checked. EM1
+       ended at -2.682 ns with 110 failing ends, among them 1.1 paths such
+       as ``loop_gain[18]``.
+     - high
+     - The ECO stage writes no layout when a touched path has less than
+       0.16 ns of setup slack, a touched path has negative hold slack, or
+       final slack is below the start's.
+     - ECO stage acceptance from EM6 on (EM1 to EM4 would have failed it)
+   * - P3
+     - Section 8.7's reach and input-edge rules were not checked. Spare
+       outputs drove 482 to 1207 um of wire, and ``nand2_1`` was fed by
+       ``nor2_1``.
+     - high
+     - Distances count the detour around an SRAM, and spares between two
+       SRAMs or in a capture band are left out. The wire into the SRAM
+       channel to ``irq_core`` is still 922 um (EM12).
+     - open: no check of the stage delays of the used spares yet
+   * - P4
+     - The patch broke the fanout limit of 8, once on a tapped net and once
+       on the reset leaf of the T flip-flop.
+     - high
+     - Taps, reset and scan enable take a copy or a leaf with room. The
+       stage fails on any entry of its limits report.
+     - ECO stage acceptance (empty limits report from EM6 on); sign-off's
+       fanout check
+   * - P5
+     - The router moved wires of nets that the ECO did not touch, 53 in EM1
+       and a clock leaf in EM3, while the log counted only the touched nets.
+     - high
+     - Every untouched wire is compared before and after routing, and the
+       stage fails on any change. Untouched nets are dont_touch and their
+       wires fixed while the router runs.
+     - ECO stage acceptance (failed in EM6 to EM10, met from EM11); sign-off's
+       ``frozen`` check and ``nets_rerouted`` goal
+   * - P6
+     - The 1.1 bench writes ``IRQ_PERSIST[31]`` as 1 and expects it to be
+       ignored, so its runs fail on the 1.2 RTL (``persist`` seed 6 with 16
+       errors).
+     - medium
+     - The 1.2 bench writes bit 31 as 0 wherever a 1.1 expectation is kept,
+       and checks the all-ones write as a 1.2 case.
+     - bench runs ``persist`` and ``resets`` on the 1.2 RTL
+   * - P7
+     - Software written for 1.1 may write ones to bit 31 and would hold the
+       interrupt high on 1.2.
+     - medium
+     - The interface's changes table says so, and unlisted bits must be
+       written as 0.
+     - no test. The rule binds software.
+   * - P8
+     - The plan's list of joined 1.1 nets missed the read path, and the
+       patch tapped an SRAM data-input net (``sram_input146``).
+     - medium
+     - Copies that drive an SRAM pin and clock nets are not tapped. The run
+       record lists the joined nets.
+     - the 1.2 run record
+   * - P9
+     - The stated upper latency of T, 46.45 ns, was 10 ns loose. The
+       simulation gave 26.485 to 36.461 ns.
+     - low
+     - At most 36.45 ns plus the capture window of the first synchronizer
+       stage (section 4.13).
+     - bench run of T's latency against the window of the interface
+   * - P10
+     - A write of T = 1 cut by a core reset can pulse ``irq_offset`` for up
+       to one ``hclk`` cycle, which section 2.2.2 did not say.
+     - low
+     - Section 2.2.2 says so.
+     - no test
+   * - P11
+     - Section 2.3 does not yet name the T flip-flop's chain, and that chain
+       grows by one.
+     - low
+     - A (1.2) paragraph in section 2.3 names the flip-flop and the chain
+       lengths.
+     - scan shift simulation of the 1.2 netlist in ``make signoff``
+   * - P12
+     - Touched nets without a timed path were counted and passed over.
+     - low
+     - Only the spares' tie nets may lack a timed path; any other fails the
+       stage.
+     - ECO stage acceptance
+   * - P13
+     - The 1.2 patches were listed by a wildcard, so a missing patch was
+       skipped silently.
+     - low
+     - An explicit list.
+     - ``make eco2-tree``
+   * - P14
+     - Four 1.1 mutants no longer apply to the 1.2 source, and some mutants
+       of T need targeted writes and reads.
+     - low
+     - The 1.2 mutants are written against the 1.2 source, with runs for
+       each.
+     - sign-off faults of the 1.2 configuration
+   * - P15
+     - The CI time bound had no derivation.
+     - low
+     - The CI time of each stage is recorded.
+     - CI run record
+
+The reviewer also raised clearing T on a fabric reset, filtering the short
+low of ``irq_offset`` when a T clear meets a record, and rebalancing the scan
+chains. None was changed: the function fixes T as a core register, 1.0 and
+1.1 behave the same on the short low, and a rebalance would break more links
+for one shift cycle.
+
 2 Raised and not changed
 ========================
 

@@ -516,7 +516,44 @@ The 34 new flip-flops are scan flip-flops in chains 1 to 15, which now hold
 1094 flip-flops each (chain 0 keeps its 112). The table of section 7 gives
 the 1.0 lengths.
 
-12 Open items
+12 Changes in revision 1.2
+==========================
+
+Revision 1.2 adds the interrupt test bit T, bit 31 of ``IRQ_PERSIST``
+(*Pilchuck-SFN Interface*, sections 4.2 and 9). While T = 1, ``irq_offset``
+is high whatever the pending and enable bits hold, so a chip test can raise
+the interrupt line without an alarm and check the wiring to the SoC's
+interrupt controller and its handling. A test writes ``IRQ_PERSIST`` with
+bit 31 set, waits for the line (it follows within 26.45 to about 37 ns of
+the core's write edge, at most one ``hclk`` cycle before the AHB transfer
+ends), checks the controller, and writes bit 31 as 0 to end. T sets, clears
+and counts nothing, and a core reset clears it. The ``ID`` register reads
+0x53460403. Software written for 1.1 that writes ones to unlisted bits of
+``IRQ_PERSIST`` must be changed, because bit 31 now holds the line high.
+
+No port, pin, budget or clock changes, so the LEF outline, the pin table of
+section 3 and the constraints stand. 1.2 is built in the metal layers of the
+routed 1.1 layout from its spare cells (*Pilchuck-SFN Specification*,
+section 8.7): every cell, fill included, keeps its master and place, and
+only Metal1 to Metal5 and Via1 to Via4 change (nine layers, found by
+``scripts/mask_diff.py`` in run EM11 of ``runs/eco2.rst``). The T
+flip-flop is the spare ``spare_5_1_dff0``, so a tool that pairs registers by
+name finds ``u_regs.irq_test`` under that name; it is the 585th flip-flop of
+chain 13, which now holds 1095.
+
+The patch uses 13 of the 1,088 spares in clusters 4_1, 5_1 and 6_1 (EM11).
+Its cost to the 1.1 paths that it joins, from the flow's extraction at the
+slow corner, is listed below.
+
+==================================  ===============  ===============
+Joined 1.1 net                      Setup, 1.1       Setup, 1.2
+==================================  ===============  ===============
+``wdata[31]`` copy (``net27941``)   5.301 ns         3.501 ns
+Write decode of 0x0028              0.823 ns         0.473 ns
+Input of ``irq_core``               3.751 ns         2.391 ns
+==================================  ===============  ===============
+
+13 Open items
 =============
 
 No sign-off item is open for the block. The items below are limits of the

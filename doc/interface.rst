@@ -185,7 +185,9 @@ The fields behave as follows.
 - ``IRQ_PERSIST`` stores bits [1:0] of a write as P and (1.2) bit 31 of the
   same write as T. A read returns P in bits [1:0], T in bit 31 (1.2) and 0
   in the other bits.
-- Unlisted bits read 0 and ignore writes.
+- Unlisted bits read 0 and ignore writes. Software must write them as 0,
+  because a later revision can give them a function, as 1.2 did with
+  ``IRQ_PERSIST[31]``.
 
 A write to ``ID``, ``SITE_ACTIVE``, ``PPS_TIME_LO`` or ``PPS_TIME_HI`` gets
 ERROR, and a read of ``SITE_START`` returns 0 with OKAY.
@@ -498,7 +500,9 @@ Item                       Revision 1.0                     Revision 1.1        
 ``ID`` reset value         0x53460401, version 1            0x53460402, version 2            0x53460403, version 3
 Offset 0x0028              not mapped, every access gets    ``IRQ_PERSIST``, RW, reset 0     as 1.1
                            ERROR
-``IRQ_PERSIST[31]``        not mapped                       reads 0, ignores writes          T, RW, reset 0 by a core reset
+``IRQ_PERSIST[31]``        not mapped                       reads 0, ignores writes          T, RW, reset 0 by a core reset;
+                                                                                             a write of 1 from 1.1 software
+                                                                                             holds ``irq_offset`` at 1
 ``IRQ_PENDING[n]`` set     every out-of-tolerance record    out-of-tolerance record with     as 1.1
                                                             C[n] >= P
 ``irq_offset`` at 1        an enabled pending bit           as 1.0                           an enabled pending bit, or T = 1

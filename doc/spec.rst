@@ -180,7 +180,11 @@ A core reset with the fabric running has the effects listed below.
   fourth ``hclk`` rising edge after that edge (section 7.2). The line stays
   low after the reset, because T, ``IRQ_PENDING`` and ``IRQ_ENABLE`` are
   all 0, until software writes T again. A write of T = 1 that the reset cuts
-  off leaves T at 0 after the reset whether or not it was performed.
+  off leaves T at 0 after the reset whether or not it was performed. If it
+  was performed before the internal reset asserted, ``irq_core`` can be 1
+  for up to one ``clk_core`` cycle, and ``irq_offset`` can then be 1 for up
+  to one ``hclk`` cycle before it falls, as for a cut ``IRQ_ENABLE`` write
+  in revision 1.1.
 
 2.2.3 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,6 +242,13 @@ port, does not count them. The floorplan check of the chains reads the 1.0
 placement, which holds neither the new nor the spare flip-flops, so the
 chains of 1.1 are checked by the scan shift simulation of the ECO netlist
 alone.
+
+(1.2) The T flip-flop of section 4.13 is the spare ``spare_5_1_dff0``. The
+metal-only ECO connects its ``SCE`` to the scan enable and its ``SCD`` to
+the chain, ahead of the nearest scan flip-flop of the register unit, which
+breaks and remakes one scan link. Chain 13 then holds 1095 flip-flops, the
+other core chains 1094, 16,523 in all. The other spare flip-flops stay out
+of the chains.
 
 Clock gates (``clock_gate``, on ``sg13g2_slgcp_1``) are placed where
 registers load rarely. Each is enabled only in the cycles in which its
@@ -842,9 +853,12 @@ Second stage                                one ``hclk`` edge later
 ==========================================  =====================================
 
 ``irq_offset`` therefore changes one ``clk_core`` cycle and three to four
-``hclk`` edges after edge w, more than 26.45 ns and at most 46.45 ns after
-it at 155 MHz and 100 MHz. The choice between three and four edges is the
-uncertainty of the crossing of section 7.2. A write that clears T lowers
+``hclk`` edges after edge w, more than 26.45 ns and at most 36.45 ns plus
+the capture window of the first synchronizer stage after it, at 155 MHz and
+100 MHz. The fourth edge is taken only when the first ``hclk`` edge falls
+within that window after w + 1, so the two cases overlap by the window
+alone. The choice between three and four edges is the uncertainty of the
+crossing of section 7.2. A write that clears T lowers
 ``irq_offset`` only when no enabled pending bit is set in the cycle after
 w, and a write that sets T while an enabled pending bit holds the line at 1
 changes nothing at the port. The acknowledge of the write is raised at edge

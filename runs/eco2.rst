@@ -1,0 +1,206 @@
+.. ---------------------------------------------------------------------------
+.. eco2.rst  Runs of the revision 1.2 metal-only ECO
+.. ---------------------------------------------------------------------------
+
+=============================
+Revision 1.2 metal-only ECO
+=============================
+
+Revision 1.2 adds the interrupt test bit T and ID version 3 (*Pilchuck-SFN
+Specification*, section 4.13) as a change in the metal layers of the routed
+1.1 layout. ``eco2/spare_patch.py`` compares the synthesis of the 1.2 tree
+with the routed 1.1 netlist, writes each changed register input as a proved
+function of its old input and at most two layout nets, maps it onto the
+spare cells of section 8.7 and assigns the spares to clusters.
+``eco2/eco.tcl`` connects the spares in the 1.1 database, reroutes the
+touched nets and accepts the layout only if no cell changed, the router and
+antenna checks are clean, the limits report is empty, every touched path
+keeps 0.16 ns of setup slack at the flow's extraction and no untouched wire
+moved. Runs EM1 to EM12 below built the layout; the sign-off of 1.2 is
+recorded in section 5.
+
+1 Patch
+=======
+
+Every run found the same change: three changed register inputs
+(``direct_rdata[0]`` for the ID, ``direct_rdata[31]`` for the read of T and
+``irq_core``) and one new register, ``irq_test``. The functions that the
+script found and proved in run EM12 are listed below; b is the old input.
+A ``nand2_1`` with one input tied high serves as an inverter.
+
+======================  ===========================================  =====================
+Input                   Function                                     Spares
+======================  ===========================================  =====================
+``irq_test`` D          T held unless the write decode of 0x0028     mux2
+                        (``eco_net_29``) loads ``wdata[31]``
+``direct_rdata[0]`` D   b or the ID read term (``_045021_``)         nor2, nand2
+``direct_rdata[31]`` D  b when T = 0; b or the load and select       inv2, o21ai, mux2
+                        terms of ``IRQ_PERSIST`` when T = 1
+``irq_core`` D          b or T                                       nor2, nand2
+T to other clusters     T through two inverting spares               nor2, inv2
+``wdata[31]`` to T      relay pair from the copy ``net27941``        inv2, nor2
+======================  ===========================================  =====================
+
+The patch uses 13 spares (one ``sg13g2_sdfrbpq_1``, 3 ``inv_2``, 2
+``mux2_1``, 2 ``nand2_1``, 4 ``nor2_1`` and one ``o21ai_1``) in clusters
+4_1, 5_1 and 6_1, and touches 35 nets, 8 of which only gain loads and keep
+their wires. The T flip-flop is ``spare_5_1_dff0``; it joins chain 13 as
+its 585th flip-flop, ahead of ``u_regs.holding_data[13]``, and chain 13 now
+holds 1095. Its reset and scan enable come from the nearest register of the
+unit whose net has room for one more load. The spares used are listed in
+``build/eco2/flow/spares_used.txt``:
+
+======================  ==================  =======  =====  =========
+Spare                   Kind                Cluster  Loads  Wire (um)
+======================  ==================  =======  =====  =========
+``spare_4_1_inv0``      ``inv_2``           4_1      1      2.6
+``spare_4_1_mux0``      ``mux2_1``          4_1      1      80.4
+``spare_4_1_nand0``     ``nand2_1``         4_1      1      158.9
+``spare_4_1_nand1``     ``nand2_1``         4_1      1      922.2
+``spare_4_1_nor0``      ``nor2_1``          4_1      1      48.5
+``spare_4_1_nor1``      ``nor2_1``          4_1      1      5.4
+``spare_4_1_o21ai0``    ``o21ai_1``         4_1      1      5.5
+``spare_5_1_dff0``      ``sdfrbpq_1``       5_1      3      24.6
+``spare_5_1_inv0``      ``inv_2``           5_1      3      378.9
+``spare_5_1_mux0``      ``mux2_1``          5_1      1      25.7
+``spare_5_1_nor0``      ``nor2_1``          5_1      1      21.7
+``spare_5_1_nor1``      ``nor2_1``          5_1      1      32.0
+``spare_6_1_inv0``      ``inv_2``           6_1      2      270.6
+======================  ==================  =======  =====  =========
+
+Every wire that leaves a cluster is driven by ``inv_2``, ``mux2_1`` or
+``nand2_1``. Three of them are longer than the 338 um reach of section 8.7:
+the T wire from 5_1 (379 um, ``inv_2``) and the wire from 4_1 to
+``irq_core`` (922 um, ``nand2_1``), which runs around the end of the SRAM
+``u_cfg_code`` into the channel where ``irq_core`` sits. The stage delays of
+the used spares were not checked against the 0.6 ns budget; the paths
+through them meet timing with the margin below.
+
+The cost of the new loads to the 1.1 paths that they join, from
+``joined_slack.txt`` of EM12 (setup and hold through the net, flow
+extraction, slow corner for setup), is listed below. ``net27941`` is the
+copy of ``wdata[31]``, ``eco_net_29`` the write decode of 0x0028 and
+``_051076_`` the input of ``irq_core``.
+
+================  ==========  ==========  ==========  ==========
+Net               Setup 1.1   Setup 1.2   Hold 1.1    Hold 1.2
+================  ==========  ==========  ==========  ==========
+``net27941``      5.301       3.501       0.175       0.297
+``eco_net_29``    0.823       0.473       0.641       0.695
+``eco_net_160``   1.758       0.782       0.310       0.546
+``_045021_``      1.845       0.988       0.662       0.721
+``_045067_``      2.018       0.852       0.282       0.442
+``_044861_``      0.905       0.352       0.620       0.632
+``eco_net_173``   1.573       0.782       0.435       0.532
+``_051076_``      3.751       2.391       0.565       0.817
+================  ==========  ==========  ==========  ==========
+
+2 Runs
+======
+
+The table gives the runs in order. EM1 to EM10 were made with scripts
+between commits, EM11 with those of commit 02078f2 and EM12 with those of
+commit d23959b, which adds the table above and the chain trace through
+repeating spares; its figures are EM11's. Slack is the flow's, at
+the slow corner on its own extraction.
+
+=====  ================================================  ===========  =============  ======================
+Run    Change                                            Final WNS    Worst touched  Result
+=====  ================================================  ===========  =============  ======================
+EM1    first patch, clusters by plain distance           -2.682 ns    -2.682 ns      110 failing ends
+EM2    wire from a single-strength driver counts 3x      -0.568 ns    -0.568 ns      failing
+EM3    more network choices per cluster                  +0.094 ns    +0.094 ns      under the 0.16 ns margin
+EM4    inverter pairs for far weak drivers               -0.621 ns    -0.621 ns      failing
+EM5    wires run around the SRAMs                        +0.246 ns    +0.363 ns      fanout 9 on one net
+EM6    proved tables only, fanout room, acceptance       +0.246 ns    +0.360 ns      5 untouched wires moved
+EM7    capture-band spares left out                      +0.244 ns    +0.365 ns      14 untouched wires moved
+EM8    spares between two SRAMs left out                 +0.244 ns    +0.365 ns      14 untouched wires moved
+EM9    untouched wires fixed while the router runs       not timed    not timed      1 short, 1 antenna
+EM10   relays 50 um clear of SRAMs, sink wires first     +0.233 ns    +0.340 ns      1 spacing violation
+EM11   nets that only gain loads keep their wires        +0.246 ns    +0.352 ns      accepted
+EM12   joined-net table, chain trace                     +0.246 ns    +0.352 ns      accepted
+=====  ================================================  ===========  =============  ======================
+
+The 1.1 layout starts at +0.250 ns setup and +0.086 ns hold. EM12 ends at
++0.246 ns and +0.085 ns, with the clock tree unchanged (insertion 1.701 to
+1.965 ns, skew 0.264 ns).
+
+EM1 to EM4 lost slack in the 1.1 logic that the patch taps. The drivers are
+single-strength gates of 1.1 (``_110879_``, ``sg13g2_a221oi_1``, and
+``_111085_``, ``sg13g2_o21ai_1``), and their new wires ran to cluster 4_0,
+which lies in the channel between the two 64x64 SRAMs. The router takes such
+a wire around the end of ``u_cfg_code`` (784 um wide), so 256 um of distance
+became 812 um of wire and 0.12 to 0.13 pF, and the gates took 1.6 to
+1.9 ns. From EM5 the script adds the detour around an SRAM to its distance.
+
+EM3 also showed that the network wired for an input could differ from the
+proved one on minterms that no pattern had reached, and in EM4 the wired
+input of T differed from the proved one where a write of ``IRQ_PERSIST``
+has bit 31 = 0. From EM6 the script proves every table that agrees with the
+patterns and wires only proved ones, and the log names the proved tables.
+
+From EM6 the stage fails when a wire of an untouched net changes. The
+router moved such wires to make way although every other net was
+dont_touch (5 in EM6, 14 in EM7 and EM8, among them SRAM read-data nets of
+``u_cfg_code`` and ``u_cfg_offset`` and the clock net
+``clknet_6_9_0_clk_core``). From EM9 the untouched wires are fixed while the
+router runs, and none moved. The router then left a short and an antenna
+violation at a relay beside the east end of ``u_cfg_code`` (EM9) and a
+spacing violation against a fixed wire on a net that only gained a load
+(EM10). Relays now keep 50 um from every SRAM halo, the wires back to the
+changed registers are routed first (which also cleared the antenna ratio
+of the wire to ``irq_core``), and a net that only gains loads keeps its
+wire and gains branches (EM11).
+
+3 Checks
+========
+
+- The project's equivalence check proved the routed netlist of EM12 equal
+  to the 1.2 patched RTL (``make eco2-equivalence``: "Verdict: EQUIVALENT
+  (exit 0)", 32.5 minutes at 8 threads). The T register is
+  ``spare_5_1_dff0`` in the netlist; the check pairs registers by function,
+  not by name.
+- ``scripts/mask_diff.py`` on the 1.1 and EM12 GDS lists nine changed
+  layers, Metal1 to Metal5 and Via1 to Via4, and no base layer:
+
+  ::
+
+      mask_diff: layer 8/0 Metal1.drawing differs in 82 shapes
+      mask_diff: layer 10/0 Metal2.drawing differs in 351 shapes
+      mask_diff: layer 19/0 Via1.drawing differs in 48 shapes
+      mask_diff: layer 29/0 Via2.drawing differs in 130 shapes
+      mask_diff: layer 30/0 Metal3.drawing differs in 369 shapes
+      mask_diff: layer 49/0 Via3.drawing differs in 63 shapes
+      mask_diff: layer 50/0 Metal4.drawing differs in 130 shapes
+      mask_diff: layer 66/0 Via4.drawing differs in 22 shapes
+      mask_diff: layer 67/0 Metal5.drawing differs in 44 shapes
+      mask_diff: 9 layers differ
+
+  Run on the 1.0 and 1.1 GDS, where the ECO placed cells, it lists 17
+  layers, base layers among them (``Activ``, ``GatPoly``, ``NWell``).
+- Sign-off's ``frozen`` check passed 6 of 6 items against the routed 1.1
+  DEF on EM11 (``--only frozen,goals``), base layers included, with 0 cells
+  added, removed, resized or moved and 35 nets rerouted.
+- ``make layout-checksums`` passed on the build of the 1.0 and 1.1 layouts
+  made from commit b11aa12, and failed on a copy whose 1.1 DEF had one
+  character changed (``build/eco/flow/final.def: FAILED``). A clean build of
+  commit 6ff2791 rebuilt both layouts in 340 s, and both matched.
+- The acceptance of ``eco2/eco.tcl`` failed in EM6 to EM10 as listed above.
+- The 1.1 chain report gives the first flip-flop of chain 15 at its place
+  before legalization (1156.4, 318.8 um), because the 1.1 stage writes the
+  report before it legalizes. The 1.2 report gives its placed location
+  (1085.0, 300.5 um); the chain is the same.
+
+4 Open
+======
+
+- The wires of 379 and 922 um beyond the reach of section 8.7, and no check
+  of the used spares' stage delays against the 0.6 ns budget.
+- The bench on the 1.2 RTL takes 57 s, over sign-off's 40 s guide (1.1:
+  45.3 s).
+
+5 Sign-off
+==========
+
+The sign-off of 1.2 runs in ``make signoff`` on a clean checkout of commit
+a153cfa with an empty ``build/``.
