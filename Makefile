@@ -84,8 +84,9 @@ bench:
 # ---------------------------------------------------------------------------
 # Continuous integration: model, bench and mutants, the flow as far as it
 # goes, the early sign-off on the placed layout, the views, equivalence and
-# slack. The 1.2 tree's model tests and bench run on the patched RTL, and
-# the 1.1 layout, which is the start of 1.2, is built and checked.
+# slack. The 1.1 layout is built as the start of 1.2, and the 1.2 tree's
+# tests and bench, its layout, its checks and its equivalence run on top.
+# The views of 1.1 and 1.2 are left to make signoff.
 # ---------------------------------------------------------------------------
 
 ci:
@@ -105,13 +106,19 @@ ci:
 	$(MAKE) scan-shift reset-sim
 	$(MAKE) eco-tree
 	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests && $(PYTHON) model/gen_cases.py --check
+	$(MAKE) eco-layout
 	$(MAKE) eco2-tree
 	cd $(ECO2_TREE) && $(PYTHON) -m pytest -q tests && $(PYTHON) model/gen_cases.py --check
 	signoff run $(ECO2_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_eco2_ci
-	$(MAKE) eco-layout
-	$(MAKE) eco-checks
-	$(MAKE) eco-equivalence
+	$(MAKE) eco2-layout
+	$(MAKE) eco2-checks
+	$(MAKE) eco2-equivalence THREADS=$(CI_EQ_THREADS)
 	@echo "ci: all steps passed"
+
+# The equivalence check of the 1.2 netlist took 32.5 minutes at 8 threads
+# and is the longest step, so CI, which runs alone, gives it 14 of the 15
+# cores.
+CI_EQ_THREADS ?= 14
 
 # The whole sign-off of release 1.2 on a build of every layout. The 1.0 and
 # 1.1 layouts are rebuilt and must match the checksums of their released
@@ -127,7 +134,7 @@ signoff: gds eco-layout
 	status=0; \
 	signoff run $(ECO2_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.2.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff_1.2.log; \
-	$(MAKE) eco2-checks eco2-equivalence || status=1; \
+	$(MAKE) eco2-checks eco2-views eco2-equivalence || status=1; \
 	exit $$status
 
 # The whole sign-offs of the earlier releases, each with the project's

@@ -131,7 +131,7 @@ eco2-checks: $(ECO2_FLOW)/final.gds
 	  { grep 'router DRC' $(ECO2_FLOW)/eco.log; echo "eco2-checks: router DRC violations"; exit 1; }
 	grep -q '^eco2: antenna violations 0$$' $(ECO2_FLOW)/eco.log || \
 	  { grep 'antenna' $(ECO2_FLOW)/eco.log; echo "eco2-checks: antenna violations"; exit 1; }
-	$(MAKE) --no-print-directory eco2-masks eco2-gate-sims eco2-views
+	$(MAKE) --no-print-directory eco2-masks eco2-gate-sims
 
 # ---------------------------------------------------------------------------
 # Equivalence of the routed 1.2 netlist to the patched RTL
