@@ -501,6 +501,48 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      - 2.47
      - eco.rst
+   * - V2
+     - hand-off views of the 1.0 layout with ``shift`` models (trial):
+       88 of 88 figures read back
+     - e33f0d2
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+     - views.rst
+   * - EM1 to EM10
+     - 1.2 spare patch of the 1.1 layout (trial), each stopped by a
+       failing path, the fanout limit, moved wires or a router violation
+     - before 02078f2
+     - -2.682 to +0.246
+     -  
+     - +0.085
+     -  
+     - 0 to 1
+     - 2.47
+     - eco2.rst
+   * - EM11
+     - 1.2 spare patch accepted: 13 spares, 35 nets, no cell changed
+     - 02078f2
+     - +0.246
+     - 0.000
+     - +0.085
+     -  
+     - 0
+     - 2.47
+     - eco2.rst
+   * - EM12
+     - EM11 with the joined-net table; equivalence to the 1.2 RTL proved
+     - d23959b
+     - +0.246
+     - 0.000
+     - +0.085
+     -  
+     - 0
+     - 2.47
+     - eco2.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
