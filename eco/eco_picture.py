@@ -19,6 +19,7 @@ parser.add_argument("--small", help="second, narrower PNG")
 parser.add_argument("--small-width", type=int, default=600)
 parser.add_argument("--width", type=int, default=1800)
 parser.add_argument("--run", default="", help="run name for the title")
+parser.add_argument("--eco-label", default="ECO cells", help="legend text of the marked cells")
 args = parser.parse_args()
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -84,13 +85,13 @@ for instance in source.top_cell().each_inst():
     if FILLER.match(master):
         continue
     found = SPARE.match(name)
-    if found:
+    if name in eco_names:
+        eco_boxes.append(box)
+        eco_names.discard(name)
+    elif found:
         kind = found.group(3)
         clusters[(int(found.group(1)), int(found.group(2)))].append((kind, box))
         spare_kinds[kind] += 1
-    elif name in eco_names:
-        eco_boxes.append(box)
-        eco_names.discard(name)
     else:
         others.append(box)
 
@@ -201,7 +202,7 @@ write(title, die.left * dbu, y, text_height)
 y -= 1.3 * row
 entries = [
     (cluster_layer, f"{len(clusters)} spare clusters, {spare_count} cells"),
-    (eco_layer, f"{len(eco_boxes)} ECO cells"),
+    (eco_layer, f"{len(eco_boxes)} {args.eco_label}"),
     (other_layer, "Other cells"),
     (macro_layer, "SRAM"),
 ]

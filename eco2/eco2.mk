@@ -154,4 +154,5 @@ eco2-picture:
 	test -s $(ECO2_FLOW)/spares_used.txt
 	awk 'NR > 1 {print $$1}' $(ECO2_FLOW)/spares_used.txt > $(ECO2_FLOW)/spares_used_names.txt
 	$(PYTHON) eco/eco_picture.py $(ECO2_FLOW)/final.def doc/eco2_layout.png \
-	  --eco-cells $(ECO2_FLOW)/spares_used_names.txt --small doc/eco2_layout_small.png --run "$(RUN)"
+	  --eco-cells $(ECO2_FLOW)/spares_used_names.txt --eco-label "spares used by 1.2" \
+	  --small doc/eco2_layout_small.png --run "$(RUN)"
