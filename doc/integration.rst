@@ -524,9 +524,10 @@ Revision 1.2 adds the interrupt test bit T, bit 31 of ``IRQ_PERSIST``
 is high whatever the pending and enable bits hold, so a chip test can raise
 the interrupt line without an alarm and check the wiring to the SoC's
 interrupt controller and its handling. A test writes ``IRQ_PERSIST`` with
-bit 31 set, waits for the line (it follows within 26.45 to about 37 ns of
-the core's write edge, at most one ``hclk`` cycle before the AHB transfer
-ends), checks the controller, and writes bit 31 as 0 to end. T sets, clears
+bit 31 set, waits for the line (it changes 26.45 to about 37 ns after the
+core's write edge, at the ``hclk`` edge that completes the AHB transfer or
+one of the two before it), checks the controller, and writes bit 31 as 0
+to end. T sets, clears
 and counts nothing, and a core reset clears it. The ``ID`` register reads
 0x53460403. Software written for 1.1 that writes ones to unlisted bits of
 ``IRQ_PERSIST`` must be changed, because bit 31 now holds the line high.
