@@ -554,6 +554,31 @@ Write decode of 0x0028              0.823 ns         0.473 ns
 Input of ``irq_core``               3.751 ns         2.391 ns
 ==================================  ===============  ===============
 
+The table below compares the two layouts from sign-off, 1.1 from the clean
+build of commit b11aa12 (SE4) and 1.2 from that of commit a153cfa (SM1,
+SIGNOFF PASS; ``runs/eco2.rst``, section 4).
+
+==================================  ================  ================
+Figure                              1.1 (SE4)         1.2 (SM1)
+==================================  ================  ================
+Setup WNS, func, slow corner        +0.096 ns         +0.092 ns
+Hold WNS, func, fast corner         +0.070 ns         +0.070 ns
+Setup WNS, shift, slow corner       +3.543 ns         +3.543 ns
+clk_core skew (flow)                0.264 ns          0.264 ns
+Cells, fill left out                104,728           104,728
+Power, sign-off workload            65.75 mW          65.75 mW
+Static IR drop                      0.173%            0.173%
+Scan flip-flops, core chains        1094 each         1094, chain 13 1095
+Spares free                         1,088             1,075
+==================================  ================  ================
+
+The spares left are 127 flip-flops, 126 ``nand2_1``, 124 ``nor2_1``, 64
+each of ``xnor2_1``, ``a22oi_1`` and ``a21oi_1``, 63 ``o21ai_1``, 62
+``mux2_1`` and 61 ``inv_2``, with their tie cells. The clusters used are
+4_1, 5_1 and 6_1, near the register unit; the others are untouched. The
+1.2 views, with the ``shift`` models of section 2, are built by ``make
+views`` into ``build/eco2/views``.
+
 13 Open items
 =============
 

@@ -19,10 +19,19 @@ The release was built and judged on one clean checkout of that commit,
 with an empty ``build/``. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
 rebuilt the 1.0 and 1.1 layouts, found both equal by checksum to those of
 the released runs SO12 and SE4, patched 1.2 into the 1.1 database, ran the
-whole sign-off of 1.2 (SM1) and then the project's checks and the
-equivalence check on the 1.2 layout.
+whole sign-off of 1.2 (SM1) and then the project's checks, the views and
+the equivalence check on the 1.2 layout, which all passed; the make run
+ended with exit 0 after 10,735 s.
 
-@@RUNS@@
+=====  ===============================================  ==========================================
+Run    Command                                          Verdict
+=====  ===============================================  ==========================================
+SM1    ``signoff run signoff/pilchuck_sfn_eco2.toml``   SIGNOFF PASS pilchuck_sfn_eco2: 31 passed
+=====  ===============================================  ==========================================
+
+SM1 wrote its figures to ``runs/signoff.csv`` under its configuration's
+name, and ``runs/eco2.rst``, section 4, has the report excerpts. The
+release bars (``--release``) have not yet been applied to this build.
 
 2 Function
 ==========
@@ -59,7 +68,16 @@ spares, reroutes the 35 touched nets with every other wire fixed, and
 accepts the layout only if no cell changed and no untouched wire moved
 (``runs/eco2.rst``).
 
-@@FIGURES@@
+The ECO added, removed, resized and moved no cell and rerouted 35 nets;
+sign-off's ``frozen`` check found ports, pins, outline, placement, clock
+tree and base layers unchanged against the 1.1 layout, and its goals (0, 0,
+0, 0 and at most 47) held. Only Metal1 to Metal5 and Via1 to Via4 differ
+from 1.1, nine layers. Setup slack in sign-off's ``func`` mode at the slow
+corner is +0.092 ns (1.1: +0.096 ns), on a 1.1 path into the persistence
+counts that the patch does not touch, and hold slack at the fast corner
++0.070 ns as in 1.1. The worst path through the patch has +0.352 ns in the
+flow. Power on sign-off's workload at the typical corner is 65.75 mW and
+the static IR drop 0.173%, both as in 1.1.
 
 4 Verification
 ==============

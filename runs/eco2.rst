@@ -17,7 +17,7 @@ touched nets and accepts the layout only if no cell changed, the router and
 antenna checks are clean, the limits report is empty, every touched path
 keeps 0.16 ns of setup slack at the flow's extraction and no untouched wire
 moved. Runs EM1 to EM12 below built the layout; the sign-off of 1.2 is
-recorded in section 5.
+recorded in section 4.
 
 1 Patch
 =======
@@ -67,6 +67,27 @@ Spare                   Kind                Cluster  Loads  Wire (um)
 ``spare_5_1_nor1``      ``nor2_1``          5_1      1      32.0
 ``spare_6_1_inv0``      ``inv_2``           6_1      2      270.6
 ======================  ==================  =======  =====  =========
+
+The spares left for later fixes are listed below by kind. The other 61
+clusters keep their full mix; in the three clusters used, 4_1 keeps its two
+flip-flops, ``xnor2_1``, ``a22oi_1`` and ``a21oi_1``, 5_1 keeps one
+flip-flop, ``xnor2_1``, ``a22oi_1``, ``a21oi_1``, ``o21ai_1`` and both
+``nand2_1``, and 6_1 keeps all but its ``inv_2``. Every cluster keeps its
+tie cells.
+
+==================  ========  ====  ====
+Kind                1.1       Used  Left
+==================  ========  ====  ====
+``sdfrbpq_1``       128       1     127
+``mux2_1``          64        2     62
+``xnor2_1``         64        0     64
+``a22oi_1``         64        0     64
+``a21oi_1``         64        0     64
+``o21ai_1``         64        1     63
+``nand2_1``         128       2     126
+``nor2_1``          128       4     124
+``inv_2``           64        3     61
+==================  ========  ====  ====
 
 Every wire that leaves a cluster is driven by ``inv_2``, ``mux2_1`` or
 ``nand2_1``. Three of them are longer than the 338 um reach of section 8.7:
@@ -191,16 +212,72 @@ wire and gains branches (EM11).
   report before it legalizes. The 1.2 report gives its placed location
   (1085.0, 300.5 um); the chain is the same.
 
-4 Open
+4 Sign-off
+==========
+
+Run SM1 is the whole sign-off of 1.2 in ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit a153cfa with an empty
+``build/``. The make run rebuilt the 1.0 and 1.1 layouts, which matched the
+checksums of SO12 and SE4, and patched 1.2 in; its routed DEF is byte for
+byte that of EM12. SM1 ended::
+
+    PASS  frozen       6 of 6 items passed, 1055 s
+    PASS  faults       35 of 35 items passed, 1072 s
+    PASS  drc          3 of 3 items passed, 6472 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS pilchuck_sfn_eco2: 31 passed; not applicable: rebuilt, levels, record
+
+The goals held at 0 cells added, removed, resized and moved and 35 nets
+rerouted (at most 47). Each of the 35 mutants failed the bench, most in the
+persistence run, the others in the reset, workload, ``start_all`` and
+``irq`` runs. Coverage was 98.2% of lines and 97.1% of branches, and the
+sign-off mutants 29 of 30 and 18 of 20. The ``rtl`` check compared the
+routed netlist with the RTL (1011 of 53,008 compare points on 20,000 random
+cycles), and ``equiv`` with the synthesis.
+
+Setup and hold of SM1 and of SE4 (1.1) by mode and corner, from sign-off's
+slack check, are listed below (worst slack in ns, setup / hold). SM1's
+worst setup path runs from ``u_bridge_core.access_addr[2]`` into
+``u_regs.persist_count[12][0]``, a path of 1.1 that the patch does not
+touch, and the worst path through a touched net has +0.352 ns in the
+flow's extraction (section 1).
+
+==========  ===================  ==================  ==================
+Mode        Corner               1.1 (SE4)           1.2 (SM1)
+==========  ===================  ==================  ==================
+func        slow, 1.08 V, 125 C  +0.096 / +0.261     +0.092 / +0.261
+func        typ, 1.20 V, 25 C    +1.949 / +0.160     +1.950 / +0.160
+func        fast, 1.32 V, -40 C  +2.492 / +0.070     +2.492 / +0.070
+shift       slow, 1.08 V, 125 C  +3.543 / +0.260     +3.543 / +0.260
+shift       typ, 1.20 V, 25 C    +4.514 / +0.160     +4.514 / +0.160
+shift       fast, 1.32 V, -40 C  +5.043 / +0.070     +5.043 / +0.070
+==========  ===================  ==================  ==================
+
+Power on sign-off's workload at the typical corner is 65.75 mW, as in 1.1,
+and the static IR drop 0.143% on VDD and 0.173% on VSS. The figures are in
+``runs/signoff.csv`` under ``pilchuck_sfn_eco2``.
+
+After SM1 the make run ran the project's checks on the 1.2 layout, which
+passed: stage slack (worst +0.386 ns, spread 0.517 ns), the floorplan
+check of the routed layout (utilization 68.87%), the clock tree, the flow's
+slack (``clk_core`` +0.246 ns, hold +0.085 ns), router DRC and antennas,
+the changed layers (nine), the scan shift through all 16 chains (16,523
+flip-flops, chain 13 with 1095) and the reset simulation at four seeds,
+whose ``ID`` read returned 0x53460403.
+
+The 1.2 views were built into ``build/eco2/views`` and read back: 18 of 18
+figures of each ``func`` model and 26 of 26 of each ``shift`` model within
+tolerance. The equivalence check proved the routed 1.2 netlist equal to the
+1.2 RTL ("Verdict: EQUIVALENT (exit 0)", about 32 minutes at 8 threads).
+``make signoff`` ended with exit 0 after 10,735 s.
+
+5 Open
 ======
 
 - The wires of 379 and 922 um beyond the reach of section 8.7, and no check
   of the used spares' stage delays against the 0.6 ns budget.
-- The bench on the 1.2 RTL takes 57 s, over sign-off's 40 s guide (1.1:
-  45.3 s).
-
-5 Sign-off
-==========
-
-The sign-off of 1.2 runs in ``make signoff`` on a clean checkout of commit
-a153cfa with an empty ``build/``.
+- The bench on the 1.2 RTL takes 57 to 65 s, over sign-off's 40 s guide
+  (1.1: 45.3 s).
+- ``signoff run signoff/pilchuck_sfn_eco2.toml --release`` has not been run.
+- CI with the 1.2 stage has not been run here, so its time against the
+  3,384 s of the last CI is not measured.

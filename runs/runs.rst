@@ -544,5 +544,17 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 2.47
      - eco2.rst
 
+   * - SM1
+     - whole sign-off of 1.2 from a clean checkout in make signoff: SIGNOFF
+       PASS, 31 checks; project checks, views and equivalence passed
+     - a153cfa
+     - +0.092
+     - 0.000
+     - +0.070
+     -  
+     - 0
+     - 2.47
+     - eco2.rst
+
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
