@@ -22,7 +22,7 @@ include tools/gatesim.mk
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth layout views signoff signoff-1.0 signoff-1.1 ci model-test vectors bench clean layout-netlist stage-slack broadcast-table port-table
+.PHONY: all synth layout views signoff signoff-1.0 signoff-1.1 ci ci-checks model-test vectors bench clean layout-netlist stage-slack broadcast-table port-table
 
 all: layout
 
@@ -83,42 +83,63 @@ bench:
 
 # ---------------------------------------------------------------------------
 # Continuous integration: model, bench and mutants, the flow as far as it
-# goes, the early sign-off on the placed layout, the views, equivalence and
-# slack. The 1.1 layout is built as the start of 1.2, and the 1.2 tree's
-# tests and bench, its layout, its checks and its equivalence run on top.
-# The views of 1.1 and 1.2 are left to make signoff.
+# goes, the early sign-off on the placed layout, equivalence and slack. The
+# 1.1 layout is built as the start of 1.2, and the 1.2 tree's tests and
+# bench, its layout, its checks and its equivalence run on top. The views
+# of 1.1 and 1.2 are left to make signoff.
+#
+# The layouts are built first, one after the other. The equivalence check
+# of the routed 1.2 netlist, the longest step, then runs in the background
+# while every other check runs in the foreground on the remaining cores.
+# CI fails if either branch fails; the equivalence log is printed at the end.
 # ---------------------------------------------------------------------------
 
 ci:
 	$(MAKE) model-test
 	$(PYTHON) model/gen_cases.py --check
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) synth
 	$(MAKE) layout
-	signoff run $(SIGNOFF) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff_early
-	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt
 	$(MAKE) final
+	$(MAKE) eco-tree
+	$(MAKE) eco-layout
+	$(MAKE) eco2-tree
+	$(MAKE) eco2-layout
+	@echo "ci: layouts built at $$(date +%T); equivalence in the background, checks beside it"
+	@$(MAKE) --no-print-directory eco2-equivalence THREADS=$(CI_EQ_THREADS) EQ_WALL=$(CI_EQ_WALL) \
+	    > $(BUILD)/ci_equivalence.log 2>&1 & equivalence=$$!; \
+	  status=0; \
+	  $(MAKE) --no-print-directory ci-checks THREADS=$(CI_CHECK_THREADS) || { status=1; echo "ci: a check failed"; }; \
+	  echo "ci: checks ended at $$(date +%T), waiting for the equivalence check"; \
+	  wait $$equivalence || { status=1; echo "ci: the equivalence check failed"; }; \
+	  tail -4 $(BUILD)/ci_equivalence.log; \
+	  if [ $$status -ne 0 ]; then exit 1; fi
+	@echo "ci: all steps passed at $$(date +%T)"
+
+# Every check of CI but the equivalence, in the order of the builds.
+ci-checks:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF) --early $(BUILD)/flow/placed.def -j $(THREADS) --out $(BUILD)/signoff_early
+	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt
 	grep -q '^route: router DRC violations 0$$' $(BUILD)/flow/logs/route.log || \
 	  (grep '^route:' $(BUILD)/flow/logs/route.log; echo "ci: router DRC violations"; exit 1)
 	$(PYTHON) scripts/check_slack.py $(BUILD)/flow/logs/final.log final \
 	  --groups clk_core,hclk,asynchronous,clk_core_hold,hclk_hold
 	$(MAKE) stage-slack check-routed
 	$(MAKE) scan-shift reset-sim
-	$(MAKE) eco-tree
 	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests && $(PYTHON) model/gen_cases.py --check
-	$(MAKE) eco-layout
-	$(MAKE) eco2-tree
 	cd $(ECO2_TREE) && $(PYTHON) -m pytest -q tests && $(PYTHON) model/gen_cases.py --check
-	signoff run $(ECO2_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_eco2_ci
-	$(MAKE) eco2-layout
+	signoff run $(ECO2_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_eco2_ci
 	$(MAKE) eco2-checks
-	$(MAKE) eco2-equivalence THREADS=$(CI_EQ_THREADS)
-	@echo "ci: all steps passed"
+	@echo "ci: checks passed"
 
-# The equivalence check of the 1.2 netlist took 32.5 minutes at 8 threads
-# and is the longest step, so CI, which runs alone, gives it 14 of the 15
-# cores.
-CI_EQ_THREADS ?= 14
+# The equivalence check of the routed 1.2 netlist took 1,948 s and 2,048 s at
+# 8 threads alone (EM12, SM1). At 14 threads in CI it had not ended after
+# 2,400 s, so it keeps 8 threads, and the checks beside it get 6 of the 15
+# cores. Its time-out in CI leaves room for the layouts (about 10 minutes)
+# within the 3,384 s that CI may take.
+CI_EQ_THREADS    ?= 8
+CI_CHECK_THREADS ?= 6
+CI_EQ_WALL       ?= 2700
 
 # The whole sign-off of release 1.2 on a build of every layout. The 1.0 and
 # 1.1 layouts are rebuilt and must match the checksums of their released
