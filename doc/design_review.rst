@@ -326,7 +326,11 @@ check of the ECO stage or a sign-off run are open until that run passes.
      - Distances count the detour around an SRAM, and spares between two
        SRAMs or in a capture band are left out. The wire into the SRAM
        channel to ``irq_core`` is still 922 um (EM12).
-     - open: no check of the stage delays of the used spares yet
+     - ``make eco2-stage-delays`` on the 1.2 layout: 12 of 13 used spares
+       within 0.6 ns; it fails on the ``nand2_1`` of the 922 um wire
+       (1.231 ns), which stays open as a listed miss (``runs/eco2.rst``,
+       section 1); the input-edge rule is read from its table, with no
+       check of its own (0.725 ns at ``spare_4_1_o21ai0``)
    * - P4
      - The patch broke the fanout limit of 8, once on a tapped net and once
        on the reset leaf of the T flip-flop.

@@ -23,15 +23,18 @@ whole sign-off of 1.2 (SM1) and then the project's checks, the views and
 the equivalence check on the 1.2 layout, which all passed; the make run
 ended with exit 0 after 10,735 s.
 
-=====  ===============================================  ==========================================
-Run    Command                                          Verdict
-=====  ===============================================  ==========================================
-SM1    ``signoff run signoff/pilchuck_sfn_eco2.toml``   SIGNOFF PASS pilchuck_sfn_eco2: 31 passed
-=====  ===============================================  ==========================================
+=====  ==========================================================  ==========================================
+Run    Command                                                     Verdict
+=====  ==========================================================  ==========================================
+SM1    ``signoff run signoff/pilchuck_sfn_eco2.toml``              SIGNOFF PASS pilchuck_sfn_eco2: 31 passed
+REL3   ``signoff run signoff/pilchuck_sfn_eco2.toml --release``    SIGNOFF PASS pilchuck_sfn_eco2: 32 passed
+=====  ==========================================================  ==========================================
 
 SM1 wrote its figures to ``runs/signoff.csv`` under its configuration's
-name, and ``runs/eco2.rst``, section 4, has the report excerpts. The
-release bars (``--release``) have not yet been applied to this build.
+name, and ``runs/eco2.rst``, section 4, has the report excerpts. REL3
+applied the release bars to the same build: nothing was open and the
+figures matched SM1's record. At a release of over 10,000 cells sign-off
+leaves out the kit's extra DRC rules, which SM1 ran and passed.
 
 2 Function
 ==========
@@ -103,8 +106,12 @@ simulation ran on it.
 - The wire from the patch to ``irq_core``, which sits in the channel
   between the two 64x64 SRAMs, is 922 um, and the T wire 379 um, beyond the
   338 um reach of the specification, section 8.7. Both are driven by a
-  long-wire kind, and the paths meet timing, but the stage delays of the
-  used spares were not checked against the 0.6 ns budget.
+  long-wire kind, and the paths meet timing, but the ``nand2_1`` that
+  drives the 922 um wire takes 1.231 ns at the slow corner against the
+  stage budget of 0.6 ns, and one spare input sees a 0.725 ns edge against
+  the 0.65 ns of that section. ``make eco2-stage-delays`` reads the arcs
+  of the 13 used spares and fails on that one (``runs/eco2.rst``,
+  section 1).
 - T is tested beside P = 2 and 3 only while the counts are below P, and
   only the middle edge of the C - 2 to C window occurs in simulation.
 - A T write cut by a core reset is not tested.

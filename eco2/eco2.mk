@@ -96,6 +96,24 @@ eco2-masks: $(ECO2_FLOW)/final.gds $(ECO_FLOW)/final.gds
 	  --names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --report $(ECO2_FLOW)/mask_diff.txt
 
 # ---------------------------------------------------------------------------
+# Stage delays of the used spares
+# ---------------------------------------------------------------------------
+
+# Each used spare's slowest arc at the slow corner against the stage budget
+# of the specification, section 8.7. Two wires of the fix run beyond the
+# reach that the budget allows, so this target fails on the 1.2 layout and
+# is a listed miss (runs/eco2.rst); it is not part of eco2-checks.
+STAGE_BUDGET ?= 0.6
+
+.PHONY: eco2-stage-delays
+
+eco2-stage-delays: $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/final.spef
+	ECO2_FLOW=$(ECO2_FLOW) STAGE_BUDGET=$(STAGE_BUDGET) STAGE_REPORT=$(ECO2_FLOW)/stage_delays.txt \
+	  FLOW_THREADS=$(THREADS) $(PNR) eco2/stage_delays.tcl > $(ECO2_FLOW)/stage_delays.log 2>&1; \
+	  status=$$?; cat $(ECO2_FLOW)/stage_delays.txt 2>/dev/null; grep '^stage_delays' $(ECO2_FLOW)/stage_delays.log; \
+	  if [ $$status -ne 0 ]; then echo "eco2-stage-delays: FAIL"; exit 1; fi
+
+# ---------------------------------------------------------------------------
 # Hand-off views of 1.2
 # ---------------------------------------------------------------------------
 

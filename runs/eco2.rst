@@ -90,12 +90,47 @@ Kind                1.1       Used  Left
 ==================  ========  ====  ====
 
 Every wire that leaves a cluster is driven by ``inv_2``, ``mux2_1`` or
-``nand2_1``. Three of them are longer than the 338 um reach of section 8.7:
-the T wire from 5_1 (379 um, ``inv_2``) and the wire from 4_1 to
-``irq_core`` (922 um, ``nand2_1``), which runs around the end of the SRAM
-``u_cfg_code`` into the channel where ``irq_core`` sits. The stage delays of
-the used spares were not checked against the 0.6 ns budget; the paths
-through them meet timing with the margin below.
+``nand2_1``. Two of them are longer than the 338 um reach of section 8.7
+(``spares_used.txt`` of SM1's build): the T wire from 5_1 (379 um,
+``inv_2``) and the wire from 4_1 to ``irq_core`` (922 um, ``nand2_1``),
+which runs around the end of the SRAM ``u_cfg_code`` into the channel where
+``irq_core`` sits. The paths through the spares meet timing with the margin
+below.
+
+``make eco2-stage-delays`` (``eco2/stage_delays.tcl``) reads each used
+spare's arcs at the slow corner from the routed layout and its extracted
+parasitics, with the input transition that each arc receives, and holds the
+slowest against the 0.6 ns stage budget of section 8.7. On the 1.2 layout of
+commit a153cfa (the dev build, whose DEF is byte for byte SM1's) 12 of the
+13 spares keep the budget and one does not, so the target fails and the
+stage budget is a listed miss of 1.2 (section 6). The T wire's ``inv_2``
+drives its 379 um in 0.283 ns; the ``nand2_1`` that drives the 922 um wire
+to ``irq_core`` takes 1.231 ns, twice the budget, with an output transition
+of 1.456 ns (the Liberty limit is 2.51 ns). With a budget of 1.3 ns the same
+target passes::
+
+    spare              kind               cluster  wire (um)  worst arc        in (ns)  out (ns) delay (ns)
+    spare_4_1_inv0     sg13g2_inv_2       4_1            2.6  A^ Yv              0.327     0.069     0.093
+    spare_4_1_mux0     sg13g2_mux2_1      4_1           80.4  S^ Xv              0.265     0.116     0.390
+    spare_4_1_nand0    sg13g2_nand2_1     4_1          158.9  B^ Yv              0.144     0.298     0.318
+    spare_4_1_nand1    sg13g2_nand2_1     4_1          922.2  B^ Yv              0.212     1.456     1.231
+    spare_4_1_nor0     sg13g2_nor2_1      4_1           48.5  Bv Y^              0.231     0.216     0.241
+    spare_4_1_nor1     sg13g2_nor2_1      4_1            5.4  Av Y^              0.365     0.128     0.192
+    spare_4_1_o21ai0   sg13g2_o21ai_1     4_1            5.5  A1^ Yv             0.725     0.159     0.259
+    spare_5_1_dff0     sg13g2_sdfrbpq_1   5_1           24.6  CLK^ Qv            0.093     0.099     0.388
+    spare_5_1_inv0     sg13g2_inv_2       5_1          378.9  A^ Yv              0.192     0.229     0.283
+    spare_5_1_mux0     sg13g2_mux2_1      5_1           25.7  S^ Xv              0.476     0.071     0.393
+    spare_5_1_nor0     sg13g2_nor2_1      5_1           21.7  Av Y^              0.228     0.129     0.179
+    spare_5_1_nor1     sg13g2_nor2_1      5_1           32.0  Av Y^              0.098     0.188     0.199
+    spare_6_1_inv0     sg13g2_inv_2       6_1          270.6  A^ Yv              0.382     0.193     0.278
+    stage_delays: 12 of 13 used spares within 0.6 ns
+    stage_delays: over the budget: spare_4_1_nand1 1.231
+
+The table also shows the input transition of ``spare_4_1_o21ai0`` at
+0.725 ns, above the 0.65 ns that section 8.7 allows at the end of a wire
+into a cluster. Its pin ``A1`` joins the 1.1 net ``_044861_``, driven by a
+cell of the 1.1 layout; the stage keeps the budget, but the edge rule is
+missed too, and no check of the project holds that rule (section 6).
 
 The cost of the new loads to the 1.1 paths that they join, from
 ``joined_slack.txt`` of EM12 (setup and hold through the net, flow
@@ -271,13 +306,33 @@ tolerance. The equivalence check proved the routed 1.2 netlist equal to the
 1.2 RTL ("Verdict: EQUIVALENT (exit 0)", about 32 minutes at 8 threads).
 ``make signoff`` ended with exit 0 after 10,735 s.
 
+REL3 then ran ``signoff run signoff/pilchuck_sfn_eco2.toml --release`` on
+the same build (``-j 8``, 5,012 s, with an equivalence trial and a CI
+trial of the dev tree beside it for its first 60 minutes). Nothing was
+open, the figures matched SM1's record, and every check passed again. At a
+release of over 10,000 cells sign-off leaves out the kit's extra DRC rules,
+which SM1 ran and passed::
+
+    PASS  frozen       6 of 6 items passed, 1174 s
+    PASS  drc          3 of 3 items passed, 2439 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       35 of 35 items passed, 1626 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pilchuck_sfn_eco2: 32 passed; not applicable: rebuilt, levels
+
+REL3 read the same slack as SM1 (setup +0.0918 ns, hold +0.0696 ns), the
+same goals (0, 0, 0, 0 and 35 nets) and the same power (65.755 mW).
+
 5 Open
 ======
 
-- The wires of 379 and 922 um beyond the reach of section 8.7, and no check
-  of the used spares' stage delays against the 0.6 ns budget.
+- The wires of 379 and 922 um beyond the reach of section 8.7. The
+  ``nand2_1`` that drives the 922 um wire takes 1.231 ns against the stage
+  budget of 0.6 ns, so ``make eco2-stage-delays`` fails on the 1.2 layout
+  (section 1), and the 0.725 ns edge at ``spare_4_1_o21ai0/A1`` misses the
+  0.65 ns edge rule. The paths through them meet timing.
 - The bench on the 1.2 RTL takes 57 to 65 s, over sign-off's 40 s guide
   (1.1: 45.3 s).
-- ``signoff run signoff/pilchuck_sfn_eco2.toml --release`` has not been run.
 - CI with the 1.2 stage has not been run here, so its time against the
   3,384 s of the last CI is not measured.
