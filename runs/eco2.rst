@@ -100,9 +100,9 @@ below.
 ``make eco2-stage-delays`` (``eco2/stage_delays.tcl``) reads each used
 spare's arcs at the slow corner from the routed layout and its extracted
 parasitics, with the input transition that each arc receives, and holds the
-slowest against the 0.6 ns stage budget of section 8.7. On the 1.2 layout of
-commit a153cfa (the dev build, whose DEF is byte for byte SM1's) 12 of the
-13 spares keep the budget and one does not, so the target fails and the
+slowest against the 0.6 ns stage budget of section 8.7. It was run at
+commit d302bc4 on SM1's build and on the dev build, whose DEFs are equal
+byte for byte, with the same table. 12 of the 13 spares keep the budget and one does not, so the target fails and the
 stage budget is a listed miss of 1.2 (section 6). The T wire's ``inv_2``
 drives its 379 um in 0.283 ns; the ``nand2_1`` that drives the 922 um wire
 to ``irq_core`` takes 1.231 ns, twice the budget, with an output transition
@@ -324,7 +324,35 @@ which SM1 ran and passed::
 REL3 read the same slack as SM1 (setup +0.0918 ns, hold +0.0696 ns), the
 same goals (0, 0, 0, 0 and 35 nets) and the same power (65.755 mW).
 
-5 Open
+5 Continuous integration
+========================
+
+CI on commit eb08a06 ran the 1.2 equivalence check at 14 threads, had no
+answer after its 2,400 s ("INCONCLUSIVE (exit 2): budget-exhausted", 20
+compare points open) and failed after 3,922 s. From commit 68553b2 ``make
+ci`` builds the 1.0, 1.1 and 1.2 layouts first, then runs the equivalence
+check of the 1.2 netlist in the background at 8 threads with a time-out of
+2,700 s, and every other check beside it at 6 threads (``ci-checks``). It
+fails when either branch fails: on the dev build with a 60 s time-out the
+equivalence branch failed and ``make ci`` exited 2 after its checks had
+passed.
+
+Run CI1 is ``.ci/run`` on a clean clone of 68553b2, with an empty HOME and
+an empty ``build/``, and nothing else running. It passed in 2,767 s::
+
+    ci: layouts built at 22:43:46; equivalence in the background, checks beside it
+    ci: checks passed
+    ci: checks ended at 23:06:52, waiting for the equivalence check
+    equivalence: PASS for build/eco2/flow/final.v
+    ci: all steps passed at 23:19:53
+
+The layouts took 600 s, the other checks 1,386 s, and the equivalence check
+2,165 s of wall time at 8 threads ("Verdict: EQUIVALENT (exit 0)"), which
+leaves 617 s under the 3,384 s of CI on commit ee93e75 and 535 s under its
+time-out. The commits after 68553b2 add ``make eco2-stage-delays``, which CI
+does not run, and records.
+
+6 Open
 ======
 
 - The wires of 379 and 922 um beyond the reach of section 8.7. The
@@ -334,5 +362,7 @@ same goals (0, 0, 0, 0 and 35 nets) and the same power (65.755 mW).
   0.65 ns edge rule. The paths through them meet timing.
 - The bench on the 1.2 RTL takes 57 to 65 s, over sign-off's 40 s guide
   (1.1: 45.3 s).
-- CI with the 1.2 stage has not been run here, so its time against the
-  3,384 s of the last CI is not measured.
+- CI's time rests on one run on this machine (CI1, 2,767 s, 617 s under
+  3,384 s). CI's own run of eb08a06 gave the equivalence check 14 threads
+  and had no answer after 2,400 s, where it takes 1,948 to 2,165 s at 8
+  threads here; how CI's machine runs it at 8 threads is not known yet.

@@ -555,6 +555,27 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      - 2.47
      - eco2.rst
+   * - REL3
+     - release bars on the build of SM1: SIGNOFF PASS, 32 checks
+     - a153cfa
+     - +0.092
+     - 0.000
+     - +0.070
+     -  
+     - 0
+     - 2.47
+     - eco2.rst
+   * - CI1
+     - ``.ci/run`` on a clean clone with an empty HOME, the 1.2 equivalence
+       beside the other checks: passed in 2,767 s
+     - 68553b2
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+     - eco2.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
