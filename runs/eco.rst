@@ -257,4 +257,4 @@ b11aa12, and passed in 3,384 s: the patched model tests (37), the 1.1
 bench in sign-off (lock, design, bench), the ECO layout and its checks,
 and the equivalence of the routed ECO netlist to the patched RTL. An
 earlier run of the equivalence check had proved the routed netlist of EC1
-equal to the patched RTL in 21 minutes (verdict EQUIVALENT, exit 0).
+equal to the patched RTL in 21 minutes (proved equal).

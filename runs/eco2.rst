@@ -212,8 +212,8 @@ wire and gains branches (EM11).
 ========
 
 - The project's equivalence check proved the routed netlist of EM12 equal
-  to the 1.2 patched RTL (``make eco2-equivalence``: "Verdict: EQUIVALENT
-  (exit 0)", 32.5 minutes at 8 threads). The T register is
+  to the 1.2 patched RTL (``make eco2-equivalence``: proved equal,
+  32.5 minutes at 8 threads). The T register is
   ``spare_5_1_dff0`` in the netlist; the check pairs registers by function,
   not by name.
 - ``scripts/mask_diff.py`` on the 1.1 and EM12 GDS lists nine changed
@@ -303,7 +303,7 @@ whose ``ID`` read returned 0x53460403.
 The 1.2 views were built into ``build/eco2/views`` and read back: 18 of 18
 figures of each ``func`` model and 26 of 26 of each ``shift`` model within
 tolerance. The equivalence check proved the routed 1.2 netlist equal to the
-1.2 RTL ("Verdict: EQUIVALENT (exit 0)", about 32 minutes at 8 threads).
+1.2 RTL (proved equal, about 32 minutes at 8 threads).
 ``make signoff`` ended with exit 0 after 10,735 s.
 
 REL3 then ran ``signoff run signoff/pilchuck_sfn_eco2.toml --release`` on
@@ -328,8 +328,8 @@ same goals (0, 0, 0, 0 and 35 nets) and the same power (65.755 mW).
 ========================
 
 CI on commit eb08a06 ran the 1.2 equivalence check at 14 threads, had no
-answer after its 2,400 s ("INCONCLUSIVE (exit 2): budget-exhausted", 20
-compare points open) and failed after 3,922 s. From commit 68553b2 ``make
+answer after its 2,400 s (20 compare points undecided when its time ran
+out) and failed after 3,922 s. From commit 68553b2 ``make
 ci`` builds the 1.0, 1.1 and 1.2 layouts first, then runs the equivalence
 check of the 1.2 netlist in the background at 8 threads with a time-out of
 2,700 s, and every other check beside it at 6 threads (``ci-checks``). It
@@ -347,7 +347,7 @@ an empty ``build/``, and nothing else running. It passed in 2,767 s::
     ci: all steps passed at 23:19:53
 
 The layouts took 600 s, the other checks 1,386 s, and the equivalence check
-2,165 s of wall time at 8 threads ("Verdict: EQUIVALENT (exit 0)"), which
+2,165 s of wall time at 8 threads (proved equal), which
 leaves 617 s under the 3,384 s of CI on commit ee93e75 and 535 s under its
 time-out. The commits after 68553b2 add ``make eco2-stage-delays``, which CI
 does not run, and records.
