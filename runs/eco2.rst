@@ -100,9 +100,9 @@ below.
 ``make eco2-stage-delays`` (``eco2/stage_delays.tcl``) reads each used
 spare's arcs at the slow corner from the routed layout and its extracted
 parasitics, with the input transition that each arc receives, and holds the
-slowest against the 0.6 ns stage budget of section 8.7. It was run at
-commit d302bc4 on SM1's build and on the dev build, whose DEFs are equal
-byte for byte, with the same table. 12 of the 13 spares keep the budget and one does not, so the target fails and the
+slowest against the 0.6 ns stage budget of section 8.7. Run SD1 is that
+target at commit d302bc4 on SM1's build; on the dev build, whose DEF is
+equal byte for byte, it gave the same table. 12 of the 13 spares keep the budget and one does not, so the target fails and the
 stage budget is a listed miss of 1.2 (section 6). The T wire's ``inv_2``
 drives its 379 um in 0.283 ns; the ``nand2_1`` that drives the 922 um wire
 to ``irq_core`` takes 1.231 ns, twice the budget, with an output transition

@@ -565,6 +565,17 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      - 2.47
      - eco2.rst
+   * - SD1
+     - stage delays of the 13 used spares on SM1's build: 12 within 0.6 ns,
+       ``spare_4_1_nand1`` 1.231 ns (fails, a listed miss)
+     - d302bc4
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+     - eco2.rst
    * - CI1
      - ``.ci/run`` on a clean clone with an empty HOME, the 1.2 equivalence
        beside the other checks: passed in 2,767 s
