@@ -350,7 +350,9 @@ The layouts took 600 s, the other checks 1,386 s, and the equivalence check
 2,165 s of wall time at 8 threads (proved equal), which
 leaves 617 s under the 3,384 s of CI on commit ee93e75 and 535 s under its
 time-out. The commits after 68553b2 add ``make eco2-stage-delays``, which CI
-does not run, and records.
+does not run, and records. Run CI2, the same on a clean clone of commit
+647a869, passed in 2,610 s: layouts 473 s, the other checks 1,329 s, and
+the equivalence check 2,135 s (proved equal).
 
 6 Open
 ======
@@ -362,7 +364,7 @@ does not run, and records.
   0.65 ns edge rule. The paths through them meet timing.
 - The bench on the 1.2 RTL takes 57 to 65 s, over sign-off's 40 s guide
   (1.1: 45.3 s).
-- CI's time rests on one run on this machine (CI1, 2,767 s, 617 s under
-  3,384 s). CI's own run of eb08a06 gave the equivalence check 14 threads
+- CI's time rests on two runs on this machine (CI1, 2,767 s, and CI2,
+  2,610 s, against 3,384 s). CI's own run of eb08a06 gave the equivalence check 14 threads
   and had no answer after 2,400 s, where it takes 1,948 to 2,165 s at 8
   threads here; how CI's machine runs it at 8 threads is not known yet.

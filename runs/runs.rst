@@ -587,6 +587,16 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      -  
      -  
      - eco2.rst
+   * - CI2
+     - CI1 repeated on a clean clone of the landing tree: passed in 2,610 s
+     - 647a869
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+     - eco2.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
