@@ -11,7 +11,7 @@ Pilchuck-SFN Integration Notes
 
 Pilchuck-SFN is delivered as one hard block, ``pilchuck_sfn``, in IHP SG13G2,
 built with LANES = 4 for 16 transmitter sites (0 to 15), and its ``ID``
-register reads 0x53460401. It takes baseband samples from the demodulator on
+register reads 0x53460403. It takes baseband samples from the demodulator on
 AXI4-Stream, the sample timestamp and 1PPS from the GNSS timing unit, and is
 controlled over AHB-Lite. Its function, formats and floorplan are given in
 the *Pilchuck-SFN Specification* and its ports and registers in the
@@ -343,17 +343,18 @@ Port            Release                             Chip must                 Mi
 ==============  ==================================  ========================  ================
 
 These minimum times and the protection of the bridge hold for an ``hclk``
-period of 10 ns or shorter and a ``clk_core`` period of about 20 ns or
-shorter. ``hresetn`` is used by the AHB slave without a synchronizer and is
-timed as an AHB input with a budget of 5.0 ns. A transfer may start in the
+period of 10 ns or shorter and a ``clk_core`` period of 20 ns or shorter.
+``hresetn`` is used by the AHB slave without a synchronizer and is timed as
+an AHB input with a budget of 5.0 ns. A transfer may start in the
 first cycle after ``hresetn`` rises. After ``rst_core_n`` rises, AHB
 transfers get ERROR until the block has left reset, so software should read
 ``ID`` until it answers OKAY before configuring the sites. A power-on
 sequence that releases ``hresetn`` first and ``rst_core_n`` after it needs
 no further wait.
 
-Every AHB transfer has at least one wait state, and a register access takes
-about 8 to 9 ``hclk`` cycles, because it crosses to the core clock and back.
+Every AHB transfer has at least one wait state, and a register access
+crosses to the core clock and back, which takes the time given in the
+*Pilchuck-SFN Interface*, section 3.2.
 
 
 6 Power and IR drop

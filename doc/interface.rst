@@ -119,9 +119,9 @@ the next three.
 -------------------
 
 A transfer that passes the slave's checks crosses to the core domain and
-back. A register access
-made while the bridge is idle completes in about 8 to 9 ``hclk`` cycles from
-its address phase. The longest path is a transfer that follows another
+back. At 155 MHz and 100 MHz, a register access made while the bridge is
+idle completes at the seventh or eighth ``hclk`` rising edge after its
+address-phase edge. The longest path is a transfer that follows another
 directly and waits for a busy SRAM, whose steps are listed below with their
 longest time.
 
@@ -139,7 +139,9 @@ Total                                              8 ``hclk`` + (11 + SITES) ``c
 =================================================  ======================================
 
 At LANES = 4 (SITES = 16) the total is 80 ns + 27 x 6.45 ns = 254.2 ns, so
-a transfer completes within 26 ``hclk`` cycles of its address phase.
+a transfer completes within 26 ``hclk`` cycles of its address phase. For an
+ERROR from the core domain the bound holds for its first ERROR cycle, and
+the transfer completes one ``hclk`` cycle later.
 
 
 4 Registers
@@ -414,7 +416,8 @@ AHB write against a functional read of a configuration word
 ``WRAP_CORRECTION`` write while a record is processed
    A record uses W after its own wrap check. A write reaches the records
    checked after it. A write in the same cycle as a wrap step stores the
-   written value, and the step is lost.
+   written value, the step is lost, and the record of that step uses the
+   written value.
 
 ``QUEUE_PEAK`` write against an enqueue
    The register loads the occupancy of the cycle in which the clear acts. A
@@ -481,10 +484,11 @@ AHB transfers get ERROR until the fabric's view of the core reset clears, up
 to about 4 ``hclk`` cycles after ``rst_core_n`` rises.
 
 The AHB slave runs from ``hresetn`` without a synchronizer, so it leaves
-reset as soon as ``hresetn`` rises on an ``hclk`` edge. A transfer whose
-address phase falls in the first cycle after that is served. It waits in
-wait states until the bridge leaves reset at the second or third ``hclk``
-edge, and then completes normally.
+reset as soon as ``hresetn`` rises on an ``hclk`` edge. A transfer that
+passes the slave's checks and whose address phase falls in the first cycle
+after that is served. It waits in wait states until the bridge leaves reset
+at the second or third ``hclk`` edge, and then completes normally. A size or
+alignment error in that cycle is answered as in section 3.1.
 
 
 9 Changes between revisions

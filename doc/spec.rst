@@ -84,6 +84,10 @@ Port          Domain    Function mode  Shift mode       Drives
 ``hclk``      fabric    100 MHz        25 MHz           AHB slave, bridge fabric half, interrupt
 ============  ========  =============  ===============  ========================================
 
+The behaviour given in this specification and in the *Pilchuck-SFN
+Interface* holds for a ``clk_core`` period from 6.45 ns to 20 ns and an
+``hclk`` period of 10 ns (section 2.2.1).
+
 2.2 Resets
 ----------
 
@@ -146,11 +150,11 @@ reset. The handshake needs no longer pulse, because after a fabric reset the
 bridge raises no request until its synchronized acknowledge is low, and that
 synchronizer resets to 1. The core half must also see the old request low
 before a new one rises, or it would answer the new request with the old
-access. With ``hclk`` at 10 ns the request stays low for at least about
-60 ns (two reset cycles, the release through two flip-flops and two edges of
-the acknowledge synchronizer), and the core half needs up to three
+access. With ``hclk`` at 10 ns the request stays low for at least 60 ns
+(two reset cycles, the release through two flip-flops and two edges of the
+acknowledge synchronizer), and the core half needs up to three
 ``clk_core`` cycles to see it low. This protection therefore needs a
-``clk_core`` period of about 20 ns or shorter.
+``clk_core`` period of 20 ns or shorter.
 
 2.2.2 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -712,6 +716,9 @@ The offset unit is a pipeline of seven register stages that takes one record
 per cycle. It reads the site's offset configuration word in the cycle after
 the record arrives from the dump queue, and the result write and the pending
 bit set come from registers loaded at the seventh edge after the record.
+The result write and pending set registers load at edge t + 10 after the
+dump register's edge t, one edge later for each record ahead of it in the
+dump queue.
 
 4.10 Site start
 ---------------
@@ -738,9 +745,10 @@ applied: the site loads k, A and B, clears its pending carry, increments its
 tag and becomes inactive. Its weights for d follow through the return
 stages two edges later, and the site is armed then when the word's enable
 bit is 1. An armed site becomes active at the next frame with F = 1 and is
-read and accumulated in that frame. A start taken within about two cycles
-before the site's H read misses that frame, because the site is not yet
-armed.
+read and accumulated in that frame. A start that the lane takes at edge
+r - 2 or later misses the frame whose H read is at edge r, because the site
+is not yet armed, and so does a start that waits in the holding register
+past edge r - 2.
 
 The accumulators are not cleared. Each site has a fresh flag, set by a start
 and by a dump, which makes its next accumulation start from zero.
