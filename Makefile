@@ -22,7 +22,7 @@ include tools/gatesim.mk
 export TOP LANES SYNTH_DIR SDC_FILE THREADS
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: all synth layout views signoff signoff-1.0 signoff-1.1 ci ci-checks model-test vectors bench clean layout-netlist stage-slack broadcast-table port-table
+.PHONY: all synth layout views signoff ci ci-checks model-test vectors bench clean layout-netlist stage-slack broadcast-table port-table
 
 all: layout
 
@@ -53,8 +53,6 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)
 
 -include flow/layout.mk
 -include flow/views.mk
--include eco/eco.mk
--include eco2/eco2.mk
 
 stage-slack:
 	FLOW_BUILD=$(BUILD)/flow NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
@@ -82,16 +80,15 @@ bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # ---------------------------------------------------------------------------
-# Continuous integration: model, bench and mutants, the flow as far as it
-# goes, the early sign-off on the placed layout, equivalence and slack. The
-# 1.1 layout is built as the start of 1.2, and the 1.2 tree's tests and
-# bench, its layout, its checks and its equivalence run on top. The views
-# of 1.1 and 1.2 are left to make signoff.
+# Continuous integration: model, bench and mutants, the flow through
+# detailed routing, the early sign-off on the placed layout, slack, the
+# project's checks on the routed layout, and the equivalence of the routed
+# netlist to the RTL. The views are left to make signoff.
 #
-# The layouts are built first, one after the other. The equivalence check
-# of the routed 1.2 netlist, the longest step, then runs in the background
-# while every other check runs in the foreground on the remaining cores.
-# CI fails if either branch fails; the equivalence log is printed at the end.
+# The equivalence check, the longest step, runs in the background once the
+# layout is built, while every other check runs in the foreground on the
+# remaining cores. CI fails if either branch fails; the equivalence log is
+# printed at the end.
 # ---------------------------------------------------------------------------
 
 ci:
@@ -100,13 +97,9 @@ ci:
 	$(MAKE) synth
 	$(MAKE) layout
 	$(MAKE) final
-	$(MAKE) eco-tree
-	$(MAKE) eco-layout
-	$(MAKE) eco2-tree
-	$(MAKE) eco2-layout
-	@echo "ci: layouts built at $$(date +%T); equivalence in the background, checks beside it"
-	@$(MAKE) --no-print-directory eco2-equivalence THREADS=$(CI_EQ_THREADS) EQ_WALL=$(CI_EQ_WALL) \
-	    > $(BUILD)/ci_equivalence.log 2>&1 & equivalence=$$!; \
+	@echo "ci: layout built at $$(date +%T); equivalence in the background, checks beside it"
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FLOW_BUILD)/final.v THREADS=$(CI_EQ_THREADS) \
+	    EQ_WALL=$(CI_EQ_WALL) > $(BUILD)/ci_equivalence.log 2>&1 & equivalence=$$!; \
 	  status=0; \
 	  $(MAKE) --no-print-directory ci-checks THREADS=$(CI_CHECK_THREADS) || { status=1; echo "ci: a check failed"; }; \
 	  echo "ci: checks ended at $$(date +%T), waiting for the equivalence check"; \
@@ -126,55 +119,32 @@ ci-checks:
 	  --groups clk_core,hclk,asynchronous,clk_core_hold,hclk_hold
 	$(MAKE) stage-slack check-routed
 	$(MAKE) scan-shift reset-sim
-	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests && $(PYTHON) model/gen_cases.py --check
-	cd $(ECO2_TREE) && $(PYTHON) -m pytest -q tests && $(PYTHON) model/gen_cases.py --check
-	signoff run $(ECO2_SIGNOFF) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_eco2_ci
-	$(MAKE) eco2-checks
+	$(MAKE) reset-timing
 	@echo "ci: checks passed"
 
-# The equivalence check of the routed 1.2 netlist took 1,948 s and 2,048 s at
-# 8 threads alone (EM12, SM1). At 14 threads in CI it had not ended after
-# 2,400 s, so it keeps 8 threads, and the checks beside it get 6 of the 15
-# cores. Its time-out in CI leaves room for the layouts (about 10 minutes)
-# within the 3,384 s that CI may take.
+# The equivalence check of the routed netlist took 1,274 s to 2,048 s at 8
+# threads alone, and at 14 threads in CI it once had no answer after
+# 2,400 s, so it keeps 8 threads and the checks beside it get 6 of the 15
+# cores.
 CI_EQ_THREADS    ?= 8
 CI_CHECK_THREADS ?= 6
 CI_EQ_WALL       ?= 2700
 
-# The whole sign-off of release 1.2 on a build of every layout. The 1.0 and
-# 1.1 layouts are rebuilt and must match the checksums of their released
-# runs, 1.2 is patched into the 1.1 database, and the project's own checks
-# run on the 1.2 layout after sign-off whatever its verdict. The target
-# fails if any of them failed. SIGNOFF_FLAGS=--record renews the 1.2 rows
-# of runs/signoff.csv.
+# The whole sign-off on a build of the layout, then the project's own
+# checks on it whatever the sign-off's verdict. The target fails if any of
+# them failed. The reset timing takes the parasitics of this sign-off run.
+# SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   := $(BUILD)/signoff/pilchuck_sfn
 
-signoff: gds eco-layout
-	$(MAKE) layout-checksums
-	$(MAKE) eco2-layout
+signoff: gds
 	status=0; \
-	signoff run $(ECO2_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.2.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/signoff_1.2.log; \
-	$(MAKE) eco2-checks eco2-views eco2-equivalence || status=1; \
-	exit $$status
-
-# The whole sign-offs of the earlier releases, each with the project's
-# checks on its layout. Two of them never run side by side: their main
-# processes and DRC jobs needed more than the 47 GB of the build machine,
-# and the out-of-memory killer stopped the 1.1 run in SE2 and SE3.
-signoff-1.0: gds
-	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.0.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/signoff_1.0.log; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) stage-slack check-routed scan-shift reset-sim views-check || status=1; \
 	$(PYTHON) scripts/check_fanout.py $(BUILD)/flow/placed.def --report $(BUILD)/flow/broadcast_loads.txt || status=1; \
-	exit $$status
-
-signoff-1.1: gds eco-layout
-	status=0; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.1.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/signoff_1.1.log; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) reset-timing RESET_RC_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
 
 clean:

@@ -203,6 +203,7 @@ report_slack cts_tree
 # the registers once the tree is built, so they are read again.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+source flow/reset_paths.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -217,6 +218,10 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 detailed_placement
 check_placement -verbose
+
+# The tree now clocks the spare flip-flops, which are held from here on
+# like the other spares.
+set_dont_touch [get_cells spare_*_dff*]
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -10,6 +10,7 @@ read_db $flow_dir/routed.odb
 source flow/outline.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
+source flow/reset_paths.tcl
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 

@@ -12,7 +12,7 @@ CTS_ARGS     ?=
 
 export FLOW_BUILD NETLIST SDC_FILE FLOW_THREADS CTS_ARGS
 
-FLOW_COMMON  := flow/settings.tcl flow/kit.tcl flow/outline.tcl
+FLOW_COMMON  := flow/settings.tcl flow/kit.tcl flow/outline.tcl flow/reset_paths.tcl
 
 # Each stage reads the database of the one before and writes its own.
 # A failed stage prints the end of its log and stops the build.
@@ -54,7 +54,7 @@ $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/pdn.def &: $(FLOW_BUILD)/pins.odb flow/pdn.t
 $(FLOW_BUILD)/scan_stitched.odb: $(FLOW_BUILD)/pdn.odb flow/scan.tcl $(FLOW_COMMON)
 	$(call run_stage,SCAN_STEP=stitch,flow/scan.tcl,scan_stitch)
 
-$(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def &: $(FLOW_BUILD)/scan_stitched.odb flow/place.tcl flow/report.tcl $(SDC_FILE) $(FLOW_COMMON)
+$(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def &: $(FLOW_BUILD)/scan_stitched.odb flow/place.tcl flow/spares.tcl flow/report.tcl $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,,flow/place.tcl,place)
 
 # ---------------------------------------------------------------------------
@@ -132,3 +132,53 @@ check-routed: $(FLOW_BUILD)/pdn.def $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/final
 	  --floorplan $(FLOW_BUILD)/pdn.def --placed $(FLOW_BUILD)/placed.def \
 	  --routed $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/check_clock_tree.py $(FLOW_LOGS)/final.log $(CLOCK_TREE_LIMITS)
+
+# ---------------------------------------------------------------------------
+# Reset assertion timing
+# ---------------------------------------------------------------------------
+
+# The paths from the core reset synchronizer through the clear pins to the
+# SRAM inputs and the history clock gates, timed at the slow and fast
+# corners with the sign-off's parasitics. RESET_RC_DIR holds the sign-off's
+# SPEF of each corner. By default a sign-off run of its parasitics check
+# alone writes them for the layout at hand; make signoff passes the folder
+# of its own run.
+RESET_BUILD   := $(BUILD)/reset_timing
+RESET_RC_DIR  ?= $(RESET_BUILD)/signoff_rc/parasitics
+RESET_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+RESET_ENV     ?=
+RESET_SDC     ?= $(SDC_FILE)
+
+.PHONY: reset-timing reset-timing-bad
+
+$(RESET_BUILD)/signoff_rc/parasitics/%.spef: $(FLOW_BUILD)/final.def
+	@mkdir -p $(RESET_BUILD)
+	signoff run $(SIGNOFF) --only parasitics -j $(THREADS) --out $(RESET_BUILD)/signoff_rc \
+	  > $(RESET_BUILD)/signoff_rc.log 2>&1 || { tail -5 $(RESET_BUILD)/signoff_rc.log; exit 1; }
+
+reset-timing: $(FLOW_BUILD)/final.odb $(foreach entry,$(RESET_CORNERS),$(RESET_RC_DIR)/$(lastword $(subst :, ,$(entry))).spef)
+	@mkdir -p $(RESET_BUILD)
+	@status=0; \
+	for entry in $(RESET_CORNERS); do \
+	  corner=$${entry%%:*}; name=$${entry#*:}; \
+	  SDC_FILE=$(RESET_SDC) RESET_LAYOUT=$(FLOW_BUILD)/final.odb RESET_CORNER=$$corner RESET_SPEF=$(RESET_RC_DIR)/$$name.spef \
+	  RESET_REPORT=$(RESET_BUILD)/reset_timing_$$corner.txt $(RESET_ENV) \
+	    $(PNR) flow/reset_timing.tcl > $(RESET_BUILD)/reset_timing_$$corner.log 2>&1 || status=1; \
+	  grep -h -e '^reset_timing' -e '^Error' $(RESET_BUILD)/reset_timing_$$corner.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "reset-timing: FAIL"; exit 1; fi
+
+# The check must fail on bad inputs: with the clear arcs left out it finds
+# no path, and with the core clock at 3.2 ns, half its period, the paths
+# miss setup.
+reset-timing-bad: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(RESET_BUILD)/bad
+	sed 's/set core_period   6.45/set core_period   3.2/' $(SDC_FILE) > $(RESET_BUILD)/bad/short_period.sdc
+	! grep -q 'core_period   6.45' $(RESET_BUILD)/bad/short_period.sdc
+	! $(MAKE) --no-print-directory reset-timing RESET_ENV=RESET_CLEAR_ARCS=0 \
+	  RESET_BUILD=$(RESET_BUILD)/bad/no_clear_arcs RESET_RC_DIR=$(RESET_RC_DIR) > $(RESET_BUILD)/bad/no_clear_arcs.log 2>&1
+	grep 'reset_timing: no timed path' $(RESET_BUILD)/bad/no_clear_arcs.log | head -2
+	! $(MAKE) --no-print-directory reset-timing RESET_SDC=$(RESET_BUILD)/bad/short_period.sdc \
+	  RESET_BUILD=$(RESET_BUILD)/bad/short_period RESET_RC_DIR=$(RESET_RC_DIR) > $(RESET_BUILD)/bad/short_period.log 2>&1
+	grep 'reset_timing: negative slack' $(RESET_BUILD)/bad/short_period.log | head -2
+	@echo "reset-timing-bad: the check failed on both bad inputs"

@@ -9,6 +9,7 @@ source flow/report.tcl
 read_db $flow_dir/scan_stitched.odb
 source flow/outline.tcl
 read_sdc $sdc_file
+source flow/reset_paths.tcl
 source $platform_dir/setRC.tcl
 
 set_dont_use $dont_use_cells
@@ -180,6 +181,16 @@ repair_timing -setup -setup_margin 0.0
 
 detailed_placement
 check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The spare flip-flops hang on clk_core before the tree is built, so that
+# the tree builder clocks them with the other flip-flops.
+set spare_release_cells 1
+set spare_clock_net [[$block findBTerm clk_core] getNet]
+source flow/spares.tcl
 
 # ---------------------------------------------------------------------------
 # Reports

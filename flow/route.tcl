@@ -10,6 +10,7 @@ read_db $flow_dir/cts.odb
 source flow/outline.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
+source flow/reset_paths.tcl
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
@@ -109,29 +110,38 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # and the changed nets are routed again. Setup comes first, because long
 # scan_en nets that the router detoured lost up to 0.45 ns against their
 # global routes.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/routed.spef
-read_spef  $flow_dir/routed.spef
-report_slack routed
-
 # A read-data gate fenced into the channel below u_hist_ph drove a wire
 # detoured round the SRAM (0.23 pF) at a slew of 2.94 ns, over the
 # Liberty limit of 2.51 ns, so design rules are repaired here too, and
 # again after hold repair, whose buffers on nets round the SRAMs sign-off
 # read up to 13% over their capacitance limit.
-global_route -start_incremental
-repair_design -slew_margin $routed_drv_margin -cap_margin $routed_drv_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin $routed_drv_margin -cap_margin $routed_drv_margin
-detailed_placement
-global_route -end_incremental
+# The changed nets can come out of the second route longer than their
+# global routes: in a trial of the 1.2.1 layout, hold into an SRAM data pin read -0.16 ns after
+# it. So the extraction and repair repeat, up to twice more, until both
+# setup and hold are met on extracted wires.
+set routed_rounds 3
+for {set round 1} {$round <= $routed_rounds} {incr round} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/routed.spef
+  read_spef  $flow_dir/routed.spef
+  report_slack [expr {$round == 1 ? "routed" : "routed_$round"}]
+  if {$round > 1 && [sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} break
+  if {$round == $routed_rounds} break
 
-file delete -force $flow_dir/route_drc.rpt
-detailed_route \
-  -output_drc           $flow_dir/route_drc.rpt \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer    $top_layer
+  global_route -start_incremental
+  repair_design -slew_margin $routed_drv_margin -cap_margin $routed_drv_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $routed_drv_margin -cap_margin $routed_drv_margin
+  detailed_placement
+  global_route -end_incremental
+
+  file delete -force $flow_dir/route_drc.rpt
+  detailed_route \
+    -output_drc           $flow_dir/route_drc.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer
+}
 
 puts "route: router DRC violations [report_count $flow_dir/route_drc.rpt]"
 

@@ -14,8 +14,8 @@ from pathlib import Path
 from sfn_model import (
     ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_PENDING, ADDR_LOOP_GAIN, ADDR_SITE_ACTIVE, ADDR_SITE_START,
     ADDR_WRAP_CORRECTION, A_TAPS, BASE_CFG_CODE, BASE_CFG_OFFSET, BASE_HISTORY, BASE_RESULT,
-    B_TAPS, CODE_LENGTH, HISTORY_STRIDE, LANES, PHASE_HALF, PHASE_PERIOD, SITES, TAPS, TIME_MASK,
-    WRAP_STEP, Pilchuck, cfg_code_word, cfg_offset_word, m_sequence, state_at,
+    B_TAPS, CODE_LENGTH, HISTORY_STRIDE, ID_VERSION, LANES, PHASE_HALF, PHASE_PERIOD, SITES, TAPS,
+    TIME_MASK, WRAP_STEP, Pilchuck, cfg_code_word, cfg_offset_word, m_sequence, state_at,
 )
 from signal_source import noise, quantize, site_signal
 
@@ -484,7 +484,7 @@ Each case starts from reset and uses the formats of the specification
 ``restart.hex`` for the restart case).
 
 The vectors are written for the block as built, with LANES = {LANES} and {SITES} sites
-(0 to {SITES - 1}). Every case reads ``ID`` after the stream and expects 0x5346{LANES:02X}01.
+(0 to {SITES - 1}). Every case reads ``ID`` after the stream and expects 0x5346{LANES:02X}{ID_VERSION:02X}.
 
 1 Cases
 -------

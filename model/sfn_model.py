@@ -25,6 +25,9 @@ PHASE_PERIOD   = CODE_LENGTH * 1024
 PHASE_HALF     = PHASE_PERIOD // 2
 WRAP_STEP      = (1 << 48) % CODE_LENGTH
 HISTORY_DEPTH  = 8
+ID_VERSION     = 3
+PERSIST_LIMIT  = 3
+TEST_BIT       = 31
 
 ADDR_ID              = 0x0000
 ADDR_SITE_START      = 0x0004
@@ -36,6 +39,7 @@ ADDR_WRAP_CORRECTION = 0x0018
 ADDR_PPS_TIME_LO     = 0x001C
 ADDR_PPS_TIME_HI     = 0x0020
 ADDR_QUEUE_PEAK      = 0x0024
+ADDR_IRQ_PERSIST     = 0x0028
 BASE_CFG_CODE        = 0x1000
 BASE_CFG_OFFSET      = 0x2000
 BASE_RESULT          = 0x4000
@@ -404,6 +408,9 @@ class Pilchuck:
 
         self.irq_pending = 0
         self.irq_enable = 0
+        self.irq_persist = 0
+        self.irq_test = 0
+        self.persist_count = [0] * self.site_count
         self.loop_gain = 0
         self.wrap_correction = 0
         self.time_last = 0
@@ -431,6 +438,9 @@ class Pilchuck:
             self.wrap_correction = (data & 0x1FFF) % CODE_LENGTH
         elif address == ADDR_QUEUE_PEAK:
             pass
+        elif address == ADDR_IRQ_PERSIST:
+            self.irq_persist = data & 0x3
+            self.irq_test = data >> TEST_BIT & 1
         elif wide_word(address, BASE_CFG_CODE, 64) is not None:
             self.write_wide(self.cfg_code, address - BASE_CFG_CODE, data)
         elif wide_word(address, BASE_CFG_OFFSET, 64) is not None:
@@ -466,7 +476,7 @@ class Pilchuck:
         if word is not None:
             return word >> 32 if address & 4 else word & 0xFFFFFFFF
         if address == ADDR_ID:
-            return 0x5346 << 16 | self.lanes << 8 | 0x01
+            return 0x5346 << 16 | self.lanes << 8 | ID_VERSION
         if address == ADDR_SITE_ACTIVE:
             return sum(1 << site.number for site in self.sites if site.mode == "active")
         if address == ADDR_IRQ_PENDING:
@@ -479,7 +489,14 @@ class Pilchuck:
             return self.wrap_correction
         if address == ADDR_SITE_START:
             return 0
+        if address == ADDR_IRQ_PERSIST:
+            return self.irq_test << TEST_BIT | self.irq_persist
         raise ValueError(f"read of 0x{address:04X} is not modelled")
+
+    @property
+    def irq_offset(self):
+        """Level of the interrupt port once the crossing has settled."""
+        return int((self.irq_pending & self.irq_enable) != 0) | self.irq_test
 
     def start(self, number):
         word = self.cfg_code[number]
@@ -502,6 +519,20 @@ class Pilchuck:
         site.lock_tag = (site.lock_tag + 1) % 4
 
         site.sequence = 0
+        self.persist_count[number] = 0
+
+    def core_reset(self):
+        """Every register and site clears, and the SRAMs keep their words.
+
+        The record lists and the frame count are the model's own and carry on.
+        """
+        memories = (self.cfg_code, self.cfg_offset, self.result, self.history)
+        lists = (self.dumps, self.locks, self.results)
+        frame = self.frame
+        self.__init__(self.lanes)
+        self.cfg_code, self.cfg_offset, self.result, self.history = memories
+        self.dumps, self.locks, self.results = lists
+        self.frame = frame
 
     # -----------------------------------------------------------------------
     # Sample stream
@@ -595,8 +626,12 @@ class Pilchuck:
         out_of_tolerance = abs(offset) > tolerance
 
         self.result[index] = (offset & 0xFFFFFF) | int(out_of_tolerance) << 24 | record.fine << 32 | sequence << 48
-        if out_of_tolerance:
+
+        # pending bit after P earlier out-of-tolerance records in a row
+        count = self.persist_count[record.site]
+        if out_of_tolerance and count >= self.irq_persist:
             self.irq_pending |= 1 << record.site
+        self.persist_count[record.site] = min(count + 1, PERSIST_LIMIT) if out_of_tolerance else 0
         self.results.append(ResultRecord(record.frame, record.site, sequence, offset, out_of_tolerance, record.fine))
 
         site.sequence = (sequence + 1) & 0xFFFF

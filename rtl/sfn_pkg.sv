@@ -65,6 +65,7 @@ package sfn_pkg;
   localparam logic [15:0] ADDR_PPS_TIME_LO     = 16'h001C;
   localparam logic [15:0] ADDR_PPS_TIME_HI     = 16'h0020;
   localparam logic [15:0] ADDR_QUEUE_PEAK      = 16'h0024;
+  localparam logic [15:0] ADDR_IRQ_PERSIST     = 16'h0028;
 
   // memory windows
   localparam logic [15:0] BASE_CFG_CODE        = 16'h1000;

@@ -69,7 +69,7 @@ module sfn_regs
 
   localparam int SITES = SITES_PER_LANE * LANES;
 
-  localparam logic [31:0] ID_VALUE = {16'h5346, 8'(LANES), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h5346, 8'(LANES), 8'h03};
 
   // register index, address bits [5:2]
   localparam logic [3:0] INDEX_ID              = ADDR_ID[5:2];
@@ -82,6 +82,7 @@ module sfn_regs
   localparam logic [3:0] INDEX_PPS_TIME_LO     = ADDR_PPS_TIME_LO[5:2];
   localparam logic [3:0] INDEX_PPS_TIME_HI     = ADDR_PPS_TIME_HI[5:2];
   localparam logic [3:0] INDEX_QUEUE_PEAK      = ADDR_QUEUE_PEAK[5:2];
+  localparam logic [3:0] INDEX_IRQ_PERSIST     = ADDR_IRQ_PERSIST[5:2];
 
   // memory read source
   localparam logic [2:0] SOURCE_RESULT = 3'd5;
@@ -115,7 +116,7 @@ module sfn_regs
   assign high_half = access_addr[2];
   assign tap       = access_addr[13:11];
 
-  assign register_window = (access_addr[15:6] == '0) & (index <= INDEX_QUEUE_PEAK);
+  assign register_window = (access_addr[15:6] == '0) & (index <= INDEX_IRQ_PERSIST);
   assign code_window     = access_addr[15:9] == BASE_CFG_CODE[15:9];
   assign offset_window   = access_addr[15:9] == BASE_CFG_OFFSET[15:9];
   assign result_window   = access_addr[15:11] == BASE_RESULT[15:11];
@@ -216,6 +217,8 @@ module sfn_regs
 
   logic [SITES-1:0] irq_pending;
   logic [SITES-1:0] irq_enable;
+  logic [1:0]       irq_persist;
+  logic             irq_test;
   logic [31:0]      register_rdata;
 
   always_comb begin
@@ -229,6 +232,7 @@ module sfn_regs
       INDEX_PPS_TIME_LO:     register_rdata = pps_time[31:0];
       INDEX_PPS_TIME_HI:     register_rdata = {pps_seen, 15'd0, pps_time[47:32]};
       INDEX_QUEUE_PEAK:      register_rdata = 32'(queue_peak);
+      INDEX_IRQ_PERSIST:     register_rdata = {irq_test, 29'd0, irq_persist};
       default:               register_rdata = '0;
     endcase
   end
@@ -336,6 +340,7 @@ module sfn_regs
   // ---------------------------------------------------------------------------
 
   logic [SITES-1:0] pending_clear;
+  logic [SITES-1:0] persist_set;
 
   assign pending_clear = (register_write & (index == INDEX_IRQ_PENDING)) ? access_wdata[SITES-1:0] : '0;
 
@@ -344,6 +349,8 @@ module sfn_regs
       site_start  <= '0;
       irq_pending <= '0;
       irq_enable  <= '0;
+      irq_persist <= '0;
+      irq_test    <= 1'b0;
       loop_gain   <= '0;
       wrap_write  <= 1'b0;
       wrap_wdata  <= '0;
@@ -372,15 +379,55 @@ module sfn_regs
           INDEX_QUEUE_PEAK: begin
             peak_clear <= 1'b1;
           end
+          INDEX_IRQ_PERSIST: begin
+            irq_persist <= access_wdata[1:0];
+            irq_test    <= access_wdata[31];
+          end
           default: begin
           end
         endcase
       end
 
       // a set in the same cycle as its clear wins
-      irq_pending <= (irq_pending & ~pending_clear) | pending_set[SITES-1:0];
+      irq_pending <= (irq_pending & ~pending_clear) | persist_set;
 
-      irq_core <= |(irq_pending & irq_enable);
+      // the interrupt test bit raises the line as an enabled pending bit does
+      irq_core <= |(irq_pending & irq_enable) | irq_test;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Alarm persistence
+  // ---------------------------------------------------------------------------
+
+  // A record's pending set, its site and its out-of-tolerance bit all come
+  // from the offset unit's last stage, in the same cycle.
+  logic [1:0]       persist_count [SITES];
+  logic [SITES-1:0] persist_reached;
+  logic [SITES-1:0] persist_start;
+  logic [SITES-1:0] record_within;
+  logic             record_out_of_tolerance;
+  logic [4:0]       record_site;
+
+  assign record_out_of_tolerance = result_wdata[24];
+  assign record_site             = result_addr[7:3];
+
+  assign persist_start = (register_write & (index == INDEX_SITE_START)) ? access_wdata[SITES-1:0] : '0;
+  assign persist_set   = pending_set[SITES-1:0] & persist_reached;
+
+  for (genvar site = 0; site < SITES; site++) begin : g_site
+    assign persist_reached[site] = (persist_count[site] >= irq_persist);
+    assign record_within[site]   = result_write & ~record_out_of_tolerance & (record_site == 5'(site));
+
+    // a start in the cycle of a record wins over its update
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        persist_count[site] <= '0;
+      end else if (persist_start[site] | record_within[site]) begin
+        persist_count[site] <= '0;
+      end else if (pending_set[site] & (persist_count[site] != 2'd3)) begin
+        persist_count[site] <= persist_count[site] + 2'd1;
+      end
     end
   end
 

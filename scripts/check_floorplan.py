@@ -578,8 +578,9 @@ def check_scan(report, design, settings, macros):
                             pending.append(net_of[(owner, output)])
         return found
 
+    # spare flip-flops stand in no chain (specification, section 8.7)
     scan_flops = {name for name, component in components.items()
-                  if "SCD" in macros[component["master"]]["pins"]}
+                  if "SCD" in macros[component["master"]]["pins"] and not name.startswith("spare_")}
     chain_count = int(settings["scan_chain_count"])
     first_stage = re.compile(r"\.%s(\[\d+\])?(\$|$)" % re.escape(settings["sync_first_register"]))
 

@@ -17,9 +17,10 @@ sys.path.insert(0, str(MODEL_DIR))
 import gen_cases  # noqa: E402
 from signal_source import quantize, site_signal  # noqa: E402
 from sfn_model import (  # noqa: E402
-    A_TAPS, ADDR_ID, ADDR_IRQ_ENABLE, ADDR_LOOP_GAIN, ADDR_SITE_ACTIVE, ADDR_SITE_START, BASE_CFG_CODE,
+    A_TAPS, ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_PENDING, ADDR_IRQ_PERSIST, ADDR_LOOP_GAIN, ADDR_SITE_ACTIVE,
+    ADDR_SITE_START, BASE_CFG_CODE, BASE_RESULT,
     B_TAPS, CODE_LENGTH, PHASE_HALF, PHASE_PERIOD, SITES, WRAP_STEP, DumpRecord, Pilchuck, Site, arrival_phase, centred_offset,
-    cfg_code_word, discriminator, divide_round_away, evaluate, farrow_terms, lfsr_step, loop_filter,
+    cfg_code_word, cfg_offset_word, discriminator, divide_round_away, evaluate, farrow_terms, lfsr_step, loop_filter,
     m_sequence, power_input, round_away, state_at, weights,
 )
 
@@ -58,13 +59,13 @@ def start_one_site(block, chip, fine, shift=1, number=0):
 
 def test_default_size_is_four_lanes():
     assert SITES == 16
-    assert Pilchuck().read(ADDR_ID) == 0x5346_0401
+    assert Pilchuck().read(ADDR_ID) == 0x5346_0403
 
 
 @pytest.mark.parametrize("lanes", [4, 5, 8])
 def test_site_bits_follow_lanes(lanes):
     block = Pilchuck(lanes)
-    assert block.read(ADDR_ID) == 0x5346_0001 | lanes << 8
+    assert block.read(ADDR_ID) == 0x5346_0003 | lanes << 8
     block.write(ADDR_IRQ_ENABLE, 0xFFFF_FFFF)
     assert block.read(ADDR_IRQ_ENABLE) == (1 << 4 * lanes) - 1
 
@@ -261,8 +262,182 @@ def test_wrap_correction_follows_the_timestamp():
 
 
 # ---------------------------------------------------------------------------
+# Alarm persistence
+# ---------------------------------------------------------------------------
+
+
+def persist_record(block, number, out_of_tolerance):
+    """Retire one record of a site, 8/1024 sample off, with a tolerance of 0 or 16."""
+    time = 100 + len(block.results)
+    arrival = arrival_phase(time, block.wrap_correction, 8190, 0)
+    block.cfg_offset[number] = cfg_offset_word((arrival - 8) % PHASE_PERIOD, 0 if out_of_tolerance else 16)
+    block.retire(DumpRecord(len(block.results), number, 0, [[0, 0]] * 5, time, 8190, 0))
+    return block.read(ADDR_IRQ_PENDING) >> number & 1
+
+
+def pending_and_clear(block, number, out_of_tolerance):
+    pending = persist_record(block, number, out_of_tolerance)
+    block.write(ADDR_IRQ_PENDING, 0xFFFF_FFFF)
+    return pending
+
+
+@pytest.mark.parametrize("persist", [0, 1, 2, 3])
+def test_pending_waits_for_persist_records(persist):
+    block = Pilchuck()
+    block.write(ADDR_IRQ_PERSIST, persist)
+    assert block.read(ADDR_IRQ_PERSIST) == persist
+    assert [pending_and_clear(block, 6, True) for _ in range(6)] == [int(index >= persist) for index in range(6)]
+    assert all(record.out_of_tolerance for record in block.results)
+
+
+def test_persist_field_is_two_bits():
+    block = Pilchuck()
+    assert block.read(ADDR_IRQ_PERSIST) == 0
+    block.write(ADDR_IRQ_PERSIST, 0x7FFF_FFFE)
+    assert block.read(ADDR_IRQ_PERSIST) == 2
+
+
+def test_sites_keep_their_own_counts():
+    block = Pilchuck()
+    block.write(ADDR_IRQ_PERSIST, 1)
+    assert persist_record(block, 3, True) == 0
+    assert persist_record(block, 5, True) == 0
+    assert persist_record(block, 3, False) == 0
+    assert persist_record(block, 5, True) == 1
+    assert persist_record(block, 3, True) == 0
+    assert persist_record(block, 3, True) == 1
+    assert block.read(ADDR_IRQ_PENDING) == 1 << 3 | 1 << 5
+
+
+def test_record_within_tolerance_clears_the_count():
+    block = Pilchuck()
+    block.write(ADDR_IRQ_PERSIST, 2)
+    assert [pending_and_clear(block, 0, out) for out in (True, True, False, True, True, True)] == [0, 0, 0, 0, 0, 1]
+    assert [record.out_of_tolerance for record in block.results] == [True, True, False, True, True, True]
+
+
+def test_start_clears_the_count_of_its_site():
+    block = Pilchuck()
+    block.write(ADDR_IRQ_PERSIST, 1)
+    assert persist_record(block, 9, True) == 0
+    assert persist_record(block, 10, True) == 0
+    block.write(ADDR_SITE_START, 1 << 9)
+    assert persist_record(block, 9, True) == 0
+    assert persist_record(block, 10, True) == 1
+    assert persist_record(block, 9, True) == 1
+
+
+def test_count_saturates_and_survives_a_persist_write():
+    block = Pilchuck()
+    block.write(ADDR_IRQ_PERSIST, 3)
+    assert [pending_and_clear(block, 15, True) for _ in range(5)] == [0, 0, 0, 1, 1]
+    block.write(ADDR_IRQ_PERSIST, 2)
+    assert pending_and_clear(block, 15, True) == 1
+    block.write(ADDR_IRQ_PERSIST, 3)
+    assert pending_and_clear(block, 15, True) == 1
+    assert pending_and_clear(block, 15, False) == 0
+    block.write(ADDR_IRQ_PERSIST, 1)
+    assert [pending_and_clear(block, 15, True) for _ in range(2)] == [0, 1]
+
+
+def test_pending_clear_keeps_the_count():
+    block = Pilchuck()
+    block.write(ADDR_IRQ_PERSIST, 1)
+    assert persist_record(block, 4, True) == 0
+    block.write(ADDR_IRQ_PENDING, 1 << 4)
+    block.write(ADDR_IRQ_ENABLE, 1 << 4)
+    assert persist_record(block, 4, True) == 1
+
+
+def test_core_reset_clears_counts_and_persist():
+    block = Pilchuck()
+    block.write(ADDR_IRQ_PERSIST, 2)
+    assert [persist_record(block, 7, True) for _ in range(2)] == [0, 0]
+    kept = block.read(BASE_RESULT + 8 * 7 * 8)
+    block.core_reset()
+    assert block.read(ADDR_IRQ_PERSIST) == 0
+    assert block.read(ADDR_IRQ_PENDING) == 0
+    assert block.read(BASE_RESULT + 8 * 7 * 8) == kept
+    block.write(ADDR_IRQ_PERSIST, 2)
+    assert [pending_and_clear(block, 7, True) for _ in range(3)] == [0, 0, 1]
+    block.core_reset()
+    assert pending_and_clear(block, 7, True) == 1
+
+
+# ---------------------------------------------------------------------------
+# Interrupt test
+# ---------------------------------------------------------------------------
+
+
+@pytest.mark.parametrize("data, stored", [(0x8000_0000, 0x8000_0000), (0xFFFF_FFFF, 0x8000_0003),
+                                          (0x8000_0002, 0x8000_0002), (0x7FFF_FFFD, 0x0000_0001)])
+def test_persist_write_loads_p_and_t_together(data, stored):
+    block = Pilchuck()
+    block.write(ADDR_IRQ_PERSIST, data)
+    assert block.read(ADDR_IRQ_PERSIST) == stored
+    assert (block.irq_test, block.irq_persist) == (stored >> 31, stored & 3)
+
+
+def test_test_bit_raises_the_interrupt_alone():
+    block = Pilchuck()
+    assert block.irq_offset == 0
+    block.write(ADDR_IRQ_PERSIST, 0x8000_0000)
+    assert block.irq_offset == 1
+    assert (block.read(ADDR_IRQ_PENDING), block.read(ADDR_IRQ_ENABLE)) == (0, 0)
+    block.write(ADDR_IRQ_ENABLE, 0xFFFF_FFFF)
+    assert block.irq_offset == 1
+    block.write(ADDR_IRQ_PERSIST, 0)
+    assert block.irq_offset == 0
+
+
+def test_enabled_pending_bit_holds_the_interrupt_without_t():
+    block = Pilchuck()
+    block.write(ADDR_IRQ_ENABLE, 1 << 2)
+    assert persist_record(block, 2, True) == 1
+    block.write(ADDR_IRQ_PERSIST, 0x8000_0000)
+    assert block.irq_offset == 1
+    block.write(ADDR_IRQ_PERSIST, 0)
+    assert block.irq_offset == 1
+    block.write(ADDR_IRQ_PENDING, 1 << 2)
+    assert block.irq_offset == 0
+
+
+def test_test_bit_changes_no_record_count_or_pending_bit():
+    records = ((11, True), (11, True), (4, True), (11, False), (4, True), (11, True), (11, True))
+    plain, tested = Pilchuck(), Pilchuck()
+    sequences = []
+    for block, test in ((plain, 0), (tested, 1)):
+        block.write(ADDR_IRQ_PERSIST, test << 31 | 1)
+        block.write(ADDR_IRQ_ENABLE, 1 << 11)
+        sequences.append([pending_and_clear(block, number, out) for number, out in records])
+        assert block.irq_offset == test
+    assert sequences == [[0, 1, 0, 0, 1, 0, 1]] * 2
+    assert tested.persist_count == plain.persist_count
+    assert tested.results == plain.results
+    assert tested.result == plain.result
+    assert persist_record(tested, 4, True) == persist_record(plain, 4, True) == 1
+    assert (tested.irq_offset, plain.irq_offset) == (1, 0)
+
+
+def test_core_reset_clears_the_test_bit():
+    block = Pilchuck()
+    block.write(ADDR_IRQ_PERSIST, 0x8000_0003)
+    block.core_reset()
+    assert block.read(ADDR_IRQ_PERSIST) == 0
+    assert block.irq_offset == 0
+
+
+# ---------------------------------------------------------------------------
 # Vectors
 # ---------------------------------------------------------------------------
+
+
+def test_readme_gives_the_id_of_the_vectors():
+    words = set()
+    for expect in sorted(gen_cases.CASES_DIR.glob("*/expect.hex")):
+        words |= {line[4:] for line in expect.read_text().split() if line[:4] == f"{ADDR_ID:04X}"}
+    assert words == {f"{Pilchuck().read(ADDR_ID):08X}"}
+    assert f"expects 0x{words.pop()}." in (gen_cases.CASES_DIR / "README.rst").read_text()
 
 
 def test_committed_cases_match_the_generator(tmp_path):

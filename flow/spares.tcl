@@ -32,10 +32,16 @@ set spare_mix {
   inv    sg13g2_inv_2      1
 }
 
-# The caller sets this to 1 to have its own new cells movable again at
-# the end. The cells of 1.0 stay LOCKED either way.
-if {![info exists spare_release_eco_cells]} {
-  set spare_release_eco_cells 0
+# The caller sets spare_release_cells to 1 to have the cells that were
+# movable on entry movable again at the end. Given spare_clock_net, the
+# spare flip-flops take their clock from that net, before the clock tree
+# is built, and stay free of dont_touch so that the tree builder can
+# clock them; otherwise their clock pins are tied like the other inputs.
+if {![info exists spare_release_cells]} {
+  set spare_release_cells 0
+}
+if {![info exists spare_clock_net]} {
+  set spare_clock_net ""
 }
 
 set spare_db [ord::get_db]
@@ -49,14 +55,13 @@ foreach master_name [concat [lmap {kind master count} $spare_mix {set master}] $
 # Lock every cell already placed
 # ---------------------------------------------------------------------------
 
-# Cells that were still movable on entry are the ECO's own, legalized
-# just before this step. They are locked with the rest so that only the
-# spares move.
-set spare_eco_cells {}
+# Cells that were still movable on entry are locked with the rest, so that
+# only the spares move.
+set spare_movable_cells {}
 foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
   if {$status eq "PLACED"} {
-    lappend spare_eco_cells $inst
+    lappend spare_movable_cells $inst
     $inst setPlacementStatus LOCKED
   } elseif {$status in {NONE UNPLACED}} {
     error "spares: [$inst getName] is not placed"
@@ -137,29 +142,20 @@ foreach box $spare_keep_outs {
   spare_take {*}$box
 }
 
-# The legalizer keeps every cell that is not a member out of a region,
-# and the capture bands of the read-data flops fill the channels between
-# facing SRAMs. A spare is let into a band only on rows that lie wholly
-# inside it, and then joins its region. Gaps are split at the band's
-# ends, so that no cell straddles them.
-set spare_bands_of_row [dict create]
+# The capture bands of the read-data flops fill the channels between
+# facing SRAMs, and the legalizer keeps every cell that is not a member
+# out of them. Spares stay out too: the repairs after placement need the
+# bands' free sites for the buffers on the capture flops' nets, and with
+# spares in them the reset reached those flops through a chain of 40
+# buffers. The reach is measured outside the bands as well.
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
-    dict for {y indices} $spare_rows_at {
-      if {$y >= [$box yMax] || $y + $spare_row_height <= [$box yMin]} continue
-      foreach index $indices {
-        if {$y >= [$box yMin] && $y + $spare_row_height <= [$box yMax]} {
-          dict lappend spare_taken $index [list [$box xMin] [$box xMin]] [list [$box xMax] [$box xMax]]
-          dict lappend spare_bands_of_row $index [list [$box xMin] [$box xMax] $region]
-        } else {
-          dict lappend spare_taken $index [list [$box xMin] [$box xMax]]
-        }
-      }
-    }
+    spare_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend spare_keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
-# free gaps of each row on whole sites, with the region they lie in
+# free gaps of each row on whole sites
 set spare_gaps [dict create]
 set index 0
 foreach row $spare_rows {
@@ -174,15 +170,7 @@ foreach row $spare_rows {
     lassign $range x0 x1
     set gap_end [expr {$row_x0 + (min($x0, $row_x1) - $row_x0) / $spare_site_width * $spare_site_width}]
     if {$gap_end - $start >= 2 * $spare_site_width} {
-      set zone ""
-      if {[dict exists $spare_bands_of_row $index]} {
-        foreach band [dict get $spare_bands_of_row $index] {
-          if {$start >= [lindex $band 0] && $gap_end <= [lindex $band 1]} {
-            set zone [lindex $band 2]
-          }
-        }
-      }
-      lappend row_gaps [list $start $gap_end $zone]
+      lappend row_gaps [list $start $gap_end]
     }
     set next [expr {$row_x0 + int(ceil(double(max($x1, $row_x0) - $row_x0) / $spare_site_width)) * $spare_site_width}]
     set start [expr {max($start, $next)}]
@@ -195,8 +183,8 @@ foreach row $spare_rows {
 # Nearest free site
 # ---------------------------------------------------------------------------
 
-# Takes the free place of a cell nearest the target and returns its row,
-# x and region. No gap of a single site is left beside it, because the
+# Takes the free place of a cell nearest the target and returns its row
+# and x. No gap of a single site is left beside it, because the
 # legalizer may refuse one.
 proc spare_site {width target_x target_y} {
   set order {}
@@ -244,31 +232,27 @@ proc spare_site {width target_x target_y} {
       [expr {double($target_x) / $::dbu}] [expr {double($target_y) / $::dbu}]]
   }
   lassign $best index gap_number x
-  lassign [lindex [dict get $::spare_gaps $index] $gap_number] x0 x1 zone
+  lassign [lindex [dict get $::spare_gaps $index] $gap_number] x0 x1
   set pieces {}
   if {$x > $x0} {
-    lappend pieces [list $x0 $x $zone]
+    lappend pieces [list $x0 $x]
   }
   if {$x + $width < $x1} {
-    lappend pieces [list [expr {$x + $width}] $x1 $zone]
+    lappend pieces [list [expr {$x + $width}] $x1]
   }
   dict set ::spare_gaps $index [lreplace [dict get $::spare_gaps $index] $gap_number $gap_number {*}$pieces]
-  return [list $index $x $zone]
+  return [list $index $x]
 }
 
 proc spare_place {prefix kind number master_name target_x target_y} {
   set name ${prefix}_$kind$number
   set master [$::spare_db findMaster $master_name]
-  lassign [spare_site [$master getWidth] $target_x $target_y] index x zone
+  lassign [spare_site [$master getWidth] $target_x $target_y] index x
   lassign [lindex $::spare_rows $index] y row_x0 row_x1 orient
   set inst [odb::dbInst_create $::block $master $name]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  if {$zone ne ""} {
-    $zone addInst $inst
-    incr ::spares_in_bands
-  }
   set box [$inst getBBox]
   set distance [expr {abs([$box xCenter] - $target_x) + abs([$box yCenter] - $target_y)}]
   set ::spare_spread [expr {max($::spare_spread, $distance)}]
@@ -345,8 +329,37 @@ proc spare_tile_free {x0 y0 x1 y1} {
 # Clusters
 # ---------------------------------------------------------------------------
 
+# One cluster on the free sites nearest the target: the logic cells, then
+# the ties.
+proc spare_cluster {prefix target_x target_y} {
+  set members {}
+  foreach {kind master_name count} $::spare_mix {
+    for {set number 0} {$number < $count} {incr number} {
+      lappend members [spare_place $prefix $kind $number $master_name $target_x $target_y]
+    }
+  }
+  set low_pins {}
+  set high_pins {}
+  set by_x [lsort -integer -index 0 [lmap inst $members {list [[$inst getBBox] xMin] $inst}]]
+  foreach entry $by_x {
+    foreach pin [[lindex $entry 1] getITerms] {
+      if {[$pin getSigType] ni {SIGNAL CLOCK} || ![$pin isInputSignal]} continue
+      if {$::spare_clock_net ne "" && [[$pin getMTerm] getName] eq "CLK"} {
+        $pin connect $::spare_clock_net
+        continue
+      }
+      if {[[$pin getMTerm] getName] in $::spare_high_pins} {
+        lappend high_pins $pin
+      } else {
+        lappend low_pins $pin
+      }
+    }
+  }
+  spare_tie $prefix $::spare_tie_low $low_pins
+  spare_tie $prefix $::spare_tie_high $high_pins
+}
+
 set spare_instances {}
-set spares_in_bands 0
 set spare_spread 0
 set spare_kinds [dict create]
 set spare_tie_nets {}
@@ -365,32 +378,65 @@ for {set row 0} {$row < $spare_grid_rows} {incr row} {
     }
     set target_x [expr {($x0 + $x1) / 2}]
     set target_y [expr {($y0 + $y1) / 2}]
-    set prefix spare_${column}_$row
-
-    # logic cells nearest the tile's middle, then the ties
-    set members {}
-    foreach {kind master_name count} $spare_mix {
-      for {set number 0} {$number < $count} {incr number} {
-        lappend members [spare_place $prefix $kind $number $master_name $target_x $target_y]
-      }
-    }
-    set low_pins {}
-    set high_pins {}
-    set by_x [lsort -integer -index 0 [lmap inst $members {list [[$inst getBBox] xMin] $inst}]]
-    foreach entry $by_x {
-      foreach pin [[lindex $entry 1] getITerms] {
-        if {[$pin getSigType] ni {SIGNAL CLOCK} || ![$pin isInputSignal]} continue
-        if {[[$pin getMTerm] getName] in $spare_high_pins} {
-          lappend high_pins $pin
-        } else {
-          lappend low_pins $pin
-        }
-      }
-    }
-    spare_tie $prefix $spare_tie_low $low_pins
-    spare_tie $prefix $spare_tie_high $high_pins
+    spare_cluster spare_${column}_$row $target_x $target_y
     lappend spare_clusters [list $column $row $target_x $target_y]
   }
+}
+
+# Manhattan distance from points 30 um apart along every eighth row,
+# outside the keep-outs, to the nearest spare flip-flop, the kind with the
+# fewest cells in a cluster: the largest, with its point
+proc spare_reach {} {
+  set flop_points {}
+  foreach inst $::spare_instances {
+    if {[regexp {_dff[0-9]+$} [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend flop_points [list [$box xCenter] [$box yCenter]]
+    }
+  }
+  set farthest 0
+  set farthest_point {0 0}
+  set step [expr {round(30.0 * $::dbu)}]
+  for {set index 0} {$index < [llength $::spare_rows]} {incr index 8} {
+    lassign [lindex $::spare_rows $index] y row_x0 row_x1
+    for {set x $row_x0} {$x < $row_x1} {incr x $step} {
+      set kept_out 0
+      foreach box $::spare_keep_outs {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set kept_out 1
+          break
+        }
+      }
+      if {$kept_out} continue
+      set nearest ""
+      foreach point $flop_points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_point [list $x $y]
+      }
+    }
+  }
+  return [concat $farthest $farthest_point]
+}
+
+# A row point left beyond the reach, such as one in the narrow rows
+# between two capture bands, gets a cluster of its own nearest to it,
+# named after its tile with a letter.
+set spare_added_clusters 0
+foreach letter {b c d} {
+  lassign [spare_reach] farthest x y
+  if {$farthest <= round($spare_reach_max * $dbu)} break
+  set column [expr {int((double($x) / $dbu - $core_left) / $spare_pitch_x)}]
+  set row [expr {int((double($y) / $dbu - $core_bottom) / $spare_pitch_y)}]
+  spare_cluster spare_${column}_$row$letter $x $y
+  lappend spare_clusters [list $column $row $x $y]
+  incr spare_added_clusters
 }
 
 # ---------------------------------------------------------------------------
@@ -435,17 +481,27 @@ if {$spare_unpowered > 0} {
   error "spares: $spare_unpowered supply pins of spare cells are left unconnected"
 }
 
-set_dont_touch [get_cells [lmap inst $spare_instances {$inst getName}]]
+set spare_flops {}
+set spare_held {}
+foreach inst $spare_instances {
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    lappend spare_flops $inst
+  }
+  if {$spare_clock_net eq "" || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    lappend spare_held $inst
+  }
+}
+set_dont_touch [get_cells [lmap inst $spare_held {$inst getName}]]
 set_dont_touch [get_nets [lmap net $spare_tie_nets {$net getName}]]
 foreach inst $spare_instances {
-  if {![$inst isDoNotTouch]} {
+  if {[lsearch -exact $spare_held $inst] >= 0 && ![$inst isDoNotTouch]} {
     error "spares: [$inst getName] is not dont_touch"
   }
   $inst setPlacementStatus LOCKED
 }
 
-if {$spare_release_eco_cells} {
-  foreach inst $spare_eco_cells {
+if {$spare_release_cells} {
+  foreach inst $spare_movable_cells {
     $inst setPlacementStatus PLACED
   }
 }
@@ -454,45 +510,8 @@ if {$spare_release_eco_cells} {
 # Reach and summary
 # ---------------------------------------------------------------------------
 
-# Manhattan distance from points 30 um apart along every eighth row,
-# outside the keep-outs, to the nearest spare flip-flop, the kind with the
-# fewest cells in a cluster
-set spare_flop_points {}
-foreach inst $spare_instances {
-  if {[regexp {_dff[0-9]+$} [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend spare_flop_points [list [$box xCenter] [$box yCenter]]
-  }
-}
-set spare_farthest 0
-set spare_farthest_point {}
-set spare_step [expr {round(30.0 * $dbu)}]
-for {set index 0} {$index < [llength $spare_rows]} {incr index 8} {
-  lassign [lindex $spare_rows $index] y row_x0 row_x1
-  for {set x $row_x0} {$x < $row_x1} {incr x $spare_step} {
-    set kept_out 0
-    foreach box $spare_keep_outs {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set kept_out 1
-        break
-      }
-    }
-    if {$kept_out} continue
-    set nearest ""
-    foreach point $spare_flop_points {
-      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
-    if {$nearest > $spare_farthest} {
-      set spare_farthest $nearest
-      set spare_farthest_point [list $x $y]
-    }
-  }
-}
-
+lassign [spare_reach] spare_farthest spare_farthest_x spare_farthest_y
+set spare_farthest_point [list $spare_farthest_x $spare_farthest_y]
 if {$spare_farthest > round($spare_reach_max * $dbu)} {
   error [format "spares: a row point at %.0f, %.0f um lies %.0f um from the nearest spare flip-flop, over %.0f um" \
     [expr {double([lindex $spare_farthest_point 0]) / $dbu}] [expr {double([lindex $spare_farthest_point 1]) / $dbu}] \
@@ -510,12 +529,12 @@ set spare_seconds [expr {([clock milliseconds] - $spare_start_ms) / 1000.0}]
 puts [format "spares: %d clusters, %d cells (%s), %.1f um2, %.2f%% of %.0f um2 of free sites" \
   [llength $spare_clusters] [llength $spare_instances] $spare_kind_list $spare_area \
   [expr {100.0 * $spare_area / $spare_free_area}] $spare_free_area]
-puts [format "spares: grid %d x %d at %.2f x %.2f um, %d tiles without room, %d cells in capture bands" \
-  $spare_grid_columns $spare_grid_rows $spare_pitch_x $spare_pitch_y $spare_skipped_tiles $spares_in_bands]
+puts [format "spares: grid %d x %d at %.2f x %.2f um, %d tiles without room, %d clusters added for reach" \
+  $spare_grid_columns $spare_grid_rows $spare_pitch_x $spare_pitch_y $spare_skipped_tiles $spare_added_clusters]
 puts [format "spares: cells at most %.0f um from their tile's middle, legalization moved %d cells, at most %.2f um" \
   [expr {double($spare_spread) / $dbu}] $spare_moved [expr {double($spare_largest_move) / $dbu}]]
 puts [format "spares: farthest row point from a spare flip-flop %.0f um, at %.0f, %.0f um" \
   [expr {double($spare_farthest) / $dbu}] \
   [expr {double([lindex $spare_farthest_point 0]) / $dbu}] [expr {double([lindex $spare_farthest_point 1]) / $dbu}]]
-puts [format "spares: %d ECO cells %s, step took %.1f s" [llength $spare_eco_cells] \
-  [expr {$spare_release_eco_cells ? "movable again" : "left LOCKED"}] $spare_seconds]
+puts [format "spares: %d other cells %s, step took %.1f s" [llength $spare_movable_cells] \
+  [expr {$spare_release_cells ? "movable again" : "left LOCKED"}] $spare_seconds]
