@@ -229,12 +229,12 @@ foreach check {setup hold} {
       [get_full_name [get_property $path endpoint]]]
   }
 }
-puts "reset_timing: $corner [llength $required] pins in the reset's fan-out, [llength $missing] without a path, [llength $failing] with negative slack"
+puts "reset_timing: $corner [llength $required] pins in the reset's fan-out, [llength $missing] setup or hold checks without a path, [llength $failing] with negative slack"
 
 if {[llength $missing] > 0} {
-  error "reset_timing: no timed path to [llength $missing] pins, first [lindex $missing 0]"
+  error "reset_timing: no timed path for [llength $missing] setup or hold checks, first [lindex $missing 0]"
 }
 if {[llength $failing] > 0} {
-  error "reset_timing: negative slack at [llength $failing] pins, first [lindex $failing 0]"
+  error "reset_timing: negative slack in [llength $failing] setup or hold checks, first [lindex $failing 0]"
 }
 puts "reset_timing: $corner PASS"
