@@ -56,6 +56,7 @@ NEUTRAL_KINDS = [
     ("tie",          r"sram_tie_\d+$",         False),
     ("clock tree",   r"clkbuf_\S+$",           False),
     ("clock tree",   r"sram_clock\d+$",        False),
+    ("spare",        r"spare_\d+_\d+[a-z]?_\S+$", False),
     ("repair",       r"(rebuffer|hold|fanout|load_slew|max_cap|input|output|sram_input)\d+$", True),
 ]
 
