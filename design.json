@@ -63,15 +63,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/eco/tree/tests/cases",
-      "+test=start_all +cases=build/eco/tree/tests/cases",
-      "+test=track +cases=build/eco/tree/tests/cases",
-      "+test=carry +seed=3 +cases=build/eco/tree/tests/cases",
-      "+test=muted +seed=4 +cases=build/eco/tree/tests/cases",
-      "+test=irq +jitter +seed=5 +cases=build/eco/tree/tests/cases",
-      "+test=wide +jitter +seed=7 +cases=build/eco/tree/tests/cases",
-      "+test=restart +cases=build/eco/tree/tests/cases",
-      "+test=tswrap +cases=build/eco/tree/tests/cases",
+      "+test=workload",
+      "+test=start_all",
+      "+test=track",
+      "+test=carry +seed=3",
+      "+test=muted +seed=4",
+      "+test=irq +jitter +seed=5",
+      "+test=wide +jitter +seed=7",
+      "+test=restart",
+      "+test=tswrap",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +jitter",
       "+test=persist +seed=6"
