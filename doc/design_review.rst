@@ -120,8 +120,11 @@ their function.
      - An asynchronous core reset drops an SRAM's enables in the middle of a
        cycle and corrupts the word being written.
      - high
-     - The core reset asserts synchronously through two flip-flops.
-     - bench run resets
+     - The core reset asserts synchronously through two flip-flops, and
+       its assertion paths through the clear pins to every SRAM input and
+       history clock-gate enable are timed in the flow.
+     - bench run resets; ``make reset-timing``, setup and hold of those
+       paths at the slow and fast corners on the sign-off's extraction
    * - S4
      - The AHB logic used the core reset without synchronization, so a
        metastable view could both end an access with ERROR and pass it on.
@@ -326,7 +329,8 @@ check of the ECO stage or a sign-off run are open until that run passes.
      - Distances count the detour around an SRAM, and spares between two
        SRAMs or in a capture band are left out. The wire into the SRAM
        channel to ``irq_core`` is still 922 um (EM12).
-     - ``make eco2-stage-delays`` on the 1.2 layout: 12 of 13 used spares
+     - ``make eco2-stage-delays`` on the 1.2 layout (at commit 7a88371;
+       the 1.2.1 layout uses no spare): 12 of 13 used spares
        within 0.6 ns; it fails on the ``nand2_1`` of the 922 um wire
        (1.231 ns), which stays open as a listed miss (``runs/eco2.rst``,
        section 1); the input-edge rule is read from its table, with no
@@ -401,7 +405,7 @@ check of the ECO stage or a sign-off run are open until that run passes.
        skipped silently.
      - low
      - An explicit list.
-     - ``make eco2-tree``
+     - ``make eco2-tree`` (at commit 7a88371)
    * - P14
      - Four 1.1 mutants no longer apply to the 1.2 source, and some mutants
        of T need targeted writes and reads.

@@ -398,31 +398,32 @@ directly and must be held high during shift and capture. The tester must
 clock both ``clk_core`` and ``hclk`` during shift, at up to 25 MHz. In
 function mode ``scan_en`` and ``test_mode`` must be tied or driven to 0. The
 SRAMs are not in the chains, and their BIST ports are tied off inside the
-block. The chains of the signed-off layout (run R7), as the stitching step
+block. The chains of the delivered layout (run R8), as the stitching step
 reports them, are listed below.
 
 =====  ================  =================  ============  ==========
 Chain  Input             Output             Clock         Flip-flops
 =====  ================  =================  ============  ==========
 0      ``scan_in[0]``    ``scan_out[0]``    ``hclk``      112
-1      ``scan_in[1]``    ``scan_out[1]``    ``clk_core``  1092
-2      ``scan_in[2]``    ``scan_out[2]``    ``clk_core``  1092
-3      ``scan_in[3]``    ``scan_out[3]``    ``clk_core``  1091
-4      ``scan_in[4]``    ``scan_out[4]``    ``clk_core``  1092
-5      ``scan_in[5]``    ``scan_out[5]``    ``clk_core``  1091
-6      ``scan_in[6]``    ``scan_out[6]``    ``clk_core``  1092
-7      ``scan_in[7]``    ``scan_out[7]``    ``clk_core``  1092
-8      ``scan_in[8]``    ``scan_out[8]``    ``clk_core``  1092
-9      ``scan_in[9]``    ``scan_out[9]``    ``clk_core``  1091
-10     ``scan_in[10]``   ``scan_out[10]``   ``clk_core``  1091
-11     ``scan_in[11]``   ``scan_out[11]``   ``clk_core``  1092
-12     ``scan_in[12]``   ``scan_out[12]``   ``clk_core``  1092
-13     ``scan_in[13]``   ``scan_out[13]``   ``clk_core``  1092
-14     ``scan_in[14]``   ``scan_out[14]``   ``clk_core``  1092
-15     ``scan_in[15]``   ``scan_out[15]``   ``clk_core``  1092
+1      ``scan_in[1]``    ``scan_out[1]``    ``clk_core``  1094
+2      ``scan_in[2]``    ``scan_out[2]``    ``clk_core``  1094
+3      ``scan_in[3]``    ``scan_out[3]``    ``clk_core``  1094
+4      ``scan_in[4]``    ``scan_out[4]``    ``clk_core``  1094
+5      ``scan_in[5]``    ``scan_out[5]``    ``clk_core``  1094
+6      ``scan_in[6]``    ``scan_out[6]``    ``clk_core``  1095
+7      ``scan_in[7]``    ``scan_out[7]``    ``clk_core``  1094
+8      ``scan_in[8]``    ``scan_out[8]``    ``clk_core``  1094
+9      ``scan_in[9]``    ``scan_out[9]``    ``clk_core``  1094
+10     ``scan_in[10]``   ``scan_out[10]``   ``clk_core``  1094
+11     ``scan_in[11]``   ``scan_out[11]``   ``clk_core``  1094
+12     ``scan_in[12]``   ``scan_out[12]``   ``clk_core``  1094
+13     ``scan_in[13]``   ``scan_out[13]``   ``clk_core``  1094
+14     ``scan_in[14]``   ``scan_out[14]``   ``clk_core``  1094
+15     ``scan_in[15]``   ``scan_out[15]``   ``clk_core``  1094
 =====  ================  =================  ============  ==========
 
-The chains hold 16,488 flip-flops in all. ``make scan-shift`` shifts a
+The chains hold 16,523 flip-flops in all. The spare flip-flops are in no
+chain. ``make scan-shift`` shifts a
 random pattern through every chain of the routed netlist and compares each
 ``scan_out`` after exactly its chain's length.
 
@@ -498,7 +499,7 @@ Clock power (part of the above)     15.99 mW          16.31 mW
 Static IR drop                      0.173%            0.173%
 ==================================  ================  ================
 
-The 1.1 views are built by ``make views`` into ``build/eco/views`` with the
+At commit 7a88371 the 1.1 views are built by ``make views`` into ``build/eco/views`` with the
 same files and read-back as those of section 2. In the ``make signoff``
 of SO12 and SE4 the read-back passed at both corners for both releases
 (36 of 36 figures each). 1.0 is still built by ``make gds``, and its views
@@ -577,10 +578,54 @@ The spares left are 127 flip-flops, 126 ``nand2_1``, 124 ``nor2_1``, 64
 each of ``xnor2_1``, ``a22oi_1`` and ``a21oi_1``, 63 ``o21ai_1``, 62
 ``mux2_1`` and 61 ``inv_2``, with their tie cells. The clusters used are
 4_1, 5_1 and 6_1, near the register unit; the others are untouched. The
-1.2 views, with the ``shift`` models of section 2, are built by ``make
-views`` into ``build/eco2/views``.
+1.2 views, with the ``shift`` models of section 2, are built at commit
+7a88371 by ``make views`` into ``build/eco2/views``.
 
-13 Open items
+13 Changes in release 1.2.1
+===========================
+
+Release 1.2.1 is revision 1.2 laid out anew (run R8), with the core reset's
+assertion into the SRAMs timed (*Pilchuck-SFN Specification*, section 9.5).
+Its function, ``ID``, ports, pins, outline, obstructions and constraints
+are those of 1.2, so the LEF outline, the pin table of section 3 and the
+constraints stand, but every cell, wire and view is new. The port table of
+section 3, the duplicated registers of section 10 and the scan chains of
+section 7 are those of R8. The T register is the synthesized
+``u_regs.irq_test`` in a scan chain, and no spare is in use. The other
+figures of sections 2, 4 and 6 are those of the runs they name; the table
+below gives those of the 1.2.1 layout from its sign-off against 1.2.
+
+==================================  ================  ================
+Figure                              1.2 (SM1)         1.2.1 (SO13)
+==================================  ================  ================
+Setup WNS, func, slow corner        +0.092 ns         +0.184 ns
+Hold WNS, func, fast corner         +0.070 ns         +0.065 ns
+Setup WNS, shift, slow corner       +3.543 ns         +3.563 ns
+clk_core mean arrival, sign-off     not recorded      1.988 ns slow,
+                                                      0.869 ns fast
+Skew at the port registers          not recorded      0.088 ns
+clk_core skew at the flops (flow)   0.264 ns          0.232 ns
+Largest clk_core insertion (flow)   1.965 ns          2.059 ns
+Cells, fill left out                104,728           104,491
+Power, sign-off workload            65.75 mW          66.67 mW
+Static IR drop                      0.173%            0.138% (1.66 mV)
+Scan flip-flops, core chains        1094, chain 13    1094, chain 6 1095
+                                    1095
+Spare cells, free                   1,075 of 1,088    1,071 of 1,071
+Reset assertion, setup, slow        -2.669 ns (RT1)   +0.064 ns
+==================================  ================  ================
+
+The views of 1.2.1, with both modes' models, are built by ``make views``
+into ``build/views``; in the clean build of SO13 all 88 read-back figures
+lay within their tolerance.
+
+The chip's reset of the core needs nothing new: with ``rst_core_n`` low for
+the minimum time of section 5, an SRAM access in flight when the internal
+reset asserts is performed whole or not at all, at any ``clk_core`` period
+of 6.45 ns or longer.
+
+
+14 Open items
 =============
 
 No sign-off item is open for the block. The items below are limits of the

@@ -63,10 +63,12 @@ Revision 1.1 adds alarm persistence to the register unit (section 4.12), so
 that a site's interrupt can wait for several out-of-tolerance records in a
 row. Revision 1.2 adds an interrupt test bit (section 4.13), with which
 chip integration can raise ``irq_offset`` without an alarm, to test the
-interrupt wiring and the SoC's interrupt controller at bring-up. It is
-built from the spare cells of 1.1 (section 8.7) as a change in the metal
-layers alone. Text marked (1.1) holds from revision 1.1 on, and text marked
-(1.2) from revision 1.2 on.
+interrupt wiring and the SoC's interrupt controller at bring-up. Text
+marked (1.1) holds from revision 1.1 on, and text marked (1.2) from
+revision 1.2 on. Release 1.2.1 is revision 1.2 laid out anew, with the
+core reset's assertion into the SRAMs timed (section 9.5). The layout
+figures in this specification are those of its layout, run R8, unless a
+run is named.
 
 
 2 Clocks, resets and modes
@@ -105,7 +107,9 @@ Port            Logic                              Assertion                    
 The core reset is synchronized at both edges (``reset_sync`` with
 ``ASYNC_ASSERT = 0``). The internal core reset therefore changes only just
 after a ``clk_core`` edge, every core register and SRAM enable clears on the
-same edge, and an SRAM access in flight is clocked whole or not at all. The
+same edge, and an SRAM access in flight is clocked whole or not at all,
+because the paths from the synchronizer to the SRAM inputs meet setup and
+hold (section 9.5). The
 internal reset asserts at the second or third ``clk_core`` rising edge after
 ``rst_core_n`` falls and releases at the second or third edge after it rises.
 Because assertion is synchronous, ``clk_core`` must run while ``rst_core_n``
@@ -230,29 +234,11 @@ Full scan uses 16 chains. Chain 0 holds the ``hclk`` flip-flops, and chains 1
 to 15 hold the ``clk_core`` flip-flops in chains of equal length. The chains
 are stitched by location after the first global placement, so no chain
 crosses a clock domain. No chain ends on the first stage of a synchronizer.
-In the routed 1.0 layout (run R7) chain 0 holds 112 flip-flops and chains 1
-to 15 hold 1091 or 1092 each, 16,488 in all.
-
-Revision 1.1 adds 34 scan flip-flops (section 4.12) and leaves chain 0 as
-it is. The ECO stitches each new flip-flop into one of chains 1 to 15, just
-ahead of the nearest flip-flop of a chain that still has room, so that every
-core chain ends with 1094 flip-flops, 16,522 in all (run EC1). Because the
-chains are kept even, some new flip-flops join a chain whose nearest
-flip-flop lies up to about 1.24 mm away. That wire is a scan path and
-carries data only in shift mode. The spare flip-flops of section 8.7 are in
-no chain. Their ``SCE`` and ``SCD`` are tied low, so they never shift, and
-the scan shift simulation, which follows each chain from its ``scan_in``
-port, does not count them. The floorplan check of the chains reads the 1.0
-placement, which holds neither the new nor the spare flip-flops, so the
-chains of 1.1 are checked by the scan shift simulation of the ECO netlist
-alone.
-
-(1.2) The T flip-flop of section 4.13 is the spare ``spare_5_1_dff0``. The
-metal-only ECO connects its ``SCE`` to the scan enable and its ``SCD`` to
-the chain, ahead of the nearest scan flip-flop of the register unit, which
-breaks and remakes one scan link. Chain 13 then holds 1095 flip-flops, the
-other core chains 1094, 16,523 in all. The other spare flip-flops stay out
-of the chains.
+In the routed layout R8 chain 0 holds 112 flip-flops and chains 1 to 15
+hold 1094 or 1095 each, 16,523 in all. The spare flip-flops of section 8.7
+are in no chain. Their ``SCE`` and ``SCD`` are tied low, so they never
+shift, and neither the scan shift simulation, which follows each chain from
+its ``scan_in`` port, nor the floorplan check of the chains counts them.
 
 Clock gates (``clock_gate``, on ``sg13g2_slgcp_1``) are placed where
 registers load rarely. Each is enabled only in the cycles in which its
@@ -790,8 +776,7 @@ out-of-tolerance records per site (``persist_count[n]``). These are
 2 + 2 x SITES flip-flops, 34 at LANES = 4. Like the other control registers
 they have no clock gate and clear with the core reset. They are the design's
 scan flip-flop (``sg13g2_sdfrbpq_1``) and stand in chains 1 to 15 (section
-2.3), and in the ECO layout six leaf buffers of their own clock them
-(section 9.4). The offset unit and the ports are unchanged.
+2.3). The offset unit and the ports are unchanged.
 
 The offset unit's last stage loads the result write and ``pending_set`` at
 the same edge, so in the cycle of a record the register unit sees the site
@@ -1188,93 +1173,65 @@ from the instance's position and orientation. The core's Metal5 straps are
 75.6 um from an offset of 13.6 um, and the SRAM straps 2.5 um wide. Static IR drop must stay within 3% of the supply on
 each rail, counted from the block's supply pins.
 
-8.6 Unit placement in layout R7
+8.6 Unit placement in layout R8
 -------------------------------
 
-The figure below shows the routed layout of run R7 with its standard cells
+The figure below shows the routed layout of run R8 with its standard cells
 coloured by unit. It is drawn from the layout's DEF by ``make unit-picture``
 (``flow/unit_picture.py``). Synthesis keeps the instance path only in
 register names and numbers the other cells, so each numbered cell is given
 the unit of the nearest named cells that it feeds, or else of those that
-feed it. Filler, tie and clock-tree cells and the buffers added by the
-repair steps are grey. The clock gate and read-data flip-flops of an SRAM
-wrapper are counted with the unit that owns the SRAM: history for
+feed it. Filler, tie, spare and clock-tree cells and the buffers added by
+the repair steps are grey. The clock gate and read-data flip-flops of an
+SRAM wrapper are counted with the unit that owns the SRAM: history for
 ``u_hist_*``, the offset unit for ``u_result`` and configuration for
 ``u_cfg_*``.
 
 .. figure:: floorplan_units.png
    :width: 100%
 
-   Routed layout R7, standard cells by unit, SRAMs outlined.
+   Routed layout R8, standard cells by unit, SRAMs outlined.
 
-The SRAMs stand in R7 where section 8.2 places them. The north pair covers
+The SRAMs stand where section 8.2 places them. The north pair covers
 x = 10 to 1243 um at y = 1560 to 1678 um. The east column covers x = 1761 to
 2358 um from y = 210 to 686 um, 440 um below the notch, with ``u_result``
 under it in the southeast corner. The configuration pair covers x = 749 to
 1533 um and y = 11 to 220 um.
 
-The units of R7 are listed below. Of its 103,318 standard cells other than
-fill, 79,073 belong to a unit, and the share is counted over these. The rest
-are repair buffers (19,231), clock-tree cells (3,611), ties (1,396) and
-antenna diodes (7). The x and y ranges hold the middle 90% of the unit's
-cells. The tiles divide the outline into four columns of 592 um (W, CW, CE,
-E from the west) and three rows of 563 um (S, M, N from the south), so the
-notch fills tile NE. Every tile that holds more than 10% of the unit is
-given.
+The units of R8 are listed below. Of its 104,491 standard cells other than
+fill, 78,888 belong to a unit, and the share is counted over these. The
+rest are repair buffers (20,050), clock-tree cells (3,081), ties (1,396),
+spare cells (1,071) and antenna diodes (5). The x and y ranges hold the
+middle 90% of the unit's cells. The tiles divide the outline into four
+columns of 592 um (W, CW, CE, E from the west) and three rows of 563 um
+(S, M, N from the south), so the notch fills tile NE. Every tile that holds
+more than 10% of the unit is given.
 
 ===========================  ======  =====  ============  ============  ======================================
 Unit                         Cells   Share  x (um)        y (um)        Tiles (share of the unit)
 ===========================  ======  =====  ============  ============  ======================================
-Front end                    4,880   6.2%   39 to 1303    418 to 1506   MW 41%, NW 40%
-Lane 0                       13,003  16.4%  431 to 1712   395 to 1412   MW 21%, NW 19%, MCW 16%, MCE 13%, NCE 10%
-Lane 1                       12,696  16.1%  494 to 1691   501 to 1393   MCW 35%, NCW 26%, MCE 14%
-Lane 2                       12,721  16.1%  246 to 1631   437 to 1484   MW 28%, NW 18%, SW 11%, MCE 11%, NCE 10%
-Lane 3                       12,800  16.2%  45 to 1625    350 to 1593   MW 22%, NW 21%, SW 15%, NCE 10%
-Delay-lock unit              12,932  16.4%  123 to 2300   81 to 1094    ME 55%, SW 33%
-Dump queue and history       5,843   7.4%   776 to 1977   270 to 1518   SCE 36%, NCE 16%, MCE 13%
-Offset unit, ``u_result``    1,823   2.3%   1165 to 1743  168 to 501    SCE 87%
-Configuration and registers  1,535   1.9%   758 to 1495   115 to 350    SCW 82%, SCE 15%
-AHB slave and bridge         840     1.1%   446 to 1741   17 to 539     SCW 69%, SW 18%
+Front end                    4,859   6.2%   37 to 1436    505 to 1503   MW 41%, NW 40%
+Lane 0                       12,951  16.4%  244 to 1750   437 to 1400   MW 30%, NW 18%, MCW 13%, SW 10%
+Lane 1                       12,642  16.0%  43 to 1682    365 to 1389   MW 23%, NW 21%, SW 14%, NCE 11%, MCE 10%
+Lane 2                       12,695  16.1%  457 to 1626   395 to 1469   NW 19%, MW 15%, NCW 13%, SW 11%, MCE 11%, MCW 10%
+Lane 3                       12,659  16.0%  419 to 1518   497 to 1423   MCW 38%, NCW 26%, MCE 14%
+Delay-lock unit              12,874  16.3%  117 to 2302   81 to 1480    ME 42%, SW 35%, NCE 14%
+Dump queue and history       5,831   7.4%   854 to 2032   259 to 1537   SCE 38%, MCE 18%, NCE 11%
+Offset unit, ``u_result``    1,799   2.3%   1140 to 1743  168 to 410    SCE 83%, SCW 12%
+Configuration and registers  1,767   2.2%   792 to 1447   115 to 376    SCW 84%, SCE 13%
+AHB slave and bridge         811     1.0%   540 to 1729   21 to 539     SCW 75%, SW 13%
 ===========================  ======  =====  ============  ============  ======================================
 
 The placement follows the data flow, although no unit has a region
-(section 8.3). The samples enter on the west edge at y = 817 to 874 um, and
-the front end lies along that edge. Its two broadcast copies of the Farrow
-terms sit at x = 170 to 440 um, beside the lanes' evaluators, which fill the
-west half of the lane area (x = 30 to 990 um, y = 730 to 1380 um). Each lane
-then runs east to its accumulators and dump registers at x = 820 to
-1740 um, so the four lanes lie side by side in interleaved blocks rather
-than in four separate areas.
-
-The timestamp pins are on the notch's west inner edge (x = 1776 um, y = 1299
-to 1378 um) and ``gnss_pps`` on its south inner edge (x = 2072 um). Their
-capture registers are not placed at the notch. The timestamp stages, their
-broadcast copies and the PPS capture sit in the south of the centre
-(x = 1060 to 1410 um, y = 360 to 730 um), beside the lanes' dump timestamp
-registers and the register unit that read them. They are 1.2 to 1.6 mm
-from their pins, counted along x and y.
-
-The dump gather runs east. The datapath of the delay-lock unit's first
-three stages (lane select, powers, difference and sum) and of the first
-five divider steps sits below the notch in tile ME (x = 1910 to 2320 um,
-y = 690 to 1100 um), about 500 um east of the lanes' dump registers. The
-sixth divider step is placed about 1.7 mm away (median x = 710 um,
-y = 321 um), and the gain products, the integrator and the per-site loop
-state lie in the southwest corner (x = 60 to 600 um, y = 40 to 300 um), with the return
-registers at its north side (y = 268 to 302 um). The fine delay returns
-north from there to each lane's return and weight registers, which sit
-directly above the corner at x = 40 to 770 um, y = 320 to 720 um.
-
-The history writer's queue sits between the lanes' dump registers and the
-SRAMs (median x = 1313 um, y = 888 um). Its write-data registers for
-``u_hist_m1`` and ``u_hist_mh`` lie at the east ends of the north pair
-(x = 520 to 1340 um, y = 1140 to 1580 um), and those for the east column
-west of and above it (x = 1070 to 2130 um, y = 390 to 1120 um). The records
-leave the writer in the south centre, where the offset unit lies between
-them and ``u_result``. The register unit and configuration sit west of the
-offset unit, above the configuration SRAMs, and the AHB slave lies on the
-south edge at its pins (x = 310 to 710 um), with the bridge between it and
-the register unit.
+(section 8.3). The samples enter on the west edge, and the front end lies
+along it. The four lanes fill the west and centre of the core in
+interleaved blocks rather than in four separate areas. The delay-lock unit
+lies partly below the notch (tile ME) and partly in the southwest corner,
+where its loop state and return registers sit below the lanes' weight
+registers. The dump queue and history writer lie between the lanes and the
+east SRAM column, the offset unit next to ``u_result``, and the register
+unit and configuration above the configuration SRAMs, with the AHB slave
+and the bridge on the south edge at the AHB pins.
 
 8.7 Spare cells
 ---------------
@@ -1286,37 +1243,33 @@ core is cut into tiles, and every tile with free rows gets one cluster on
 the free sites nearest its middle. A tile that straddles an SRAM or the
 notch therefore puts its cluster in the channel beside the SRAM or on the
 rows along the notch's inner edge. No spare is placed in the notch, over
-an SRAM or its 10 um halo, or in the blockage between the back-to-back
-SRAMs. The channels between facing SRAMs hold the SRAMs' read-data capture
-bands (section 8.3), and a spare placed in a band joins the band's region,
-because the legalizer keeps every other cell out of it.
+an SRAM or its 10 um halo, in the blockage between the back-to-back SRAMs
+or in the SRAMs' read-data capture bands (section 8.3). The bands are kept
+free for the buffers that the repairs after placement add on the capture
+flip-flops' nets. Where a row point is left beyond the reach below, the
+spare step adds a cluster on the free sites nearest that point.
 
 Every input of a spare other than a flip-flop's clock is tied through a
 tie cell, and the outputs are left open. A flip-flop has its ``D``,
 ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, and every gate
 input is tied low. One tie cell drives at most 8 inputs, the fanout limit
 of section 9.1. The spares and their tie nets are dont_touch, so that
-repair leaves them as they are. The spares are placed after the ECO's own
-cells with every other cell locked, so no cell of 1.0 moves, and are then
-locked in place themselves. They are named
-``spare_<column>_<row>_<kind><n>``, with columns counted from the west and
-rows from the south, starting at 0. The spare flip-flops are in no scan
-chain (section 2.3).
+repair leaves them as they are. The flow places them after the placement
+stage's legalization, with every other cell locked, and then locks them in
+place. They are named ``spare_<column>_<row>_<kind><n>``, with columns
+counted from the west and rows from the south, starting at 0, and an added
+cluster takes its tile's name with a letter (``spare_9_2b_dff0``). The
+spare flip-flops are in no scan chain (section 2.3).
 
-The spare flip-flops are clocked from nearby leaves of the ``clk_core``
-tree. A later metal-only fix that uses one then needs no clock wire of its
-own, and every register of the layout has a clock in sign-off. With their
-clock pins tied low, sign-off's constrained check failed on an earlier ECO
-layout, because 128 register clock pins had no clock in either mode. Each
-spare flip-flop takes the nearest leaf within 300 um whose flip-flops lie
-inside the insertion range of 1.0 less 0.03 ns at each end, which leaves
-out the early leaves of the SRAMs and the clock gates. A leaf serves only
-while it has fewer than 7 loads, and it takes at most two spare
-flip-flops. In run EC1, 127 spare flip-flops found such a leaf, and one, in
-a cluster without one, got a leaf buffer of its own
-(``eco_clkbuf_spare_0``), hung on the tree like the new registers' leaves
-(section 9.4). The data inputs are tied and the outputs open, so no timed
-path starts or ends at a spare, but the clock pins count in the tree's
+The spare flip-flops are clocked by ``clk_core``. Their clock pins join
+the clock net before the tree is built, so the tree builder clocks them
+with the other flip-flops, and they are made dont_touch once the tree
+stands. A later metal-only fix that uses one then needs no clock wire of
+its own, and every register of the layout has a clock in sign-off. With
+their clock pins tied low, sign-off's constrained check failed on an
+earlier layout, because 128 register clock pins had no clock in either
+mode. The data inputs are tied and the outputs open, so no timed path
+starts or ends at a spare, but the clock pins count in the tree's
 insertion and skew.
 
 A fix made with spares takes a signal from the existing logic to a spare
@@ -1413,13 +1366,11 @@ away from it. The wires between the cells of one cluster and the distance
 to the second-nearest cluster are not measured either.
 
 Each sampled row point has the flip-flops of one cluster within reach.
-Away from the core edges and the six tiles without a cluster, the
+Away from the core edges and the tiles without a cluster, the
 second-nearest grid point lies within about 237 um, and the second cluster
-is within reach where it spreads 60 um or less round its point, as 59 of
-the 64 clusters do. At the core edges and corners and next to an empty tile only one
-cluster is within reach. On the west core edge at y = 833.5 um the nearest
-cluster is 117 um away and the next 352 um, and at the southwest corner
-they are 236 um and 471 um away.
+is within reach where the cluster spreads 60 um or less round its point.
+At the core edges and corners and next to an empty tile only one cluster
+is within reach.
 
 The mix follows from the size of a typical fix at register level. The 1.0
 netlist holds 82,613 cells from synthesis, 16,492 of them registers, which
@@ -1451,33 +1402,29 @@ Kind       Cell                  Count  Reason
 =========  ====================  =====  =====================================================
 
 A cluster takes 261.3 um^2 (225.0 um^2 of spares and 36.3 um^2 of ties)
-and 59.5 um of row without its ties. The totals are listed below. The
-counts, the area and the utilization are those of the ECO layout of run EC1.
-The spread and the farthest point were reported by the spare step on the
-routed 1.0 layout, before the ECO was built. The free sites are the rows
-outside the placement blockages less the cells other than fill, which is
-the area that fill takes in 1.0.
+and 59.5 um of row without its ties. The totals of layout R8, as the spare
+step reported them, are listed below. The free sites are the rows outside
+the placement blockages less the cells placed at that step.
 
 ====================================  ========================================
 Quantity                              Value
 ====================================  ========================================
-Tiles with a cluster                  64 of 70 (6 lie under SRAMs or the notch)
-Spare flip-flops, gates               128, 640
-Tie cells                             320 (256 low, 64 high)
-Cells in all                          1,088
-Area                                  16,721 um^2
-Free sites of 1.0                     1,011,815 um^2
-Share of the free sites               1.65%
-Routed utilization, run EC1            68.87%, against 68.27% for 1.0 (limit 75%)
-Spread of a cluster round its point   at most 103 um, 60 um or less for 59 of 64
-Farthest row point from a flip-flop   254 um (limit 300 um)
+Tiles with a cluster                  63 of 70 (7 lie under SRAMs or the notch)
+Clusters added for reach              0
+Spare flip-flops, gates               126, 630
+Tie cells                             315 (252 low, 63 high)
+Cells in all                          1,071
+Area                                  16,460 um^2
+Free sites after placement            1,132,429 um^2
+Share of the free sites               1.45%
+Routed utilization, run R8            68.95% (limit 75%)
+Spread of a cluster round its point   at most 119 um
+Farthest row point from a flip-flop   280 um (limit 300 um)
 ====================================  ========================================
 
 The utilization counts the SRAMs and every standard cell other than fill
-over the L-shaped core of 3,580,200 um^2. In run EC1 these are 104,724
-cells, the spares and every cell that the ECO added included, and
-2,465,632 um^2. The 1.0 figure is that of the release layout (run SO8),
-with 103,326 cells.
+over the L-shaped core of 3,580,200 um^2. In run R8 these are 104,499
+cells, the spares included.
 
 
 9 Timing plan
@@ -1568,7 +1515,7 @@ negation, weight fraction, returned fine delay, round bit, quotient, gain
 and sign registers, each copy serving one fixed slice of the loads. The
 evaluator registers its weights as radix-4 digits (section 3.3). No
 register in the front end, lanes or delay-lock unit drives more than 24
-loads; on the placement of run R7 the most is 22, and the integration notes
+loads; on the placement of run R8 the most is 22, and the integration notes
 list the duplicated registers with their loads. Synthesis keeps every register, including equal and duplicated ones,
 because the duplicates and the fanout rule depend on them.
 
@@ -1601,19 +1548,37 @@ SRAMs (at most 100 um high), where the rows are full and routed clock wires
 run longer than the builder's estimate: each smaller buffer there is sized
 up to ``sg13g2_buf_8``.
 
-In revision 1.1 the 34 new flip-flops of section 4.12 are clocked by six
-new leaf buffers (``sg13g2_buf_8``, ``eco_clkbuf_leaf_0`` to
-``eco_clkbuf_leaf_5``), each driving a group of at most six of them. The
-register unit's own leaves drive 4 to 8 flip-flops with buffers sized for
-that load. Adding the new flip-flops there raised the insertion of those
-leaves by about 0.13 ns and the skew to 0.37 ns, over the bound. Each new
-buffer therefore hangs on a tree net near its group whose predicted
-arrival lies within 0.10 ns of the middle of the flip-flop insertion range
-of 1.0 (1.713 to 1.946 ns, middle 1.829 ns), with at most one new leaf on a
-net and only on nets with at most six loads. In run EC1, by the flow's own
-extraction at both corners, the ``clk_core`` tree reaches its 16,540
-flip-flops (the 128 spares included) at 1.698 to 1.962 ns, a skew of
-0.264 ns, against 0.233 ns for 1.0.
+In layout R8, by the flow's own extraction at both corners, the
+``clk_core`` tree reaches its 16,539 flip-flops (the 126 spares included)
+at 1.827 to 2.059 ns, a skew of 0.232 ns.
+
+9.5 Core reset assertion
+------------------------
+
+The core reset falls at the output flip-flop of its synchronizer just after
+a ``clk_core`` edge and clears the core registers through their clear pins
+(section 2.2). The cleared registers change the SRAM requests, so the paths
+from that flip-flop through the clear pins to every SRAM input and to the
+enable of every history SRAM clock gate must meet setup at the next edge
+and hold at the same edge, like any register path. Timers leave the
+clear-to-output arcs out by default, so the flow turns them on in every
+stage from placement on (``flow/reset_paths.tcl``) and the repairs see these
+paths. Through a clear pin to any other endpoint, and from an input port
+through a clear pin, the paths stay untimed, as they are with the arcs
+off: a register or output behind a clear pin is not bound while the reset
+is low, and a port's path is bounded at the clear pin by its own
+constraint.
+
+``make reset-timing`` checks the paths on the routed layout in the
+``func`` mode, at the slow and fast corners, with the sign-off's Liberty
+files, derates and extraction. It finds the pins that the reset can reach
+by structure, so a pin that the timer does not reach fails. Of the 1,925
+SRAM inputs and clock-gate enables, 521 lie in the reset's fan-out. In
+layout R8 the worst setup slack is +0.064 ns at the slow corner, at a
+configuration SRAM's data pin behind the wide-access holding register, and
+the worst hold slack +0.646 ns at the fast corner. The released 1.2
+layout, whose flow did not time these paths, missed setup by up to
+2.669 ns.
 
 10 Sizes and margins
 ====================
@@ -1683,11 +1648,11 @@ Sample interval                         22.4 cycles (6.912 Msps)         21 cycl
 Dump to new fine delay                  at most 18 cycles                16 cycles
 Fine-delay loop, E + L                  at most 20 cycles                20 cycles
 Dump queue at LANES = 4                 1 record peak                    2 entries
-Delay-lock stage slack spread           15% of 6.45 ns (0.97 ns)         0.514 ns (R7)
+Delay-lock stage slack spread           15% of 6.45 ns (0.97 ns)         0.454 ns (R8)
 SRAM read capture                       6.45 ns period                   about 5.3 ns access
-Register fanout                         24 loads                         22 (R7)
-Starting utilization                    62%                              62.05% (frozen RTL), 62.57% (R7)
-Static IR drop per rail                 3%                               0.17% (SO7)
+Register fanout                         24 loads                         22 (R8)
+Starting utilization                    62%                              62.05% (frozen RTL), 62.68% (R8)
+Static IR drop per rail                 3%                               0.14% (SO13)
 ======================================  ===============================  ========================
 
 
@@ -1718,3 +1683,9 @@ fanout, and the delay-lock stages were rebalanced, for the stage spread
 (*Run record: fanout, stage spread and skew closure*). With the frozen
 outline, the netlist of run R7 fills 62.57% of the core at the floorplan,
 against 62.05% for the frozen RTL.
+
+Revisions 1.1 and 1.2 changed the RTL as patches on the frozen tree, built
+as ECOs on the routed 1.0 layout. For release 1.2.1 those patches are
+applied to the tree, which now holds revision 1.2, and the layout was run
+anew from it with the outline of section 8.1. The netlist of run R8 fills
+62.68% of the core at the floorplan.

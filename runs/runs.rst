@@ -597,6 +597,71 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      -  
      -  
      - eco2.rst
+   * - RT1
+     - reset assertion timing on the released 1.2 layout, sign-off
+       extraction: 49 SRAM pins miss setup, worst -2.669 ns (slow)
+     - efa2e65
+     - -2.669
+     -  
+     - +0.750
+     -  
+     -  
+     -  
+     - reset_timing.rst
+   * - EC3
+     - (trial) reset branch and repair as an ECO on the 1.2 database:
+       best -0.845 ns with the branch alone
+     - efa2e65
+     - -0.845
+     -  
+     -  
+     -  
+     - 0
+     -  
+     - reset_timing.rst
+   * - NR1
+     - (trial) new run of the 1.2 RTL with the reset assertion timed,
+       no spare cells: reset paths +0.662 ns, skew 0.306 ns
+     - efa2e65
+     - +0.178
+     -  
+     -  
+     -  
+     - 0
+     -  
+     - reset_timing.rst
+   * - R8
+     - routed, 1.2 RTL laid out anew with the reset assertion timed and
+       spare cells: reset paths +0.064 ns (sign-off extraction)
+     - ab796d5
+     - +0.207
+     - 0.000
+     - +0.107
+     -  
+     - 0
+     - 2.47
+     - reset_timing.rst
+   * - SO13
+     - whole sign-off of 1.2.1 (layout R8) on a clean checkout, then the
+       project's checks: SIGNOFF PASS, 29 passed
+     - 26b93a6
+     - +0.184
+     - 0.000
+     - +0.065
+     -  
+     - 0
+     - 2.47
+     - reset_timing.rst
+   * - CI3
+     - ``.ci/run`` on a clean clone with an empty HOME: passed in 1,154 s
+     - e9cddc5
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+     - reset_timing.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.

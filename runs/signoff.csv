@@ -1,19 +1,19 @@
 name,figure,value
 pilchuck_sfn,bench_queue_peak,1
 pilchuck_sfn,bench_sample_interval_cycles,21
-pilchuck_sfn,cell_area_um2,1.89584e+06
+pilchuck_sfn,cell_area_um2,1.92029e+06
 pilchuck_sfn,core_area_um2,3.91354e+06
 pilchuck_sfn,die_area_um2,4.00084e+06
-pilchuck_sfn,excepted_endpoints,33040
+pilchuck_sfn,excepted_endpoints,33110
 pilchuck_sfn,exceptions,10
-pilchuck_sfn,hold_slack_ns,0.060465
+pilchuck_sfn,hold_slack_ns,0.064754
 pilchuck_sfn,max_delays_ns,26
 pilchuck_sfn,period_ns,6.45
-pilchuck_sfn,power_mw,64.4905
-pilchuck_sfn,setup_slack_ns,0.158226
-pilchuck_sfn,synth_cells,82605
-pilchuck_sfn,timed_endpoints,99955
-pilchuck_sfn,wire_length_um,5.51715e+06
+pilchuck_sfn,power_mw,66.6745
+pilchuck_sfn,setup_slack_ns,0.183594
+pilchuck_sfn,synth_cells,82741
+pilchuck_sfn,timed_endpoints,100165
+pilchuck_sfn,wire_length_um,5.54364e+06
 pilchuck_sfn_eco1,bench_queue_peak,1
 pilchuck_sfn_eco1,bench_sample_interval_cycles,21
 pilchuck_sfn_eco1,cell_area_um2,1.91726e+06
