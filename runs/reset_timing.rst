@@ -153,6 +153,11 @@ read back, register loads (22), the reset timing on the sign-off run's own
 extraction (+0.064 ns setup at the slow corner, +0.646 ns hold at the fast
 one) and the equivalence of the routed netlist to the RTL.
 
+On the same build, ``signoff run signoff/pilchuck_sfn.toml --release``
+(run REL4, 1,971 s) gave SIGNOFF PASS pilchuck_sfn: 30 passed, with nothing
+open and the record check matching SO13's figures. At a release of over
+10,000 cells it leaves out the kit's extra DRC rules, which SO13 ran.
+
 ``.ci/run`` on a clean clone of commit e9cddc5, which differs from 26b93a6
 only in documents and ``tools/README.rst``, with an empty HOME, passed in
 1,154 s (run CI3). The layout was built 149 s after the start, the

@@ -662,6 +662,17 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      -  
      -  
      - reset_timing.rst
+   * - REL4
+     - ``signoff run --release`` on the SO13 build: SIGNOFF PASS, 30 passed,
+       record matched
+     - 26b93a6
+     - +0.184
+     -  
+     - +0.065
+     -  
+     - 0
+     -  
+     - reset_timing.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
