@@ -162,4 +162,5 @@ open and the record check matching SO13's figures. At a release of over
 only in documents and ``tools/README.rst``, with an empty HOME, passed in
 1,154 s (run CI3). The layout was built 149 s after the start, the
 equivalence of the routed netlist ended 31 s later, and the other checks
-ran to the end.
+ran to the end. The same on a clean clone of e9d6615, the landing tree but
+for these records, passed in 1,263 s (run CI4).

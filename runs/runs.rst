@@ -673,6 +673,16 @@ standard-cell and SRAM area. A blank cell was not measured in that run.
      - 0
      -  
      - reset_timing.rst
+   * - CI4
+     - CI3 repeated on a clean clone of the landing tree: passed in 1,263 s
+     - e9d6615
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+     - reset_timing.rst
 
 Runs marked (trial) were made with flow scripts between two commits; their
 records say how they differ from the next commit.
